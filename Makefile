@@ -58,6 +58,9 @@ define run_openroad
 endef
 
 .DELETE_ON_ERROR:
+# A detailed route takes an hour or more: keep its checkpoint even when a
+# later step of the stage fails.
+.PRECIOUS: $(ROUTE_DB)
 
 .PHONY: all kit synth synth-trials floorplan power scan global-place stitch place \
         cts global-route route eco finish views picture check-clock-tree signoff \

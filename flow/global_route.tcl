@@ -30,6 +30,14 @@ global_route -end_incremental -allow_congestion -congestion_report_file $output_
 
 check_placement -verbose
 
+# Repair antennas on the global routes. In run cts-1 the repair waited for
+# the detailed routes, found 494 nets over the limit (most of them long met1
+# runs between repair buffers) and took five more detailed routes, over two
+# hours, to clear them; a repair here costs one incremental global route.
+# The detailed route stage checks again on the real wires.
+repair_antennas $antenna_diode_cell -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+check_placement -verbose
+
 # reports
 estimate_parasitics -global_routing
 report_timing_summary $output_dir/timing.txt

@@ -37,6 +37,22 @@ proc read_constraints {} {
     error "the constraints name something that the design lacks: $missing"
   }
 
+  # The constraints give scan_en an arrival on each of the three clocks,
+  # since it serves chains in all three domains. Sign-off holds it at 0 in
+  # functional mode, and in shift mode every domain runs on scan_clk, so an
+  # arrival on one clock at a flip-flop of another is never a real path.
+  # The flow keeps scan_en free to repair hold on the shift paths, and
+  # drops only these mixed-clock paths, which it would otherwise try to
+  # close as crossings (3.2 ns left of the 12 ns bound after the tree).
+  set clocks {ch0_clk ch1_clk core_clk}
+  foreach launch $clocks {
+    foreach capture $clocks {
+      if {$launch ne $capture} {
+        set_false_path -from [get_clocks $launch] -through [get_ports $::scan_enable_port] -to [get_clocks $capture]
+      }
+    }
+  }
+
   set handle [open $::platform_dir/setRC.tcl]
   set lines [split [read $handle] \n]
   close $handle

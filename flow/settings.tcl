@@ -116,6 +116,10 @@ set scan_twins {
 set synchronizer_pattern {sync_stage[12]}
 
 # placement
+# The channel regions start at 38% utilization. A target density of 0.50,
+# meant to spread the channels over more of their regions, raised the global
+# route overflow from 41 to 216 and lost 6 ns on an ACS path after routing
+# (run groute-d50), so the target stays at 0.60.
 set place_density 0.60
 set channel_regions {u_ch0 u_ch1}
 

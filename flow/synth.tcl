@@ -55,7 +55,9 @@ opt_clean -purge
 # tie constants
 setundef -zero
 hilomap -hicell $tie_cell HI -locell $tie_cell LO
-splitnets -ports
+# Split internal buses into bits, and keep the ports as the RTL's buses,
+# so that the netlist keeps the RTL's port names.
+splitnets
 opt_clean -purge
 
 # give mapped cells public names, which flattening prefixes with the path

@@ -9,14 +9,18 @@ synth = "build/regent_sova/synthesis/regent_sova.v"
 odb = "build/regent_sova/final/regent_sova.odb"
 gds = "build/regent_sova/final/regent_sova.gds"
 
-# SRAM models without the kit model's access messages
+# SRAM models without the kit model's access messages, and the run-time
+# LEF copies that the layout was made with, whose inputs carry antenna gate
+# area (the kit's LEFs have none)
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+lef = "build/regent_sova/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+lef = "build/regent_sova/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 # Modes
 [[mode]]
@@ -57,3 +61,39 @@ reason = "scan flip-flops and chains are added after synthesis and stitched afte
 # Power
 [power]
 workload = "test=workload"
+
+# Clock-domain crossings, as the specification's "Clocks and resets" section
+# describes them
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_ch*.u_base_reset_sync.sync_stage*", "u_ch*.u_datapath_reset_sync.sync_stage*", "u_core_reset_sync.sync_stage1", "u_core_reset_sync.sync_stage2"]
+modes = ["func"]
+reason = "rst_n is asserted asynchronously and released through a two-stage reset synchronizer in each clock domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ch0.u_crossing_fifo.write_pointer_gray", "u_ch1.u_crossing_fifo.write_pointer_gray", "u_ch0.u_input_stage.start_count_gray", "u_ch1.u_input_stage.start_count_gray", "u_ch0.u_input_stage.start_count[15]", "u_ch1.u_input_stage.start_count[15]"]
+reason = "Gray-coded FIFO write pointers and codeword start counts, two stages into core_clk; synthesis merges the top Gray bit with the equal top bit of the binary start count"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ch0.u_config_receiver.level_acknowledge", "u_ch1.u_config_receiver.level_acknowledge", "u_ch0.status", "u_ch1.status"]
+reason = "level acknowledge toggles and each channel's datapath-out-of-reset flag, single bits held for many core_clk cycles, two stages into core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_config_registers.level_request", "u_core.u_config_registers.soft_reset"]
+reason = "level request toggles and the soft reset level, single bits per channel held for many channel cycles, two stages into each channel clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ch0.u_crossing_fifo.entries", "u_ch1.u_crossing_fifo.entries"]
+to = ["u_core.u_buffer_manager0.entry_data", "u_core.u_buffer_manager0.entry_kind", "u_core.u_buffer_manager1.entry_data", "u_core.u_buffer_manager1.entry_kind"]
+reason = "FIFO words are read on core_clk only at entries that the synchronized Gray write pointer shows written, so each word is stable while it is read"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_config_registers.level_data"]
+to = ["u_ch0.u_config_receiver.level", "u_ch1.u_config_receiver.level"]
+reason = "level words are held unchanged from a level request toggle until its acknowledge returns; a channel loads them only on the synchronized request toggle"
