@@ -30,13 +30,10 @@ global_route -end_incremental -allow_congestion -congestion_report_file $output_
 
 check_placement -verbose
 
-# Repair antennas on the global routes. In run cts-1 the repair waited for
-# the detailed routes, found 494 nets over the limit (most of them long met1
-# runs between repair buffers) and took five more detailed routes, over two
-# hours, to clear them; a repair here costs one incremental global route.
-# The detailed route stage checks again on the real wires.
-repair_antennas $antenna_diode_cell -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
-check_placement -verbose
+# Antennas are repaired after detailed routing (flow/detail_route.tcl). A
+# repair here, on the global routes, failed in run groute-2: 63 of its 1,795
+# diodes belonged beside gates in the channel regions, which are exclusive,
+# and a diode joins no group, so the legalizer found no place (DPL-0036).
 
 # reports
 estimate_parasitics -global_routing
