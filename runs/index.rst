@@ -59,3 +59,23 @@ otherwise.
      -
      - 2,261,892 after the tree
      - First clock trees and global route
+   * - ``groute-d50``
+     - after 74d07a3, not committed (place density 0.50)
+     - global route, stopped in antenna repair
+     - -5.37 (ch0, after repair)
+     -
+     -
+     - 216
+     -
+     -
+     - Second placement, clock trees and global route
+   * - ``groute-2``
+     - e07527e
+     - global route, stopped in antenna repair (DPL-0036)
+     - -1.224 (ch0, after repair)
+     - -7.0
+     - +0.227 after the tree
+     - 62
+     -
+     -
+     - Second placement, clock trees and global route

@@ -16,12 +16,14 @@ sky130hd with seven SRAMs.
 The picture is the placed design of run `place-1` (`scripts/placement_picture.py`).
 
 The design is not signed off. The figures below come from commit
-0711c7f (RTL, flow and placement), 6ded07a (CI run) and 139e139 (clock trees and global route). RTL freeze has not been declared.
+0711c7f (RTL, flow and placement), 6ded07a (CI run), 139e139 (first clock
+trees and global route) and e07527e (second placement, clock trees and
+global route). RTL freeze has not been declared.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| channel clocks | 12.048 ns at ss, 0.362 ns setup uncertainty | +0.184 ns (ch0), +0.382 ns (ch1) after placement with ideal clocks; -1.952 ns (ch0), -0.852 ns (ch1) after global route | `place-1`, `cts-1` |
-| core clock | 13.333 ns at ss, 0.400 ns setup uncertainty | +1.124 ns after placement with ideal clocks; -0.166 ns after global route | `place-1`, `cts-1` |
+| channel clocks | 12.048 ns at ss, 0.362 ns setup uncertainty | +0.510 ns (ch0), +0.071 ns (ch1) after placement with ideal clocks; +0.362 ns (ch0), -0.005 ns (ch1) after the tree; -1.224 ns (worst of all clocks, on ch0) after global route and repair | `groute-2` |
+| core clock | 13.333 ns at ss, 0.400 ns setup uncertainty | +0.609 ns after placement with ideal clocks; +0.379 ns after the tree; -0.637 ns after global route before repair | `groute-2` |
 | throughput | 1000 per mille on both channels | 1000 | bench `test=workload` |
 | rewrite latency | at most 12 core cycles | 7 | bench, largest over all runs |
 | stop-restart | 6 stops per channel clock within 45,000 cycles, grades bit-exact | passes, two seeds | bench `test=stop_restart` |
@@ -45,17 +47,21 @@ with positive setup and hold slack at ss and ff on ideal clocks, and the
 floorplan and scan check, the four-state check, the scan shift check and
 the early sign-off pass in CI.
 
-Open: setup at ss misses after global route (run `cts-1`), on `scan_en`
-paths that the functional SDC times as crossings and on the
-add-compare-select difference path in the congested east side of the
-channel 0 region. Detailed routing, GDS, the hand-off views and a whole
-sign-off run have not been completed, so the block is not signed off, and
-RTL freeze has not been declared. The cell count
+Open: setup at ss misses after global route and repair by 1.224 ns on 20
+endpoints (run `groute-2`), on the add-compare-select path into the
+survivor's difference copies in channel 0. The `scan_en` paths that the
+functional SDC timed as crossings in run `cts-1` are no longer timed by the
+flow. Detailed routing, GDS, the hand-off views and a whole sign-off run
+have not been completed, so the block is not signed off, and RTL freeze has
+not been declared. The cell count
 is 1,188 short of the planned 36,000 at the largest window, and is reported
 rather than padded. The locked limits state a planned size of 72,000 cells,
 twice the specification's figure. The second stages of the three reset
 synchronizers that `rst_n` clears have no removal check, because `rst_n` has
-no clock. Each of these is a row of `signoff/pending`.
+no clock. Each of these is a row of `signoff/pending`. The clock-domain
+crossings are listed in the sign-off configuration, and the sign-off
+`crossings` check passed 8 of 8 items on the global-route database of run
+`cts-1`.
 
 ## Documents
 
