@@ -26,9 +26,9 @@ module scan_shift_tb;
   int               cycles;
   int               failed_chains;
 
-  // The netlist keeps every port bit as its own escaped name. Functional
-  // inputs wider than one bit stay open, because in shift mode every scan
-  // flip-flop takes its scan input and their value cannot reach a chain.
+  // The netlist keeps the RTL's bus ports. Functional inputs wider than one
+  // bit stay open, because in shift mode every scan flip-flop takes its scan
+  // input and their value cannot reach a chain.
   regent_sova dut (
     .ch0_clk       (1'b0),
     .ch0_cw_start  (1'b0),
@@ -44,22 +44,8 @@ module scan_shift_tb;
     .scan_clk      (scan_clk),
     .scan_en       (scan_en),
     .test_mode     (test_mode),
-    .\scan_in[0]   (scan_in[0]),
-    .\scan_in[1]   (scan_in[1]),
-    .\scan_in[2]   (scan_in[2]),
-    .\scan_in[3]   (scan_in[3]),
-    .\scan_in[4]   (scan_in[4]),
-    .\scan_in[5]   (scan_in[5]),
-    .\scan_in[6]   (scan_in[6]),
-    .\scan_in[7]   (scan_in[7]),
-    .\scan_out[0]  (scan_out[0]),
-    .\scan_out[1]  (scan_out[1]),
-    .\scan_out[2]  (scan_out[2]),
-    .\scan_out[3]  (scan_out[3]),
-    .\scan_out[4]  (scan_out[4]),
-    .\scan_out[5]  (scan_out[5]),
-    .\scan_out[6]  (scan_out[6]),
-    .\scan_out[7]  (scan_out[7])
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
   );
 
   always #20 scan_clk = ~scan_clk;
