@@ -103,3 +103,36 @@ difference copies: about 10 ns of logic at ss in a 12.048 ns period, and a
 long wire to the copies, which sit beside the reliability registers that
 read them. Placement estimates it positive (+0.510 ns); the global routes
 lengthen it. Not fixed in these runs.
+
+Run ``groute-3``: antenna repair back after detailed routing
+------------------------------------------------------------
+
+Commit 05cd895, ``make route`` on the tree database of ``groute-2`` (the
+same placement and tree, since only the global route stage changed). The
+global route and its repair are the same as in ``groute-2`` up to the
+antenna repair, which this run leaves to detailed routing. After the
+repair's incremental global route, at ss:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - setup WNS (ns)
+     - TNS (ns)
+     - failing endpoints
+   * - ch0_clk
+     - -2.045
+     - -14.706
+     - 22
+   * - ch1_clk
+     - +0.063
+     - 0
+     - 0
+   * - core_clk
+     - +0.014
+     - 0
+     - 0
+
+Hold is +0.244 ns at ss and +0.061 ns at ff; setup at ff is above +4.4 ns.
+Detailed routing started on this database; it had not finished when this
+record was written.

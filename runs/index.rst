@@ -79,3 +79,13 @@ otherwise.
      -
      -
      - Second placement, clock trees and global route
+   * - ``groute-3``
+     - 05cd895
+     - global route; detailed route started
+     - -2.045 (ch0)
+     - -14.706 (ch0)
+     - +0.244
+     - 62 before repair
+     -
+     -
+     - Second placement, clock trees and global route

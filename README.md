@@ -18,12 +18,13 @@ The picture is the placed design of run `place-1` (`scripts/placement_picture.py
 The design is not signed off. The figures below come from commit
 0711c7f (RTL, flow and placement), 6ded07a (CI run), 139e139 (first clock
 trees and global route) and e07527e (second placement, clock trees and
-global route). RTL freeze has not been declared.
+global route) and 05cd895 (global route with antenna repair after detailed
+routing). RTL freeze has not been declared.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| channel clocks | 12.048 ns at ss, 0.362 ns setup uncertainty | +0.510 ns (ch0), +0.071 ns (ch1) after placement with ideal clocks; +0.362 ns (ch0), -0.005 ns (ch1) after the tree; -1.224 ns (worst of all clocks, on ch0) after global route and repair | `groute-2` |
-| core clock | 13.333 ns at ss, 0.400 ns setup uncertainty | +0.609 ns after placement with ideal clocks; +0.379 ns after the tree; -0.637 ns after global route before repair | `groute-2` |
+| channel clocks | 12.048 ns at ss, 0.362 ns setup uncertainty | +0.510 ns (ch0), +0.071 ns (ch1) after placement with ideal clocks; +0.362 ns (ch0), -0.005 ns (ch1) after the tree; -2.045 ns (ch0, 22 endpoints), +0.063 ns (ch1) after global route and repair | `groute-2`, `groute-3` |
+| core clock | 13.333 ns at ss, 0.400 ns setup uncertainty | +0.609 ns after placement with ideal clocks; +0.379 ns after the tree; +0.014 ns after global route and repair | `groute-2`, `groute-3` |
 | throughput | 1000 per mille on both channels | 1000 | bench `test=workload` |
 | rewrite latency | at most 12 core cycles | 7 | bench, largest over all runs |
 | stop-restart | 6 stops per channel clock within 45,000 cycles, grades bit-exact | passes, two seeds | bench `test=stop_restart` |
@@ -47,8 +48,8 @@ with positive setup and hold slack at ss and ff on ideal clocks, and the
 floorplan and scan check, the four-state check, the scan shift check and
 the early sign-off pass in CI.
 
-Open: setup at ss misses after global route and repair by 1.224 ns on 20
-endpoints (run `groute-2`), on the add-compare-select path into the
+Open: setup at ss misses after global route and repair by 2.045 ns on 22
+endpoints (run `groute-3`), on the add-compare-select path into the
 survivor's difference copies in channel 0. The `scan_en` paths that the
 functional SDC timed as crossings in run `cts-1` are no longer timed by the
 flow. Detailed routing, GDS, the hand-off views and a whole sign-off run
