@@ -384,18 +384,19 @@ each SRAM on top of the clock-pin energy that its Liberty view charges.
 Sizes and margins
 -----------------
 
-The first synthesis at a window of 24 gives 370,487 um2 of standard cells
-(34,812 cells). With 1,710,292 um2 of SRAM, 46% over the core less the
-keep-out gives a core of 4.847 mm2, which at 1.2:1 is 2,414.54 x
-2,007.36 um, snapped to the site and row grid. The die adds a margin of
-about 10 um on each side (2,434.78 x 2,029.12 um). The keep-out is then
-493 um wide (a fifth of the die width, rounded to sites) and 680 um tall.
+The synthesis of the frozen RTL at a window of 24 gives 381,272 um2 of
+standard cells (36,471 cells; run ``route-1``). With 1,710,292 um2 of SRAM,
+46% over the core less the keep-out gives a core of 4.873 mm2, which at 1.2:1
+is 2,420.98 x 2,012.80 um, snapped to the site and row grid. The die adds a
+margin of about 10 um on each side (2,441.22 x 2,034.56 um). The keep-out is
+then 494.50 um wide (a fifth of the die width, rounded to sites) and 682.72
+um tall.
 
 The three SRAM rows take 417, 398 and 417 um of height, which leaves about
 775 um for the two core bands and the edge channels. Row B is 1,559 um long
-(three macros and two 60 um gaps) and ends 60 um from the east edge, so its
-west end lies about 795 um from the west edge, clear of the channel regions
-(493 um wide).
+(three macros and two 60 um gaps) and ends 60 um from the core's east edge,
+so its west end lies about 810 um from the west edge, clear of the channel
+regions (494.50 um wide).
 
 .. list-table::
    :header-rows: 1
@@ -424,7 +425,11 @@ west end lies about 795 um from the west edge, clear of the channel regions
 
 The add-compare-select step is the deepest channel path: a 10-bit add with
 a carry tree, the four-term compare, the magnitude and its saturation, about
-7.7 ns of logic at ss before wires (run ``channel-trial``). Every port is
+7.7 ns of logic at ss before wires (run ``channel-trial``). The magnitude
+takes the reverse difference from a second four-term sum beside the compare,
+not from a negation after it, because the path to the difference registers
+missed setup at ss by 2.045 ns after global route with the negation in line
+(run ``groute-3``). Every port is
 registered inside the block, so the port budgets hold little more than one
 register and a buffer.
 

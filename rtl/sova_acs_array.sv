@@ -78,8 +78,11 @@ module sova_acs_array (
     assign decision[state] = compare[9];
     assign next_path_metric[state] = compare[9] ? candidate1 : candidate0;
 
-    // saturate |c0 - c1| / 4 at 15
-    assign reverse = fast_add(~compare, 10'd0, 1'b1);
+    // saturate |c0 - c1| / 4 at 15. The reverse difference c0 - c1 is
+    // summed beside the compare rather than negated after it, which takes
+    // a 10-bit carry tree off the path to the difference registers: that
+    // path was the worst at the slow corner after global route.
+    assign reverse = sum_difference(path_metric[P0], metric0, path_metric[P1], metric1);
     assign magnitude = compare[9] ? reverse : compare;
     assign quarter = 8'(magnitude >> 2);
     assign difference[state] = (quarter > 8'd15) ? 4'd15 : quarter[3:0];
