@@ -13,6 +13,9 @@ file mkdir $output_dir
 foreach corner $corners {
   extract_parasitics -ext_model_file $extraction_rules($corner)
   write_spef $output_dir/$corner.spef
+  if {![file exists $output_dir/$corner.spef]} {
+    error "extraction wrote no parasitics for $corner"
+  }
   read_spef -corner $corner $output_dir/$corner.spef
   puts "extracted $corner with [file tail $extraction_rules($corner)]"
 }

@@ -7,10 +7,11 @@ set output_dir $build_dir/final
 file mkdir $output_dir
 set block [ord::get_db_block]
 
-# Fill every free site, decap first. Their only metal is the met1 rails
-# that every cell shares, so they can go in after routing.
-filler_placement -prefix DECAP_ $decap_cells
-filler_placement -prefix FILL_ $fill_cells
+# Fill every free site with decap and fill cells in one pass. Their only
+# metal is the met1 rails that every cell shares, so they can go in after
+# routing. A pass of decap cells alone stopped on gaps that only the
+# narrower fill cells close (DPL-0002).
+filler_placement -prefix FILL_ [concat $decap_cells $fill_cells]
 check_placement -verbose
 
 # connect the supplies of the new cells

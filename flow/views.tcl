@@ -14,5 +14,8 @@ puts "wrote $views_dir/$design_name.lef and $design_name.v"
 foreach corner {ss tt ff} {
   extract_parasitics -ext_model_file $extraction_rules($corner)
   write_spef $views_dir/${design_name}_$corner.spef
+  if {![file exists $views_dir/${design_name}_$corner.spef]} {
+    error "extraction wrote no parasitics for $corner"
+  }
   puts "wrote $views_dir/${design_name}_$corner.spef"
 }
