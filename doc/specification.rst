@@ -385,7 +385,7 @@ Sizes and margins
 -----------------
 
 The synthesis of the frozen RTL at a window of 24 gives 381,272 um2 of
-standard cells (36,471 cells; run ``route-1``). With 1,710,292 um2 of SRAM,
+standard cells (36,471 cells; run ``groute-4``). With 1,710,292 um2 of SRAM,
 46% over the core less the keep-out gives a core of 4.873 mm2, which at 1.2:1
 is 2,420.98 x 2,012.80 um, snapped to the site and row grid. The die adds a
 margin of about 10 um on each side (2,441.22 x 2,034.56 um). The keep-out is
@@ -396,7 +396,12 @@ The three SRAM rows take 417, 398 and 417 um of height, which leaves about
 775 um for the two core bands and the edge channels. Row B is 1,559 um long
 (three macros and two 60 um gaps) and ends 60 um from the core's east edge,
 so its west end lies about 810 um from the west edge, clear of the channel
-regions (494.50 um wide).
+regions (494.50 um wide). Row A starts level with row B, so that the ch0
+region, like the ch1 region, faces about 316 um of open band to its east,
+through which its nets reach the core; row C starts 60 um east of the
+keep-out. The decoder and report pins sit on the north edge in the band
+east of row A, at 2.30 um (five met2 tracks) where that band is narrower
+than the group at the core's 4.60 um pitch.
 
 .. list-table::
    :header-rows: 1

@@ -160,18 +160,22 @@ if {[llength $srams] != [llength [concat $row_insts(A) $row_insts(B) $row_insts(
   error "[llength $srams] SRAMs in the netlist, but the rows hold a different number"
 }
 
-# Rows A and C start one channel east of the regions and the keep-out. Row
-# B ends one channel short of the east edge, so that the rewrite queue lies
-# next to the rw_* pins, and sits midway between the others.
+# Row C starts one channel east of the keep-out. Row B ends one channel
+# short of the east edge, so that the rewrite queue lies next to the rw_*
+# pins, and sits midway between the others. Row A starts level with row B,
+# so that the ch0 region faces the same open band east of it as the ch1
+# region does: with row A one channel east of the region, the nets that
+# leave ch0 for the core all turned south through that channel, and the
+# global route overflowed along the region's east edge.
 set rows_left [expr {$region_right + $macro_spacing}]
 set row_bottom(C) [expr {$core_bottom + [snap_up $macro_edge_channel $row_height]}]
 set row_bottom(A) [expr {$core_bottom + [snap_down [expr {$core_top - $macro_edge_channel - $row_height_um(A) - $core_bottom}] $row_height]}]
 set middle [expr {($row_bottom(A) + $row_bottom(C) + $row_height_um(C) - $row_height_um(B)) / 2.0}]
 set row_bottom(B) [expr {$core_bottom + [snap [expr {$middle - $core_bottom}] $row_height]}]
-place_row $row_insts(A) $row_orient(A) $rows_left $row_bottom(A)
+set row_b_left [snap_down [expr {$core_right - $macro_edge_channel - $row_width(B) - [llength $row_insts(B)] * $site_width}] $site_width]
+place_row $row_insts(A) $row_orient(A) $row_b_left $row_bottom(A)
 place_row $row_insts(C) $row_orient(C) $rows_left $row_bottom(C)
-set row_b_left [expr {$core_right - $macro_edge_channel - $row_width(B) - [llength $row_insts(B)] * $site_width}]
-place_row $row_insts(B) $row_orient(B) [snap_down $row_b_left $site_width] $row_bottom(B)
+place_row $row_insts(B) $row_orient(B) $row_b_left $row_bottom(B)
 
 # cut rows under the macros and insert well taps
 tapcell -distance $tap_distance -tapcell_master $tap_cell -halo_width_x $macro_halo -halo_width_y $macro_halo
@@ -381,10 +385,15 @@ foreach channel {0 1} {
   place_edge_pins [lreverse $names] west $pin_layer_horizontal [expr {($bottom + $top) / 2.0}] $channel_pin_pitch
 }
 
-# Decoder links and core_clk on the north edge, east of row A.
+# Decoder links and core_clk on the north edge, east of row A. Where the
+# band east of row A is narrower than the group at the core pitch, the pitch
+# shrinks to what fits, in whole met2 tracks.
 set row_a_right [microns [[[lindex $row_insts(A) end] getBBox] xMax]]
 set north_names [concat [bus hd_data 32] [bus hd_tag 10] hd_valid hd_ready core_clk [bus rpt_data 32] [bus rpt_type 2] rpt_valid rpt_ready]
-place_edge_pins $north_names north $pin_layer_vertical [expr {($row_a_right + $core_right) / 2.0}] $core_pin_pitch
+set north_room [expr {$core_right - $row_a_right - 2.0 * $site_width}]
+set north_pitch [expr {min($core_pin_pitch, [snap_down [expr {$north_room / ([llength $north_names] - 1)}] $site_width])}]
+puts [format "north pins at a pitch of %.2f um" $north_pitch]
+place_edge_pins $north_names north $pin_layer_vertical [expr {($row_a_right + $core_right) / 2.0}] $north_pitch
 
 # Rewrite requests on the east edge, level with the rewrite queue.
 set queue [lindex $row_insts(B) end]
