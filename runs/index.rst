@@ -89,3 +89,43 @@ otherwise.
      -
      -
      - Second placement, clock trees and global route
+   * - ``groute-4``
+     - bb14ef8, f211755
+     - global route; detailed route stopped in its first pass
+     - -25.309 (ch0)
+     - -980.507 (ch0)
+     - +0.306
+     - 248
+     -
+     - 2,306,123 after global route
+     - Frozen RTL: global route, detailed route and sign-off
+   * - ``route-1``
+     - 821add6
+     - global route; detailed route running at this record
+     - -3.851 (ch1)
+     - -197.078 (ch1)
+     - +0.336
+     - 371
+     -
+     - 2,302,685 after global route
+     - Frozen RTL: global route, detailed route and sign-off
+   * - ``groute-5``
+     - 821add6 with routability-driven global placement, not committed
+     - global route
+     - -6.287 (ch0)
+     - -200.088 (ch0)
+     - +0.270
+     - 850
+     -
+     -
+     - Frozen RTL: global route, detailed route and sign-off
+   * - ``groute-6``
+     - 821add6 with two sites of padding in global placement, not committed
+     - global route
+     - -7.625 (ch1)
+     - -451.365 (ch0)
+     - +0.240
+     - 1,202
+     -
+     -
+     - Frozen RTL: global route, detailed route and sign-off

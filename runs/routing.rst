@@ -1,0 +1,128 @@
+Frozen RTL: global route, detailed route and sign-off
+=====================================================
+
+Runs on the RTL whose magnitude sums the reverse metric difference beside
+the compare (commit bb14ef8), each ``make`` from synthesis on one checkpoint
+chain with the flow's 6 threads (8 in detailed routing). Synthesis gives
+36,471 cells and 381,272 um2 of standard cells, and the floorplan sets the
+die to 2,441.22 x 2,034.56 um.
+
+Run ``groute-4``: the floorplan of ``groute-3``
+-----------------------------------------------
+
+Commits bb14ef8 and f211755, ``make route``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage, ss
+     - ch0_clk
+     - ch1_clk
+     - core_clk
+     - hold
+   * - detailed placement, ideal clocks
+     - -0.005 (3 endpoints)
+     - +0.076
+     - +1.384
+     - +0.285 (ff +0.089)
+   * - after the tree and repair
+     - +0.045
+     - +0.073
+     - +1.174
+     - +0.293 (ff +0.050)
+   * - global route, before repair
+     - -19.496 (331 endpoints)
+     - -2.891 (72)
+     - +0.399
+     - +0.275
+   * - global route, after repair
+     - -25.309 (187, TNS -980.5)
+     - -0.465 (21)
+     - +0.404
+     - +0.306 (ff +0.052)
+
+Global route (20 min 55 s) left 248 overflows: 36 on met1, 100 on met2, 99
+on met3 and 13 on met4, at 21.5% use overall. Of the 213 congested GCells,
+64 lie in the column at x = 483 to 490 um, the last GCell inside the east
+edge of the channel regions, and most of them are horizontal. The
+branch-metric units (80% of their cells between x = 426 and 484 um, in channel 0) and the
+crossing FIFOs sit against that edge, and the level data from the core
+(``ch0_level_data``, ``ch1_level_data``) and the FIFO data to the core cross
+it. North of that column, row A stood 60 um east of the ch0 region, and the
+vertical overflows at x = 500 to 600 um, y = 1,500 to 1,600 um lie in that
+channel.
+
+The worst path after repair, from ``u_ch0.u_branch_metric.metric[108]`` to
+``u_ch0.u_survivor.difference_copy[29]``, holds 5.6 ns of logic and 22
+buffers that the repair strung along one net: the global route of the net
+from ``u_ch0.u_acs_array.cell_4947`` (395, 2,002 um) to the difference copy
+near (507, 1,999 um) went south to y = 1,238 um, east to x = 1,281 um and
+back along the north edge, about 3 mm round row A, to avoid the congested
+column. Detailed routing was stopped in its first pass, since a 25 ns miss
+is not worth routing.
+
+Three changes, judged at global route
+-------------------------------------
+
+Each of the three runs below changes one thing that the congestion map of
+``groute-4`` points at, on the RTL and flow of ``groute-4``. Each started
+from synthesis in a build folder of its own.
+
+- ``route-1``: row A starts level with row B's west end (810.06 um) instead
+  of 60 um east of the ch0 region (554.76 um), so that ch0 faces the same
+  316 um of open band east of it that ch1 faces. The north pins keep to the
+  band east of row A, which is now 195 um wide, at a pitch of 2.30 um
+  instead of 4.60 um. Committed (``flow/floorplan.tcl``).
+- ``groute-5``: the floorplan of ``route-1`` and routability-driven global
+  placement. Not committed.
+- ``groute-6``: the floorplan of ``route-1`` and a padding of two sites on
+  each side of every cell in global placement, which takes each channel
+  region from 40.0% to 57.6% of its area, near the place density of 0.60,
+  so that the channel logic spreads over the whole region instead of
+  packing against its east edge. Not committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage, ss
+     - ``route-1``
+     - ``groute-5``
+     - ``groute-6``
+   * - detailed placement: ch0, ch1, core, hold
+     - +0.067, +0.325, +1.246, +0.248
+     - +0.122, +0.107, +1.214, +0.310
+     - -0.007, +0.071, +1.339, +0.261
+   * - after the tree: ch0, ch1, core, hold
+     - +0.027, +0.201, +1.066, +0.329
+     - +0.056, +0.095, +1.222, +0.236
+     - +0.050, +0.054, +1.039, +0.220
+   * - global route overflow (met1, met2, met3, met4)
+     - 371 (33, 64, 268, 6)
+     - 850 (93, 83, 655, 19)
+     - 1,202 (202, 85, 907, 8)
+   * - global route, before repair: ch0, ch1, core
+     - -6.703, -5.105, +0.133
+     - -4.865, -4.150, +0.506
+     - -6.243, -4.243, +0.494
+   * - global route, after repair: ch0, ch1, core
+     - -2.065 (91 endpoints), -3.851 (163), -1.162 (1)
+     - -6.287 (175), -1.360 (97), -0.500 (2)
+     - -7.278 (234), -7.625 (214), -2.680 (3)
+
+In ``route-1``, 62 of the 329 congested GCells lie in the column at x = 483
+to 490 um below y = 682 um, inside the keep-out, with a capacity of 0 and a
+use of 1: FIFO data of ch1 and the ch0 start count, on their way from the
+channel regions to the core, cut the keep-out's north-east corner. The
+keep-out's edge lies in the middle of a GCell. Routability-driven placement
+inflated the cells by 0.01% only, and the padding spread the wires: both
+raised the overflow, mostly on met3. ``route-1`` has the fewest overflows
+and the best ch0 slack after repair, and went on to detailed routing.
+
+Detailed route of ``route-1``
+-----------------------------
+
+``make route`` on the global-route database of ``route-1``, 8 threads. The
+first pass left 54,892 violations, and the optimization passes brought them
+to 1,156 after the 14th, at about 4 to 5 minutes a pass. The clock trees of
+this run, read by ``scripts/clock_tree.tcl`` on its tree database, are in
+``runs/route-1/clock_tree.txt``.

@@ -15,23 +15,26 @@ sky130hd with seven SRAMs.
 
 The picture is the placed design of run `place-1` (`scripts/placement_picture.py`).
 
-The design is not signed off. The figures below come from commit
-0711c7f (RTL, flow and placement), 6ded07a (CI run), 139e139 (first clock
-trees and global route) and e07527e (second placement, clock trees and
-global route) and 05cd895 (global route with antenna repair after detailed
-routing). RTL freeze has not been declared.
+The design is not signed off. RTL freeze is declared at commit bb14ef8:
+after it, an RTL change needs a reason from a report, a review or a failing
+test. The frozen RTL synthesizes to 36,471 cells and 381,272 um2 of
+standard cells (2,091,563 um2 with the SRAMs), and the plan's 46% starting
+utilization at 1.2:1 gives a die of 2,441.22 x 2,034.56 um (run
+`route-1`). Figures of earlier runs, on the RTL before the freeze, name
+their runs in `runs/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| channel clocks | 12.048 ns at ss, 0.362 ns setup uncertainty | +0.510 ns (ch0), +0.071 ns (ch1) after placement with ideal clocks; +0.362 ns (ch0), -0.005 ns (ch1) after the tree; -2.045 ns (ch0, 22 endpoints), +0.063 ns (ch1) after global route and repair | `groute-2`, `groute-3` |
-| core clock | 13.333 ns at ss, 0.400 ns setup uncertainty | +0.609 ns after placement with ideal clocks; +0.379 ns after the tree; +0.014 ns after global route and repair | `groute-2`, `groute-3` |
+| channel clocks | 12.048 ns at ss, 0.362 ns setup uncertainty | +0.067 ns (ch0), +0.325 ns (ch1) after placement with ideal clocks; +0.027 ns (ch0), +0.201 ns (ch1) after the tree; -2.065 ns (ch0, 91 endpoints), -3.851 ns (ch1, 163 endpoints) after global route and repair | `route-1` |
+| core clock | 13.333 ns at ss, 0.400 ns setup uncertainty | +1.246 ns after placement; +1.066 ns after the tree; -1.162 ns (1 endpoint) after global route and repair | `route-1` |
+| hold | 0.05 ns uncertainty, ss and ff | +0.336 ns at ss, +0.059 ns at ff after global route | `route-1` |
 | throughput | 1000 per mille on both channels | 1000 | bench `test=workload` |
 | rewrite latency | at most 12 core cycles | 7 | bench, largest over all runs |
 | stop-restart | 6 stops per channel clock within 45,000 cycles, grades bit-exact | passes, two seeds | bench `test=stop_restart` |
-| cells | about 36,000 | 34,812 (window 24, the largest) | `synth-windows` |
-| starting utilization | 46% at 1.2:1 | 46.00%, die 2,434.78 x 2,029.12 um | `place-1` |
-| skew and insertion | 0.5 / 3.5 ns channel, 0.7 / 4.0 ns core | ss: ch0 0.156 / 2.023 ns, ch1 0.224 / 2.083 ns, core 0.662 / 3.550 ns (wires estimated from placement) | `cts-1` |
-| recovery and removal | every reset endpoint, both corners | positive on every checked endpoint (worst removal +0.057 ns at ff); three `rst_n` second stages unchecked | `cts-1` |
+| cells | about 36,000 | 36,471 after synthesis | `route-1` |
+| starting utilization | 46% at 1.2:1 | 45.99%, die 2,441.22 x 2,034.56 um | `route-1` |
+| skew and insertion | 0.5 / 3.5 ns channel, 0.7 / 4.0 ns core | ss: ch0 0.186 / 2.028 ns, ch1 0.230 / 2.097 ns, core 0.654 / 3.663 ns (wires estimated from placement) | `route-1` |
+| recovery and removal | every reset endpoint, both corners | positive on every checked endpoint (worst removal +0.099 ns at ff); three `rst_n` second stages unchecked | `route-1` |
 | static IR drop | 3% per rail | not measured yet |  |
 | port budgets | inputs 4.8 / 6.7 ns, outputs 6.0 / 7.3 ns | in the SDC of both modes | `place-1` early sign-off |
 
@@ -41,28 +44,29 @@ Runs and their records are in `runs/` (Runs). What is still open stands in
 ## Status
 
 Closed: the specification and interface description, the reference model,
-the RTL, and the testbench, whose twelve runs pass on the RTL (sign-off
-`bench`, `coverage` with 100% of lines and 99.6% of branches, and `mutants`
-with 28 of 30 and 19 of 20 caught). The flow reaches detailed placement
-with positive setup and hold slack at ss and ff on ideal clocks, and the
-floorplan and scan check, the four-state check, the scan shift check and
-the early sign-off pass in CI.
+the RTL, and the testbench, whose twelve runs pass on the frozen RTL
+(sign-off `bench`, `coverage` with 100% of lines and 99.6% of branches, and
+`mutants` with 28 of 30 and 19 of 20 caught, in the CI run of commit
+821add6). The flow builds the database stage by stage from synthesis to
+GDS and the hand-off views; its finishing stages (fill, stream, LEF, SDC of
+both modes, timing models) ran on a placed database. The floorplan and scan
+check, the four-state check, the scan shift check and the early sign-off
+pass in CI.
 
-Open: setup at ss misses after global route and repair by 2.045 ns on 22
-endpoints (run `groute-3`), on the add-compare-select path into the
-survivor's difference copies in channel 0. The `scan_en` paths that the
-functional SDC timed as crossings in run `cts-1` are no longer timed by the
-flow. Detailed routing, GDS, the hand-off views and a whole sign-off run
-have not been completed, so the block is not signed off, and RTL freeze has
-not been declared. The cell count
-is 1,188 short of the planned 36,000 at the largest window, and is reported
-rather than padded. The locked limits state a planned size of 72,000 cells,
-twice the specification's figure. The second stages of the three reset
+Open: setup at ss after global route and repair, on both channels' paths
+from the path metrics to the survivor's difference copies and on one core
+path (run `route-1`). Global route leaves 371 overflows, mostly along the
+east edge of the channel regions, and detours some channel nets by
+millimetres, which the repair turns into chains of buffers. Three changes
+to the floorplan and placement were tried at global route (runs `route-1`,
+`groute-5`, `groute-6` in `runs/`); the first, which moves row A east, is
+kept. Detailed routing of `route-1` was still running at the time of this
+record, so no whole sign-off run of a routed database has been made, and
+the layout, decks, power, drop, extracted timing and gate-level checks have
+no result. The locked limits state a planned size of 72,000 cells, twice
+the specification's figure. The second stages of the three reset
 synchronizers that `rst_n` clears have no removal check, because `rst_n` has
-no clock. Each of these is a row of `signoff/pending`. The clock-domain
-crossings are listed in the sign-off configuration, and the sign-off
-`crossings` check passed 8 of 8 items on the global-route database of run
-`cts-1`.
+no clock. Each of these is a row of `signoff/pending`.
 
 ## Documents
 
@@ -87,6 +91,10 @@ and its SRAM macros. Only SIGNOFF PASS from `signoff` counts as signed off.
 |---|---|
 | `make ci` | the test command: sign-off of the sources (lock, design, bench, coverage, mutants), the four-state reset check, the flow through global placement with the floorplan and scan check, the scan shift check and the early sign-off |
 | `make place` | synthesis through detailed placement, one checkpoint per stage under `build/regent_sova` |
+| `make route` | on through the clock trees, global route and detailed route with antenna repair |
+| `make finish` | on through the routed-timing repair, fill and the GDS |
+| `make views` | the hand-off views under `build/regent_sova/views`: GDS, LEF, Liberty at ss, tt and ff, netlist, SPEF and the SDC of both modes |
+| `make picture` | a picture of the GDS |
 | `make signoff` | the whole flow to GDS, the views, the sign-off command and the project's own checks |
 | `make synth-trials` | synthesis at windows 12, 16 and 24 |
 
