@@ -126,3 +126,14 @@ first pass left 54,892 violations, and the optimization passes brought them
 to 1,156 after the 14th, at about 4 to 5 minutes a pass. The clock trees of
 this run, read by ``scripts/clock_tree.tcl`` on its tree database, are in
 ``runs/route-1/clock_tree.txt``.
+
+The same database of ``route-1`` after global route and repair, timed in a
+separate session with wires estimated from placement instead of from the
+global routes, meets setup at ss: ch0 +0.753 ns, ch1 +0.724 ns, core
++0.869 ns (worst paths to ``u_ch0.u_survivor.difference_copy[2]``,
+``u_ch1.u_survivor.difference_copy[5]`` and
+``u_core.u_buffer_manager0.entry_data[17]``). The misses after global route
+therefore come from the routes' length, not from the logic or the
+placement: the detours that global route takes round its overflowed GCells.
+The detailed router follows the global route's guides, so the detours stay
+unless global route finds shorter ones.
