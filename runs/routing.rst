@@ -122,8 +122,20 @@ Detailed route of ``route-1``
 -----------------------------
 
 ``make route`` on the global-route database of ``route-1``, 8 threads. The
-first pass left 54,892 violations, and the optimization passes brought them
-to 1,156 after the 14th, at about 4 to 5 minutes a pass. The clock trees of
+first pass (5 min 40 s) left 54,892 violations. The optimization passes, of
+4 to 6 minutes each at about 2.3 threads' worth of processor time, brought
+them to 1,156 after the 14th, 323 after the 24th, back up to 351 and then
+down to 189 after the 28th:
+
+54,892, 33,563, 31,619, 15,841, 9,970, 7,537, 6,181, 5,454, 4,614, 3,814,
+2,532, 2,110, 1,548, 1,229, 1,156, 1,135, 1,073, 2,219, 688, 553, 478, 378,
+334, 333, 323, 351, 268, 231, 189.
+
+The run was stopped there, about 2 h 50 min after it started and well short
+of the router's default of 64 passes, with no route checkpoint written, so the antenna repair, fill, GDS, views and the whole sign-off run
+of this database were not reached. The flow now ends the first detailed
+route after 30 passes (``flow/detail_route.tcl``), so that a route that
+stalls still writes its checkpoint and its violation report. The clock trees of
 this run, read by ``scripts/clock_tree.tcl`` on its tree database, are in
 ``runs/route-1/clock_tree.txt``.
 
@@ -137,3 +149,16 @@ therefore come from the routes' length, not from the logic or the
 placement: the detours that global route takes round its overflowed GCells.
 The detailed router follows the global route's guides, so the detours stay
 unless global route finds shorter ones.
+
+Sign-off checks on the global-route database
+--------------------------------------------
+
+``signoff run`` with a copy of the configuration pointed at the
+global-route database of ``route-1`` (not committed), ``--only
+equiv,gatesim,structure,crossings,placement,macros,grid,power,ir``: equiv
+(6 of 6), gatesim (24 of 24), structure (6 of 6), crossings (8 of 8),
+placement (4 of 4) and macros (11 of 11) passed. grid failed on 40,288
+supply pins of cells added after the grid, which the finishing stage's
+``global_connect`` ties and which this database had not been through; power
+and ir stopped because the database has no routed wires to extract. This is
+no sign-off run.

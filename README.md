@@ -60,10 +60,12 @@ east edge of the channel regions, and detours some channel nets by
 millimetres, which the repair turns into chains of buffers. Three changes
 to the floorplan and placement were tried at global route (runs `route-1`,
 `groute-5`, `groute-6` in `runs/`); the first, which moves row A east, is
-kept. Detailed routing of `route-1` was still running at the time of this
-record, so no whole sign-off run of a routed database has been made, and
-the layout, decks, power, drop, extracted timing and gate-level checks have
-no result. The locked limits state a planned size of 72,000 cells, twice
+kept. Detailed routing of `route-1` was stopped after 28 optimization passes
+with 189 violations left and no checkpoint written, so no whole sign-off run
+of a routed database has been made, and the routing, antenna, decks, power,
+drop and extracted timing checks have no result. On the global-route
+database, equivalence, gate-level simulation, crossings, structure,
+placement and macros pass (`runs/routing.rst`). The locked limits state a planned size of 72,000 cells, twice
 the specification's figure. The second stages of the three reset
 synchronizers that `rst_n` clears have no removal check, because `rst_n` has
 no clock. Each of these is a row of `signoff/pending`.
