@@ -17,18 +17,24 @@ foreach corner $corners {
 }
 report_timing_summary $output_dir/timing_before.txt
 
-# Repair only when hold or a slew or capacitance limit fails. The setup
-# misses left at this point are scan_en paths across the die, which a
-# repair on the routed database can't close.
+# Judge setup with scan_en held low, as sign-off holds it in functional
+# mode. The flow leaves scan_en free, and its paths on the functional
+# clocks are no real paths.
+set_case_analysis 0 [get_ports $scan_enable_port]
 set setup_worst [worst_slack_of [find_timing_paths -path_delay max -group_path_count 1]]
+unset_case_analysis [get_ports $scan_enable_port]
 set hold_worst [worst_slack_of [find_timing_paths -path_delay min -group_path_count 1]]
 sta::redirect_string_begin
 report_check_types -max_slew -max_capacitance -violators
 set electrical [string trim [sta::redirect_string_end]]
-puts [format "before the ECO: setup %.3f ns, hold %.3f ns, electrical %s" $setup_worst $hold_worst \
+puts [format "before the ECO: functional setup %.3f ns, hold %.3f ns, electrical %s" $setup_worst $hold_worst \
   [expr {$electrical eq "" ? "clean" : "violated"}]]
 
-if {$hold_worst < 0.0 || $electrical ne ""} {
+# Setup is repaired here only when the miss is small. A larger one comes
+# from the placement or the global routes, and buffers on the routed
+# database would only lengthen the detailed route.
+set repair_setup [expr {$setup_worst < 0.0 && $setup_worst > -$eco_setup_limit}]
+if {$repair_setup || $hold_worst < 0.0 || $electrical ne ""} {
   # note each cell's master and place, to find what the repair touched
   set before [dict create]
   foreach inst [$block getInsts] {
@@ -60,6 +66,11 @@ if {$hold_worst < 0.0 || $electrical ne ""} {
   unset_case_analysis [get_ports test_mode]
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   set_case_analysis 0 [get_ports test_mode]
+  if {$repair_setup} {
+    set_case_analysis 0 [get_ports $scan_enable_port]
+    repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_iterations $repair_iterations
+    unset_case_analysis [get_ports $scan_enable_port]
+  }
   repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 
   # Hold unchanged cells in place, so that only new and resized ones move.

@@ -172,6 +172,18 @@ set row_bottom(C) [expr {$core_bottom + [snap_up $macro_edge_channel $row_height
 set row_bottom(A) [expr {$core_bottom + [snap_down [expr {$core_top - $macro_edge_channel - $row_height_um(A) - $core_bottom}] $row_height]}]
 set middle [expr {($row_bottom(A) + $row_bottom(C) + $row_height_um(C) - $row_height_um(B)) / 2.0}]
 set row_bottom(B) [expr {$core_bottom + [snap [expr {$middle - $core_bottom}] $row_height]}]
+
+# Lower row B by whole rows until its top edge, where the read ports are,
+# lies at most a little above a GCell boundary. The global router gives the
+# GCell row that the edge cuts no vertical capacity, and with the edge
+# 1.82 um into its GCell the cells just above the macros could be reached
+# only across them: 166 GCells overflowed along that edge (run groute-7).
+set row_b_top [expr {$row_bottom(B) + $row_height_um(B)}]
+while {$row_b_top - [snap_down $row_b_top $gcell_size] > $macro_edge_gcell_limit} {
+  set row_bottom(B) [expr {$row_bottom(B) - $row_height}]
+  set row_b_top [expr {$row_bottom(B) + $row_height_um(B)}]
+}
+puts [format "row B top edge %.2f um above a GCell boundary" [expr {$row_b_top - [snap_down $row_b_top $gcell_size]}]]
 set row_b_left [snap_down [expr {$core_right - $macro_edge_channel - $row_width(B) - [llength $row_insts(B)] * $site_width}] $site_width]
 place_row $row_insts(A) $row_orient(A) $row_b_left $row_bottom(A)
 place_row $row_insts(C) $row_orient(C) $rows_left $row_bottom(C)

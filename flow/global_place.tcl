@@ -5,8 +5,13 @@ read_checkpoint scan
 read_constraints
 file mkdir $build_dir/global_place
 
-# place for timing; the regions keep each channel in the west
-global_placement -density $place_density -timing_driven
+# Place for timing, with the regions keeping each channel in the west.
+# The timing-driven passes keep their buffers by default, and those join no
+# group, so the placer pushed them out of the exclusive channel regions:
+# in run route-1, 4,956 such buffers stood east of the regions and 3,455
+# nets crossed the regions' east edge. The passes only weight nets here,
+# and the repair after placement buffers inside the regions.
+global_placement -density $place_density -timing_driven -keep_resize_below_overflow 0
 
 # Legalize, so that the chains are stitched between the cells' own places
 # and the checkpoint holds no cell outside its region or in the keep-out.

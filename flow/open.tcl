@@ -148,6 +148,24 @@ proc report_timing_summary {file} {
     set hold [worst_slack_of [find_timing_paths -scenes $corner -path_delay min -group_path_count 1]]
     lappend lines [format "%-3s %-9s hold  WNS %8.3f ns" $corner all $hold]
   }
+
+  # Repeat setup with scan_en held low, as sign-off's functional mode holds
+  # it. The flow leaves it free, and its paths on the functional clocks are
+  # no real paths, so these lines are the ones to judge a stage by.
+  set_case_analysis 0 [get_ports $::scan_enable_port]
+  foreach clock {ch0_clk ch1_clk core_clk} {
+    set worst [worst_slack_of [find_timing_paths -scenes ss -path_delay max -to [get_clocks $clock] -group_path_count 1]]
+    set failing [find_timing_paths -scenes ss -path_delay max -to [get_clocks $clock] \
+      -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0]
+    set total 0.0
+    foreach path $failing {
+      set total [expr {$total + [get_property $path slack]}]
+    }
+    lappend lines [format "%-3s %-9s func  WNS %8.3f ns TNS %10.3f ns failing endpoints %6d" \
+      ss $clock $worst $total [llength $failing]]
+  }
+  unset_case_analysis [get_ports $::scan_enable_port]
+
   set handle [open $file w]
   puts $handle [join $lines \n]
   close $handle

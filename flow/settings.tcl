@@ -73,6 +73,8 @@ set core_margin_y [expr {4 * $row_height}]
 set macro_spacing 60.0
 set macro_edge_channel 60.0
 set macro_halo 1.0
+set gcell_size 6.9
+set macro_edge_gcell_limit 0.8
 set tap_distance 14
 set address_feed_cell sky130_fd_sc_hd__buf_2
 set address_feed_room_cell sky130_fd_sc_hd__buf_8
@@ -152,6 +154,7 @@ set layer_adjustments {met1 0.25 met2 0.20 met3 0.0 met4 0.0}
 set antenna_diode_cell sky130_fd_sc_hd__diode_2
 set antenna_iterations 5
 set antenna_ratio_margin 30
+set eco_setup_limit 0.5
 
 # finishing
 set decap_cells {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3}
