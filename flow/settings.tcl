@@ -154,7 +154,7 @@ set layer_adjustments {met1 0.25 met2 0.20 met3 0.0 met4 0.0}
 set antenna_diode_cell sky130_fd_sc_hd__diode_2
 set antenna_iterations 5
 set antenna_ratio_margin 30
-set eco_setup_limit 0.5
+set eco_setup_limit 1.0
 
 # finishing
 set decap_cells {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3}

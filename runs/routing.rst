@@ -162,3 +162,106 @@ supply pins of cells added after the grid, which the finishing stage's
 ``global_connect`` ties and which this database had not been through; power
 and ir stopped because the database has no routed wires to extract. This is
 no sign-off run.
+
+Repair buffers outside the channel regions
+------------------------------------------
+
+The channel regions are exclusive, and a cell that the resizer adds joins
+no group. The flow puts each new cell that lies inside a region into that
+region's group before every legalization, but the timing-driven passes of
+global placement insert buffers of their own and, by default, keep them:
+
+.. code-block:: text
+
+   [INFO GPL-0101]    Iter: 272, overflow: 0.631, keep resizer changes at: 1, HPWL: 1542473173
+   [INFO RSZ-0038] Inserted 3824 buffers in 3531 nets.
+   [INFO GPL-0101]    Iter: 391, overflow: 0.193, keep resizer changes at: 1, HPWL: 1580496279
+   [INFO RSZ-0038] Inserted 1375 buffers in 640 nets.
+
+The placer then pushed these buffers out of the regions. In the
+global-route database of ``route-1``, 4,956 of them stood ungrouped east of
+the regions, most of them between x = 494 and 700 um, and 3,455 signal nets
+crossed the regions' east edge. That is about 260 nets for every 100 um of
+the edge, where each GCell offers about 17 horizontal tracks, and it is the
+congested column of ``groute-4`` and ``route-1``. The millimetre detours
+follow from it.
+
+Run ``groute-7`` keeps the floorplan of ``route-1`` and lets the
+timing-driven passes weight nets only (``-keep_resize_below_overflow 0``).
+The repair after placement then buffers inside the regions, and 433 nets
+cross the east edge after the tree. The channel logic now spreads over x =
+100 to 494 um instead of packing against the edge. Global route still left
+570 overflows (met1 157, met2 362, met3 28, met4 23), but in another place:
+166 of its 386 congested GCells form the GCell row at y = 1,214.4 to
+1,221.3 um, which row B's top edge (1,216.22 um) cuts 1.82 um above its
+lower boundary.
+
+.. code-block:: text
+
+   violation type: Vertical congestion
+   	comment: capacity:0 usage:4 overflow:4
+   	bbox = (834.9000, 1214.4000) - (841.8000, 1221.3000) on Layer -
+
+The router gives that GCell row no vertical capacity, so the cells placed
+just above the macros, where the read ports of row B are, could be reached
+only across the macros. The worst core path after repair,
+``u_core.u_rewrite_queue.writer_full[1]`` to ``write_data[22]``, carries a
+chain of 30 ``clkbuf_1`` that the repair strung along such a detour. Row
+C's top edge lies 0.08 um above a GCell boundary and row A's bottom edge
+0.64 um below one, and neither overflowed.
+
+Run ``groute-8`` adds one change to ``groute-7``: row B moves down by
+three rows, to 810.56 um, so that its top edge lies 0.56 um above a GCell
+boundary (``flow/floorplan.tcl``). Global route then has no overflow and
+took 147 s with its repair, against 1,010 s for ``groute-7``. Both changes
+are committed (bc50c37).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage, ss
+     - ``route-1``
+     - ``groute-7``
+     - ``groute-8``
+   * - nets across the regions' east edge
+     - 3,455
+     - 433 after the tree
+     - not counted
+   * - detailed placement: ch0, ch1, core
+     - +0.067, +0.325, +1.246
+     - -0.029, +0.097, -0.195
+     - +1.630, +1.600, -0.285 (27 endpoints) functional
+   * - after the tree: ch0, ch1, core
+     - +0.027, +0.201, +1.066
+     - -0.193 (a scan_en path), +0.019, -0.220
+     - +1.513, +0.367, -0.095 (1) functional
+   * - global route overflow (met1, met2, met3, met4)
+     - 371 (33, 64, 268, 6)
+     - 570 (157, 362, 28, 23)
+     - 0
+   * - global route, after repair: ch0, ch1, core
+     - -2.065, -3.851, -1.162
+     - -0.444, -0.383 (scan_en paths), -3.576
+     - +1.158, +0.282, -0.502 (34, TNS -5.259) functional
+   * - hold after global route, ss and ff
+     - +0.336, +0.059
+     - +0.308, +0.063
+     - +0.328, +0.062
+   * - design area after global route (um2)
+     - 2,302,685
+     - 2,310,699
+     - 2,308,605
+
+The figures of ``route-1`` time every path. The flow leaves ``scan_en``
+free, so that hold is repaired on the shift paths, and its paths on the
+functional clocks, which sign-off's functional mode holds at 0, led the
+channel columns from ``groute-7`` on. The flow's timing summaries now add
+functional setup with ``scan_en`` held low (``flow/open.tcl``), and the
+``groute-8`` figures are those.
+
+The core miss of ``groute-8`` sits on the rewrite queue's write path. Its
+writer data registers are placed near x = 840 um, above the west end of row
+B, and the ``write_data`` registers that feed the queue's SRAM near x =
+2,070 um, so each word crosses 1.2 mm through a select gate and a chain of
+buffers. The routed-database ECO repairs setup misses up to 1 ns
+(``flow/eco.tcl``).
