@@ -403,6 +403,13 @@ keep-out. The decoder and report pins sit on the north edge in the band
 east of row A, at 2.30 um (five met2 tracks) where that band is narrower
 than the group at the core's 4.60 um pitch.
 
+Row B sits midway between rows A and C, lowered by whole rows until its top
+edge, where its read ports are, lies at most 0.8 um above a boundary of the
+global router's 6.9 um GCells (810.56 um, top edge 0.56 um above). The
+router gives a GCell row that a macro edge cuts no vertical capacity, so a
+deeper cut leaves the cells just above the macros reachable only across
+them.
+
 .. list-table::
    :header-rows: 1
 

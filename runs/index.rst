@@ -129,3 +129,23 @@ otherwise.
      -
      -
      - Frozen RTL: global route, detailed route and sign-off
+   * - ``groute-7``
+     - d739f0f with timing-driven placement buffers dropped
+     - global route
+     - -3.576 (core)
+     - -70.506 (core)
+     - +0.308
+     - 570
+     -
+     - 2,310,699 after global route
+     - Frozen RTL: global route, detailed route and sign-off
+   * - ``groute-8``
+     - bc50c37, c9c1873
+     - global route; detailed route running at this record
+     - -0.502 (core, functional)
+     - -5.259 (core, functional)
+     - +0.328
+     - 0
+     -
+     - 2,308,605 after global route
+     - Frozen RTL: global route, detailed route and sign-off
