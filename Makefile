@@ -41,6 +41,7 @@ PLACE_DB := $(BUILD_DIR)/place/$(DESIGN).odb
 CTS_DB := $(BUILD_DIR)/cts/$(DESIGN).odb
 GROUTE_DB := $(BUILD_DIR)/groute/$(DESIGN).odb
 ROUTE_DB := $(BUILD_DIR)/route/$(DESIGN).odb
+ANTENNA_DB := $(BUILD_DIR)/antenna/$(DESIGN).odb
 ECO_DB := $(BUILD_DIR)/eco/$(DESIGN).odb
 FINAL_DB := $(BUILD_DIR)/final/$(DESIGN).odb
 FINAL_GDS := $(BUILD_DIR)/final/$(DESIGN).gds
@@ -60,10 +61,10 @@ endef
 .DELETE_ON_ERROR:
 # A detailed route takes an hour or more: keep its checkpoint even when a
 # later step of the stage fails.
-.PRECIOUS: $(ROUTE_DB)
+.PRECIOUS: $(ROUTE_DB) $(ANTENNA_DB)
 
 .PHONY: all kit synth synth-trials floorplan power scan global-place stitch place \
-        cts global-route route eco finish views picture check-clock-tree signoff \
+        cts global-route route antenna eco finish views picture check-clock-tree signoff \
         four-state four-state-fail scan-shift scan-shift-fail \
         check-floorplan check-floorplan-fail utilization ci-flow early ci clean
 
@@ -142,10 +143,15 @@ route: $(ROUTE_DB)
 $(ROUTE_DB): $(GROUTE_DB) flow/detail_route.tcl $(FLOW_FILES)
 	$(call run_openroad,route,flow/detail_route.tcl)
 
+antenna: $(ANTENNA_DB)
+
+$(ANTENNA_DB): $(ROUTE_DB) flow/antenna.tcl $(FLOW_FILES)
+	$(call run_openroad,antenna,flow/antenna.tcl)
+
 eco: $(ECO_DB)
 
-$(ECO_DB): $(ROUTE_DB) flow/eco.tcl flow/extract.tcl $(FLOW_FILES) $(CONSTRAINTS)
-	EXTRACT_STAGE=route $(OPENROAD) -no_init -no_splash -exit flow/extract.tcl 2>&1 | tee $(BUILD_DIR)/route/extract.log
+$(ECO_DB): $(ANTENNA_DB) flow/eco.tcl flow/extract.tcl $(FLOW_FILES) $(CONSTRAINTS)
+	EXTRACT_STAGE=antenna $(OPENROAD) -no_init -no_splash -exit flow/extract.tcl 2>&1 | tee $(BUILD_DIR)/antenna/extract.log
 	$(call run_openroad,eco,flow/eco.tcl)
 
 finish: $(FINAL_GDS)

@@ -1,7 +1,7 @@
 # Timing ECO on the routed database
 
 source [file join [file dirname [info script]] open.tcl]
-read_checkpoint route
+read_checkpoint antenna
 set ::clock_tree_built 1
 read_constraints
 set_thread_count $route_thread_count
@@ -13,7 +13,7 @@ set block [ord::get_db_block]
 # Time on the parasitics that the routed database gave. Extracting here
 # would drop the router's patches from the database that this stage writes.
 foreach corner $corners {
-  read_spef -corner $corner $build_dir/route/$corner.spef
+  read_spef -corner $corner $build_dir/antenna/$corner.spef
 }
 report_timing_summary $output_dir/timing_before.txt
 
@@ -112,11 +112,13 @@ if {$repair_setup || $hold_worst < 0.0 || $electrical ne ""} {
 
   global_route -end_incremental -allow_congestion -congestion_report_file $output_dir/congestion.rpt
   detailed_route -output_drc $output_dir/drc.rpt \
+    -droute_end_iter $route_end_iteration \
     -verbose 1
   set round 0
   while {[check_antennas -report_file $output_dir/antennas_$round.txt] && $round < 2} {
-    repair_antennas $antenna_diode_cell -ratio_margin $antenna_ratio_margin
+    repair_antennas_in_regions
     detailed_route -output_drc $output_dir/drc.rpt \
+      -droute_end_iter $route_end_iteration \
       -verbose 1
     incr round
   }

@@ -113,6 +113,26 @@ proc adopt_new_cells {} {
   puts "$adopted new cells joined a region's group"
 }
 
+# Repair antennas, then legalize the diodes again. In run route-1 the
+# legalizer inside repair_antennas left one diode unplaced in the ch1 region
+# (DPL-0036 on ANTENNA_210), since it had joined no group, and put two
+# others against tie cells, ignoring their padding, and fixed them there.
+proc repair_antennas_in_regions {} {
+  if {[catch {repair_antennas $::antenna_diode_cell -ratio_margin $::antenna_ratio_margin} message]} {
+    if {![string match *DPL-0036* $message]} {
+      error $message
+    }
+    puts "repair_antennas left diodes unplaced, legalizing them again"
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $::antenna_diode_cell && [$inst getPlacementStatus] eq "FIRM"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  legalize
+  check_placement -verbose
+}
+
 # Legalize. Buffers that the resizer put in the keep-out, which has no rows,
 # move up to its width to reach one.
 proc legalize {} {

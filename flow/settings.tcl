@@ -147,6 +147,7 @@ set clock_layers met3-met4
 set signal_top_layer met4
 set supply_top_layer met5
 set route_thread_count 8
+set route_end_iteration 30
 # The first global route at 0.40, 0.30, 0.10 and 0.10 left 630 overflows on
 # the east side of the ch0 region, where the nets that leave for the core
 # turn around row A, with the layers 24% used overall.

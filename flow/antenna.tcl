@@ -1,0 +1,27 @@
+# Antenna repair
+
+source [file join [file dirname [info script]] open.tcl]
+read_checkpoint route
+set_thread_count $route_thread_count
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set output_dir $build_dir/antenna
+file mkdir $output_dir
+
+# Repair antennas on the routed wires, and route again. The SRAM LEF
+# copies carry antenna gate area, so the macro inputs count. A repair
+# after global route, on 876 estimated nets, put 1,899 diodes into the
+# crowded channel regions and kept the incremental global route busy for
+# over ten minutes, so the repair works on the real wires instead.
+set round 0
+while {[check_antennas -report_file $output_dir/antennas_$round.txt] && $round < $antenna_iterations} {
+  repair_antennas_in_regions
+  detailed_route -output_drc $output_dir/drc.rpt \
+    -droute_end_iter $route_end_iteration \
+    -verbose 1
+  incr round
+}
+puts "antenna repair: $round rounds"
+
+report_design_area
+write_checkpoint antenna

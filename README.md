@@ -93,7 +93,8 @@ and its SRAM macros. Only SIGNOFF PASS from `signoff` counts as signed off.
 |---|---|
 | `make ci` | the test command: sign-off of the sources (lock, design, bench, coverage, mutants), the four-state reset check, the flow through global placement with the floorplan and scan check, the scan shift check and the early sign-off |
 | `make place` | synthesis through detailed placement, one checkpoint per stage under `build/regent_sova` |
-| `make route` | on through the clock trees, global route and detailed route with antenna repair |
+| `make route` | on through the clock trees, global route and detailed route |
+| `make antenna` | antenna repair on the routed database, each round routed again |
 | `make finish` | on through the routed-timing repair, fill and the GDS |
 | `make views` | the hand-off views under `build/regent_sova/views`: GDS, LEF, Liberty at ss, tt and ff, netlist, SPEF and the SDC of both modes |
 | `make picture` | a picture of the GDS |
