@@ -13,12 +13,17 @@ file mkdir $output_dir
 # after global route, on 876 estimated nets, put 1,899 diodes into the
 # crowded channel regions and kept the incremental global route busy for
 # over ten minutes, so the repair works on the real wires instead.
+# ANTENNA_ROUNDS, when set, overrides the number of repair rounds. With 0
+# the routed database passes through unrepaired, with its violations
+# reported.
+if {[info exists ::env(ANTENNA_ROUNDS)] && $::env(ANTENNA_ROUNDS) ne ""} {
+  set antenna_iterations $::env(ANTENNA_ROUNDS)
+}
+
 set round 0
 while {[check_antennas -report_file $output_dir/antennas_$round.txt] && $round < $antenna_iterations} {
   repair_antennas_in_regions
-  detailed_route -output_drc $output_dir/drc.rpt \
-    -droute_end_iter $route_end_iteration \
-    -verbose 1
+  route_again $output_dir/drc.rpt
   incr round
 }
 puts "antenna repair: $round rounds"

@@ -111,15 +111,11 @@ if {$repair_setup || $hold_worst < 0.0 || $electrical ne ""} {
   puts "ECO touched [dict size $touched] nets"
 
   global_route -end_incremental -allow_congestion -congestion_report_file $output_dir/congestion.rpt
-  detailed_route -output_drc $output_dir/drc.rpt \
-    -droute_end_iter $route_end_iteration \
-    -verbose 1
+  route_again $output_dir/drc.rpt
   set round 0
   while {[check_antennas -report_file $output_dir/antennas_$round.txt] && $round < 2} {
     repair_antennas_in_regions
-    detailed_route -output_drc $output_dir/drc.rpt \
-      -droute_end_iter $route_end_iteration \
-      -verbose 1
+    route_again $output_dir/drc.rpt
     incr round
   }
 }

@@ -133,6 +133,35 @@ proc repair_antennas_in_regions {} {
   check_placement -verbose
 }
 
+# Route again after a repair. The router can stop on a pin without an
+# access point (DRT-1231 after the antenna repair of run route-1), on a net
+# that the repair did not touch. That net's wires are destroyed and the
+# route runs again, which in route-1 passed the pin and stopped on the next.
+proc route_again {drc_file} {
+  for {set attempt 1} {$attempt <= 12} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $drc_file -droute_end_iter $::route_end_iteration -verbose 1} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $log -> pin]} {
+      error $message
+    }
+    set iterm [[ord::get_db_block] findITerm $pin]
+    if {$iterm eq "NULL"} {
+      error "the router named pin $pin, which the database lacks"
+    }
+    set net [$iterm getNet]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    puts "route attempt $attempt stopped at pin $pin; destroyed the wires of [$net getName]"
+  }
+  error "the detailed route stopped on pins without access points 12 times"
+}
+
 # Legalize. Buffers that the resizer put in the keep-out, which has no rows,
 # move up to its width to reach one.
 proc legalize {} {
