@@ -34,7 +34,14 @@ puts [format "before the ECO: functional setup %.3f ns, hold %.3f ns, electrical
 # from the placement or the global routes, and buffers on the routed
 # database would only lengthen the detailed route.
 set repair_setup [expr {$setup_worst < 0.0 && $setup_worst > -$eco_setup_limit}]
-if {$repair_setup || $hold_worst < 0.0 || $electrical ne ""} {
+
+# ECO_REPAIR=0 passes the database through unrepaired, for a sign-off run
+# that can't wait for the route after the repair.
+set repair_allowed [expr {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR) ne "0"}]
+if {!$repair_allowed} {
+  puts "ECO_REPAIR=0: no repair"
+}
+if {$repair_allowed && ($repair_setup || $hold_worst < 0.0 || $electrical ne "")} {
   # note each cell's master and place, to find what the repair touched
   set before [dict create]
   foreach inst [$block getInsts] {
