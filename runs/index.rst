@@ -100,13 +100,13 @@ otherwise.
      - 2,306,123 after global route
      - Frozen RTL: global route, detailed route and sign-off
    * - ``route-1``
-     - 821add6
-     - global route; detailed route running at this record
-     - -3.851 (ch1)
-     - -197.078 (ch1)
-     - +0.336
+     - 821add6 to global route, d739f0f detailed route, 3fb1164 after it
+     - whole sign-off run, antenna repair and ECO skipped
+     - -4.851 (sign-off)
+     - -4,736 (sign-off, 4,836 endpoints)
+     - -2.296 (shift mode)
      - 371
-     -
+     - 175 (router), 34 (deck)
      - 2,302,685 after global route
      - Frozen RTL: global route, detailed route and sign-off
    * - ``groute-5``

@@ -121,23 +121,104 @@ and the best ch0 slack after repair, and went on to detailed routing.
 Detailed route of ``route-1``
 -----------------------------
 
-``make route`` on the global-route database of ``route-1``, 8 threads. The
-first pass (5 min 40 s) left 54,892 violations. The optimization passes, of
-4 to 6 minutes each at about 2.3 threads' worth of processor time, brought
-them to 1,156 after the 14th, 323 after the 24th, back up to 351 and then
-down to 189 after the 28th:
+``make route`` on the global-route database of ``route-1``, 8 threads. A
+first try was stopped after 28 optimization passes with no checkpoint
+written. The flow now ends the first detailed route after 30 passes
+(``flow/detail_route.tcl``), and the second try, from the same database,
+repeated the first pass for pass and wrote its checkpoint 2 h 45 min after
+it started. The first pass (5 min 40 s) left 54,892 violations, and the
+optimization passes, of 4 to 6 minutes each at about 2.3 threads' worth of
+processor time, brought them to 175:
 
 54,892, 33,563, 31,619, 15,841, 9,970, 7,537, 6,181, 5,454, 4,614, 3,814,
 2,532, 2,110, 1,548, 1,229, 1,156, 1,135, 1,073, 2,219, 688, 553, 478, 378,
-334, 333, 323, 351, 268, 231, 189.
+334, 333, 323, 351, 268, 231, 189, 178, 175.
 
-The run was stopped there, about 2 h 50 min after it started and well short
-of the router's default of 64 passes, with no route checkpoint written, so the antenna repair, fill, GDS, views and the whole sign-off run
-of this database were not reached. The flow now ends the first detailed
-route after 30 passes (``flow/detail_route.tcl``), so that a route that
-stalls still writes its checkpoint and its violation report. The clock trees of
-this run, read by ``scripts/clock_tree.tcl`` on its tree database, are in
-``runs/route-1/clock_tree.txt``.
+Of the 175, 96 are shorts and 79 metal spacing. 45 shorts lie on met4 in
+the keep-out, where the nets that global route sent across it meet the
+grid's met4 straps, and most of the rest on met1 in the channel regions.
+The clock trees of this run, read by ``scripts/clock_tree.tcl`` on its tree
+database, are in ``runs/route-1/clock_tree.txt``.
+
+The antenna repair in the same stage then stopped:
+
+.. code-block:: text
+
+   [INFO ANT-0002] Found 574 net violations.
+   [INFO ANT-0001] Found 612 pin violations.
+   [INFO DPL-0035]  ANTENNA_210
+   [ERROR DPL-0036] Detailed placement failed.
+
+``repair_antennas`` had inserted 2,525 diodes. It left ANTENNA_210 in the
+ch1 region unplaced, because that diode had joined no group, and fixed 392
+others in the regions without a group, two of them against tie cells
+despite their padding. The repair is now a stage of its own
+(``flow/antenna.tcl``), behind the routed checkpoint, and after each repair
+the diodes are freed, put into their regions' groups and legalized with the
+tie padding, which placed all of them (14.6 um of displacement in all). The
+detailed route that follows the repair then stopped at once on a reset pin:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_ch1.u_packer.reliability_shift\[6\]$_DFF_PN0_/RESET_B does not have access point
+
+A second run passed that pin and stopped on the next
+(``u_ch0.u_packer.header[11]``), and a third, with the wires of the 3,997
+nets beside the diodes destroyed as well, started from 49,777 violations,
+about as many as a route from scratch. That route would not have ended
+within this record, so the rest of ``route-1`` went on with
+``ANTENNA_ROUNDS=0``: the routed database passes the antenna stage
+unrepaired, with 574 nets over the antenna ratio. The flow keeps the repair
+and retries a route that stops on DRT-1231 up to 12 times
+(``route_again`` in ``flow/open.tcl``), which has not yet been seen to end.
+
+Finish and sign-off run of ``route-1``
+--------------------------------------
+
+With the antenna stage passed through, the ECO's timing on the extracted
+routes found functional setup at ss of -2.386 ns (ch0, 106 endpoints),
+-4.748 ns (ch1, 169) and -1.377 ns (core, 1), hold +0.282 ns at ss and
++0.047 ns at ff, and 398 slew and 8 capacitance violations
+(``runs/route-1/timing_extracted.txt``). Its repair resized 308 cells and
+added 31 buffers, and the detailed route of the 998 nets they touched
+stopped once on DRT-1231 and then started from 26,349 violations, 13,495
+after three passes. That route was stopped as well. A copy of the build
+folder went through the ECO with ``ECO_REPAIR=0``, then fill, extraction
+and the GDS (3 min 40 s), and ``signoff run signoff/regent_sova.toml -j 8
+--record`` ran on it whole, in both modes at the three corners (25 min):
+
+.. code-block:: text
+
+   SIGNOFF FAIL regent_sova (not signed off): 22 passed; failed: routing, antenna, drc, lvs, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - slack
+     - setup at ss -4.851 ns (4,836 of 22,829 endpoints); hold in shift mode -2.296 ns at ss, -1.362 ns at tt, -0.909 ns at ff, on paths between domains; functional hold and every other item pass
+   * - electrical
+     - 396 pins over the slew limit at ss (worst 4.43 ns), 23 over capacitance; the ECO's repair was skipped
+   * - clocks
+     - port skew of scan_clk in shift mode 1.877 ns against 1.2 ns
+   * - antenna
+     - 574 nets over the ratio, unrepaired
+   * - routing
+     - 70 shorts and 56 spacing violations, from the 175 that the detailed route left
+   * - drc
+     - 29 of m1.2 and 34 in all, at the same places; density not checked
+   * - lvs
+     - 15 shorts, the same
+   * - passed
+     - lock, design, size, structure, equiv, bench, crossings, grid, parasitics, corners, macros, coverage, placement, gatesim, power (135 mW at tt on the workload), exceptions, constrained, sdc, ir (0.046% on VSS, fed at the met5 pins), rtl, mutants, goals
+
+Every failure stands in ``signoff/pending``. The run's log is in
+``runs/route-1/signoff.txt``, its figures in ``runs/signoff.csv``, and the
+picture of its GDS in ``runs/route-1/layout.png``. The SRAM timing and
+power rest on typical-only views and are estimates. The drop figure takes
+the supplies as ideal at the met5 pins, since the configuration gives no
+bump or pad sources.
 
 The same database of ``route-1`` after global route and repair, timed in a
 separate session with wires estimated from placement instead of from the
