@@ -164,9 +164,10 @@ detailed route that follows the repair then stopped at once on a reset pin:
 
 A second run passed that pin and stopped on the next
 (``u_ch0.u_packer.header[11]``), and a third, with the wires of the 3,997
-nets beside the diodes destroyed as well, started from 49,777 violations,
-about as many as a route from scratch. That route would not have ended
-within this record, so the rest of ``route-1`` went on with
+nets beside the diodes destroyed as well (a step that the flow no longer
+takes), started from 49,777 violations, about as many as a route from
+scratch. That route was stopped, since it would have taken about as long
+as the first, and the rest of ``route-1`` went on with
 ``ANTENNA_ROUNDS=0``: the routed database passes the antenna stage
 unrepaired, with 574 nets over the antenna ratio. The flow keeps the repair
 and retries a route that stops on DRT-1231 up to 12 times

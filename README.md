@@ -67,7 +67,7 @@ route with 371 overflows along the channel regions' east edge: the
 timing-driven placement kept buffers that joined no group, the placer
 pushed them out of the regions, and 3,455 nets crossed the edge. Its
 antenna repair and its ECO were skipped, because the routes after them
-would not have ended in the session (`runs/routing.rst`). The flow now
+would have taken hours more (`runs/routing.rst`). The flow now
 drops those placement buffers and aligns row B with the router's GCells,
 and run `groute-8` routes globally without overflow, with functional setup
 of +1.158 ns (ch0), +0.282 ns (ch1) and -0.502 ns (core, on the rewrite
