@@ -347,3 +347,24 @@ B, and the ``write_data`` registers that feed the queue's SRAM near x =
 2,070 um, so each word crosses 1.2 mm through a select gate and a chain of
 buffers. The routed-database ECO repairs setup misses up to 1 ns
 (``flow/eco.tcl``).
+
+Detailed route of ``groute-8``
+------------------------------
+
+``make route`` on the global-route database of ``groute-8``, 8 threads,
+with the detailed-route script of d739f0f, whose antenna repair was still
+part of the stage. The 30 passes ended with one violation, a met1 short of
+``u_core.u_grader.cell_403`` to VSS at (1,303.80, 1,229.20) um, and the
+checkpoint was written 3 h 22 min after the start, with the machine shared
+by the route of ``route-1`` and its sign-off run:
+
+44,533, 28,370, 27,685, 9,971, 5,416, 3,446, 2,522, 2,163, 1,723, 1,328,
+892, 669, 391, 313, 291, 261, 257, 1,043, 351, 225, 141, 102, 64, 64, 34,
+34, 20, 3, 3, 1, 1.
+
+The antenna check then found 324 nets and 385 pins over the ratio, against
+574 nets in ``route-1``. This time ``repair_antennas`` placed all of its
+1,511 diodes, but the route after it started from 24,332 violations and had
+11,341 left after its first optimization pass. It was stopped, and the
+routed checkpoint went on with ``ANTENNA_ROUNDS=0 ECO_REPAIR=0``.
+
