@@ -140,12 +140,12 @@ otherwise.
      - 2,310,699 after global route
      - Frozen RTL: global route, detailed route and sign-off
    * - ``groute-8``
-     - bc50c37, c9c1873
-     - global route; detailed route running at this record
-     - -0.502 (core, functional)
-     - -5.259 (core, functional)
-     - +0.328
+     - bc50c37, c9c1873 to global route, d739f0f detailed route, a03023c after it
+     - whole sign-off run, antenna repair and ECO skipped
+     - -3.527 (sign-off, from scan_en)
+     - -8,484 (sign-off, 5,049 endpoints)
+     - -2.767 (shift mode)
      - 0
-     -
+     - 1 (router), 2 (deck)
      - 2,308,605 after global route
      - Frozen RTL: global route, detailed route and sign-off

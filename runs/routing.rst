@@ -368,3 +368,45 @@ The antenna check then found 324 nets and 385 pins over the ratio, against
 11,341 left after its first optimization pass. It was stopped, and the
 routed checkpoint went on with ``ANTENNA_ROUNDS=0 ECO_REPAIR=0``.
 
+
+Finish and sign-off run of ``groute-8``
+---------------------------------------
+
+The routed checkpoint, extracted, gives functional setup at ss of +1.568 ns
+(ch0), +0.511 ns (ch1) and -0.299 ns (core, 6 endpoints) with scan_en held
+low, and hold of +0.272 ns at ss and +0.077 ns at ff
+(``runs/groute-8/timing_extracted.txt``). ``signoff run
+signoff/regent_sova.toml -j 8 --record`` on its GDS and database, whole, in
+both modes at the three corners (27 min):
+
+.. code-block:: text
+
+   SIGNOFF FAIL regent_sova (not signed off): 22 passed; failed: clocks; open: routing, antenna, drc, lvs, slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - slack
+     - setup at ss -3.527 ns, worst from scan_en to ``u_ch0.u_survivor.path[224]/SCE`` (5,049 of 22,829 endpoints); hold in shift mode -2.767 ns at ss, -1.660 ns at tt, -1.121 ns at ff between domains
+   * - clocks
+     - clock slew at tt 176.83 ps against 150 ps at 61 pins; port skew of scan_clk in shift mode 1.724 ns against 1.2 ns
+   * - electrical
+     - 11 SRAM data inputs over the slew limit at ss (worst 0.841 ns against 0.75 ns)
+   * - antenna
+     - 324 nets over the ratio, unrepaired
+   * - routing and lvs
+     - one met1 short of ``u_core.u_grader.cell_403`` to VSS
+   * - drc
+     - two npc.2 violations; density not checked
+   * - passed
+     - lock, design, size, structure, equiv, bench, crossings, grid, parasitics, placement, corners, coverage, macros, power (126 mW at tt on the workload), gatesim, exceptions, constrained, sdc, ir (0.046%, fed at the met5 pins), rtl, mutants, goals
+
+The flow's functional setup lines hold scan_en low, but the functional mode
+of sign-off times scan_en against the 4.8 ns budget that the configuration
+gives it on each channel clock, and its tree of buffers reaches the far
+flip-flops 3.5 ns late. The flow's repair leaves scan_en free but does not
+reach that budget. The run's log is ``runs/groute-8/signoff.txt``, its
+figures are in ``runs/signoff.csv``, and its picture is
+``runs/groute-8/layout.png``. Every failure stands in ``signoff/pending``.
