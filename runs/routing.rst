@@ -377,7 +377,7 @@ The routed checkpoint, extracted, gives functional setup at ss of +1.568 ns
 low, and hold of +0.272 ns at ss and +0.077 ns at ff
 (``runs/groute-8/timing_extracted.txt``). ``signoff run
 signoff/regent_sova.toml -j 8 --record`` on its GDS and database, whole, in
-both modes at the three corners (27 min):
+both modes at the three corners (21 min):
 
 .. code-block:: text
 
