@@ -39,6 +39,7 @@ GLOBAL_DB := $(BUILD_DIR)/global_place/$(DESIGN).odb
 STITCH_DB := $(BUILD_DIR)/stitch/$(DESIGN).odb
 PLACE_DB := $(BUILD_DIR)/place/$(DESIGN).odb
 CTS_DB := $(BUILD_DIR)/cts/$(DESIGN).odb
+SCAN_CLOCK_DB := $(BUILD_DIR)/scan_clock/$(DESIGN).odb
 GROUTE_DB := $(BUILD_DIR)/groute/$(DESIGN).odb
 ROUTE_DB := $(BUILD_DIR)/route/$(DESIGN).odb
 ANTENNA_DB := $(BUILD_DIR)/antenna/$(DESIGN).odb
@@ -64,7 +65,7 @@ endef
 .PRECIOUS: $(ROUTE_DB) $(ANTENNA_DB)
 
 .PHONY: all kit synth synth-trials floorplan power scan global-place stitch place \
-        cts global-route route antenna eco finish views picture check-clock-tree signoff \
+        cts scan-clock global-route route antenna eco finish views picture check-clock-tree signoff \
         four-state four-state-fail scan-shift scan-shift-fail \
         check-floorplan check-floorplan-fail utilization ci-flow early ci clean
 
@@ -125,17 +126,22 @@ $(STITCH_DB): $(GLOBAL_DB) flow/scan_stitch.tcl $(FLOW_FILES)
 
 place: $(PLACE_DB)
 
-$(PLACE_DB): $(STITCH_DB) flow/detail_place.tcl $(FLOW_FILES) $(CONSTRAINTS)
+$(PLACE_DB): $(STITCH_DB) flow/detail_place.tcl flow/distribution.tcl $(FLOW_FILES) $(CONSTRAINTS)
 	$(call run_openroad,place,flow/detail_place.tcl)
 
 cts: $(CTS_DB)
 
-$(CTS_DB): $(PLACE_DB) flow/clock_tree.tcl $(FLOW_FILES) $(CONSTRAINTS)
+$(CTS_DB): $(PLACE_DB) flow/clock_tree.tcl flow/distribution.tcl $(FLOW_FILES) $(CONSTRAINTS)
 	$(call run_openroad,cts,flow/clock_tree.tcl)
 
 global-route: $(GROUTE_DB)
 
-$(GROUTE_DB): $(CTS_DB) flow/global_route.tcl $(FLOW_FILES) $(CONSTRAINTS)
+scan-clock: $(SCAN_CLOCK_DB)
+
+$(SCAN_CLOCK_DB): $(CTS_DB) flow/scan_clock.tcl flow/distribution.tcl $(FLOW_FILES) $(CONSTRAINTS) constraints/$(DESIGN)_shift.sdc
+	$(call run_openroad,scan_clock,flow/scan_clock.tcl)
+
+$(GROUTE_DB): $(SCAN_CLOCK_DB) flow/global_route.tcl $(FLOW_FILES) $(CONSTRAINTS)
 	$(call run_openroad,groute,flow/global_route.tcl)
 
 route: $(ROUTE_DB)

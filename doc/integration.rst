@@ -88,7 +88,14 @@ Scan
 Eight chains run from ``scan_in[i]`` to ``scan_out[i]``: chains 0 and 1 in
 channel 0, 2 and 3 in channel 1, 4 to 7 in the core. In ``shift`` mode every
 domain runs on ``scan_clk``, every reset synchronizer output is held
-inactive, and the SRAM chip selects are held off.
+inactive, and the SRAM chip selects are held off. ``scan_clk`` reaches
+the three domains' registers together (within about 0.15 ns of their mean
+arrivals at ss), through legs of its own to the clock muxes, so drive and
+strobe the scan ports on ``scan_clk`` as one clock. ``scan_en`` passes an
+inverter tree of 2.6 ns at ss to the channels' scan flip-flops (placed
+design of run ``route-2``), and in ``func``
+mode it is timed with 4.8 ns outside the block on the channel clocks and
+5.3 ns on ``core_clk``.
 
 Power
 -----

@@ -347,6 +347,16 @@ corners, the synchronizer first stages aside. Each channel's datapath reset
 reaches about 1,700 flip-flops and is buffered as a tree built before the
 clock tree.
 
+In ``shift`` mode ``scan_clk`` passes all three clock muxes, and each mux
+stands beside its own clock's pin, so ``scan_clk``, which enters on the
+south edge, has a leg of its own to each mux: a clock buffer at the pin
+drives one leg of repeaters, one every 600 um, to each mux. The core tree
+is the longest, so delay buffers in front of the channel muxes bring the
+mean clock arrival at each domain's registers within 0.15 ns of the latest
+at ss. The three trees then clock the shift mode's paths between domains
+nearly together, and what is left of their hold is repaired with the
+``shift`` constraints before global routing.
+
 Floorplan
 ---------
 
@@ -453,6 +463,17 @@ chains are stitched by location after global placement, two in each channel
 domain and four in the core. No chain crosses a clock domain or ends on a
 synchronizer's first stage. In ``shift`` mode (``test_mode`` and ``scan_en``
 high) every domain runs on ``scan_clk``.
+
+``scan_en`` reaches the scan flip-flops through three inverter trees built
+like clock trees after global placement, one for each channel region and
+one for the core outside them, all fed from the port buffer: repeaters on
+the wire to the middle of the tree's flip-flops, a hub there, three levels
+of four below it, and leaves of at most 16 flip-flops within 200 um of half
+perimeter. In ``func`` mode ``scan_en`` is timed from each domain's clock,
+and from ``core_clk`` into the channels as a crossing bounded by 12 ns;
+after the core's mean clock arrival (about 3.3 ns at ss), the 5.3 ns outside
+the block and the scan flip-flop's setup time (0.6 to 0.8 ns at ss), that
+leaves a channel's tree about 2.7 ns.
 
 Verification
 ------------

@@ -2,6 +2,11 @@
 
 source [file join [file dirname [info script]] open.tcl]
 read_checkpoint stitch
+source [file join [file dirname [info script]] distribution.tcl]
+# The scan enable tree below is built before any path is timed here, so
+# the constraints are read without the global placement's exceptions on
+# scan_en (flow/open.tcl).
+set ::scan_enable_tree_built 1
 read_constraints
 
 set output_dir $build_dir/place
@@ -11,6 +16,66 @@ estimate_parasitics -placement
 
 # buffer the ports
 buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
+
+# Scan enable trees
+#
+# scan_en reaches all 7,458 scan flip-flops. Sign-off times it in
+# functional mode from each domain's clock, and from the core clock into
+# the channels as a crossing bounded by 12 ns: the core's mean clock
+# arrival (about 3.3 ns at ss), 5.3 ns outside the block and the SCE setup
+# time (0.6 to 0.72 ns at ss) leave a channel's tree about 2.7 ns. The
+# repair's buffer chains took 6.2 ns in run groute-8 (20 buf_16 in a row),
+# and one buffer tree over the whole die took 4.1 ns, its stages slowed to
+# 0.5 to 0.6 ns by their loads and two more buffers that the repair added.
+# So each region, and the core outside them, gets an inverter tree of its
+# own, fed from the port buffer: repeaters along the wire to the middle of
+# its flip-flops, a hub there, the levels of scan_enable_fanouts below it,
+# and leaves of at most scan_enable_leaf_sinks flip-flops within
+# scan_enable_leaf_span microns. An inverter drives a load in about half
+# the time of a buffer of its size, and the resizer does not take
+# inverters out as it does buffers.
+set scan_enable_net [[$block findBTerm $scan_enable_port] getNet]
+set port_buffer {}
+foreach iterm [$scan_enable_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    set port_buffer [$iterm getInst]
+  }
+}
+if {$port_buffer eq "" || [llength [$scan_enable_net getITerms]] != 1} {
+  error "expected one port buffer on $scan_enable_port"
+}
+$port_buffer swapMaster [[ord::get_db] findMaster $scan_enable_port_cell]
+set root_net [[$port_buffer findITerm X] getNet]
+lassign [sinks_through_buffers $root_net] sinks old_buffers
+foreach sink $sinks {
+  [lindex $sink 2] disconnect
+}
+remove_buffer_cells $old_buffers
+array set tree [list \
+  inner [[ord::get_db] findMaster $scan_enable_inner_cell] \
+  leaf [[ord::get_db] findMaster $scan_enable_leaf_cell] \
+  leaf_sinks $scan_enable_leaf_sinks \
+  leaf_span $scan_enable_leaf_span \
+  repeater_length $scan_enable_repeater_length \
+  sig_type SIGNAL]
+set domain_sinks [dict create]
+foreach sink $sinks {
+  set group [[[lindex $sink 2] getInst] getGroup]
+  set domain [expr {$group eq "NULL" ? "core" : [string map {_group {}} [$group getName]]}]
+  dict lappend domain_sinks $domain $sink
+}
+lassign [centre_of [$port_buffer getBBox]] x0 y0
+dict for {domain members} $domain_sinks {
+  set tree(cells) 0
+  set fanouts [dict get $scan_enable_fanouts [expr {$domain eq "core" ? "core" : "channel"}]]
+  lassign [build_inverter_tree $root_net $x0 $y0 $members $fanouts scan_enable_$domain] length repeaters
+  puts [format "scan enable tree %-5s %5d flip-flops, wire of %4.0f um with %d repeaters, %d inverters" \
+    $domain [llength $members] $length $repeaters $tree(cells)]
+}
+if {[llength $old_buffers]} {
+  puts "scan enable: [llength $old_buffers] earlier buffers taken out"
+}
+legalize
 
 # Repair slew, capacitance, fanout and long wires. The resizer leaves nets
 # under case analysis alone, so test_mode is let go while it runs, to get its

@@ -17,12 +17,7 @@ foreach corner $corners {
 }
 report_timing_summary $output_dir/timing_before.txt
 
-# Judge setup with scan_en held low, as sign-off holds it in functional
-# mode. The flow leaves scan_en free, and its paths on the functional
-# clocks are no real paths.
-set_case_analysis 0 [get_ports $scan_enable_port]
 set setup_worst [worst_slack_of [find_timing_paths -path_delay max -group_path_count 1]]
-unset_case_analysis [get_ports $scan_enable_port]
 set hold_worst [worst_slack_of [find_timing_paths -path_delay min -group_path_count 1]]
 sta::redirect_string_begin
 report_check_types -max_slew -max_capacitance -violators
@@ -74,9 +69,7 @@ if {$repair_allowed && ($repair_setup || $hold_worst < 0.0 || $electrical ne "")
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   set_case_analysis 0 [get_ports test_mode]
   if {$repair_setup} {
-    set_case_analysis 0 [get_ports $scan_enable_port]
     repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_iterations $repair_iterations
-    unset_case_analysis [get_ports $scan_enable_port]
   }
   repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 

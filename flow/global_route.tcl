@@ -1,7 +1,7 @@
 # Global route
 
 source [file join [file dirname [info script]] open.tcl]
-read_checkpoint cts
+read_checkpoint scan_clock
 set ::clock_tree_built 1
 read_constraints
 
@@ -30,10 +30,17 @@ global_route -end_incremental -allow_congestion -congestion_report_file $output_
 
 check_placement -verbose
 
-# Antennas are repaired after detailed routing (flow/detail_route.tcl). A
-# repair here, on the global routes, failed in run groute-2: 63 of its 1,795
-# diodes belonged beside gates in the channel regions, which are exclusive,
-# and a diode joins no group, so the legalizer found no place (DPL-0036).
+# Antennas
+#
+# Repair antennas on the global routes, so that the one detailed route
+# takes the diodes in. After detailed routing each repair started the
+# router again from 24,000 to 26,000 violations (runs route-1 and
+# groute-8), and neither reroute finished. Diodes in the exclusive channel
+# regions are legalized again by repair_antennas_in_regions, which in run
+# groute-2 had not yet been written and stopped the repair with DPL-0036.
+check_antennas -report_file $output_dir/antennas_before.txt
+repair_antennas_in_regions global $antenna_iterations
+check_antennas -report_file $output_dir/antennas.txt
 
 # reports
 estimate_parasitics -global_routing

@@ -27,28 +27,36 @@ proc write_checkpoint {stage} {
   puts "wrote [checkpoint $stage]"
 }
 
-# Read the functional constraints, which the flow times and repairs, and
-# estimate wires with the platform's layer RC scaled to each corner.
-proc read_constraints {} {
+# Read the constraints of a mode, functional unless named, and estimate
+# wires with the platform's layer RC scaled to each corner. The flow times
+# and repairs the functional mode; the shift mode is read only for the scan
+# clock legs and shift hold (flow/scan_clock.tcl).
+proc read_constraints {{mode func}} {
   utl::teeStringBegin
-  read_sdc $::project_root/constraints/${::design_name}_func.sdc
+  read_sdc $::project_root/constraints/${::design_name}_$mode.sdc
   set messages [utl::teeStringEnd]
   if {[regexp {\[WARNING STA-\d+\][^\n]* not found[^\n]*} $messages missing]} {
     error "the constraints name something that the design lacks: $missing"
   }
 
   # The constraints give scan_en an arrival on each of the three clocks,
-  # since it serves chains in all three domains. Sign-off holds it at 0 in
-  # functional mode, and in shift mode every domain runs on scan_clk, so an
-  # arrival on one clock at a flip-flop of another is never a real path.
-  # The flow keeps scan_en free to repair hold on the shift paths, and
-  # drops only these mixed-clock paths, which it would otherwise try to
-  # close as crossings (3.2 ns left of the 12 ns bound after the tree).
-  set clocks {ch0_clk ch1_clk core_clk}
-  foreach launch $clocks {
-    foreach capture $clocks {
-      if {$launch ne $capture} {
-        set_false_path -from [get_clocks $launch] -through [get_ports $::scan_enable_port] -to [get_clocks $capture]
+  # since it serves chains in all three domains, and sign-off times every
+  # one of them in functional mode, from one clock into another as a
+  # crossing. Until the scan enable tree is built (flow/detail_place.tcl),
+  # scan_en is one net to 7,458 pins, whose paths would rule the timing-
+  # driven global placement, so only that stage drops the mixed-clock
+  # paths. From the placement on, the flow times scan_en as sign-off does:
+  # once the tree's hub is in the database, or while the placement stage
+  # builds it (scan_enable_tree_built).
+  set tree_built [expr {[[ord::get_db_block] findInst scan_enable_core_hub] ne "NULL"
+    || ([info exists ::scan_enable_tree_built] && $::scan_enable_tree_built)}]
+  if {$mode eq "func" && !$tree_built} {
+    set clocks {ch0_clk ch1_clk core_clk}
+    foreach launch $clocks {
+      foreach capture $clocks {
+        if {$launch ne $capture} {
+          set_false_path -from [get_clocks $launch] -through [get_ports $::scan_enable_port] -to [get_clocks $capture]
+        }
       }
     }
   }
@@ -117,8 +125,11 @@ proc adopt_new_cells {} {
 # legalizer inside repair_antennas left one diode unplaced in the ch1 region
 # (DPL-0036 on ANTENNA_210), since it had joined no group, and put two
 # others against tie cells, ignoring their padding, and fixed them there.
-proc repair_antennas_in_regions {} {
-  if {[catch {repair_antennas $::antenna_diode_cell -ratio_margin $::antenna_ratio_margin} message]} {
+# On global routes (routes = global) the cells that the legalizing moves
+# are routed again incrementally.
+proc repair_antennas_in_regions {{routes detailed} {iterations 1}} {
+  if {[catch {repair_antennas $::antenna_diode_cell -ratio_margin $::antenna_ratio_margin \
+        -iterations $iterations} message]} {
     if {![string match *DPL-0036* $message]} {
       error $message
     }
@@ -129,7 +140,13 @@ proc repair_antennas_in_regions {} {
       $inst setPlacementStatus PLACED
     }
   }
+  if {$routes eq "global"} {
+    global_route -start_incremental -allow_congestion
+  }
   legalize
+  if {$routes eq "global"} {
+    global_route -end_incremental -allow_congestion
+  }
   check_placement -verbose
 }
 
@@ -166,7 +183,7 @@ proc route_again {drc_file} {
 # move up to its width to reach one.
 proc legalize {} {
   adopt_new_cells
-  set_placement_padding -masters $::tie_cell -left 1 -right 1
+  set_placement_padding -masters $::padded_cells -left 1 -right 1
   detailed_placement -max_displacement $::legalize_displacement
 }
 
@@ -197,23 +214,6 @@ proc report_timing_summary {file} {
     set hold [worst_slack_of [find_timing_paths -scenes $corner -path_delay min -group_path_count 1]]
     lappend lines [format "%-3s %-9s hold  WNS %8.3f ns" $corner all $hold]
   }
-
-  # Repeat setup with scan_en held low, as sign-off's functional mode holds
-  # it. The flow leaves it free, and its paths on the functional clocks are
-  # no real paths, so these lines are the ones to judge a stage by.
-  set_case_analysis 0 [get_ports $::scan_enable_port]
-  foreach clock {ch0_clk ch1_clk core_clk} {
-    set worst [worst_slack_of [find_timing_paths -scenes ss -path_delay max -to [get_clocks $clock] -group_path_count 1]]
-    set failing [find_timing_paths -scenes ss -path_delay max -to [get_clocks $clock] \
-      -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0]
-    set total 0.0
-    foreach path $failing {
-      set total [expr {$total + [get_property $path slack]}]
-    }
-    lappend lines [format "%-3s %-9s func  WNS %8.3f ns TNS %10.3f ns failing endpoints %6d" \
-      ss $clock $worst $total [llength $failing]]
-  }
-  unset_case_analysis [get_ports $::scan_enable_port]
 
   set handle [open $file w]
   puts $handle [join $lines \n]

@@ -41,6 +41,11 @@ set row_height 2.72
 set site_width 0.46
 set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
 set tie_cell sky130_fd_sc_hd__conb_1
+# Cells whose nitride poly cut (npc) breaks npc.2 against a neighbour that
+# abuts them keep one site free on either side: conb_1 beside some cells,
+# and and2_0, whose npc steps 0.16 um inside its edge (two npc.2 markers
+# in run groute-8, each at an and2_0 edge).
+set padded_cells [list $tie_cell sky130_fd_sc_hd__and2_0]
 set dont_use_cells {
   sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
 }
@@ -116,6 +121,21 @@ set scan_twins {
   sky130_fd_sc_hd__dfstp sky130_fd_sc_hd__sdfstp
 }
 set synchronizer_pattern {sync_stage[12]}
+# scan enable trees (flow/detail_place.tcl): inverters, with levels of
+# fan-outs below each tree's hub for the channel regions and the core
+set scan_enable_port_cell sky130_fd_sc_hd__buf_16
+set scan_enable_inner_cell sky130_fd_sc_hd__clkinv_16
+set scan_enable_leaf_cell sky130_fd_sc_hd__clkinv_8
+set scan_enable_fanouts {channel {4 4 4} core {4 4 4}}
+set scan_enable_leaf_sinks 16
+set scan_enable_leaf_span 200.0
+set scan_enable_repeater_length 800.0
+# scan clock legs and their balance (flow/scan_clock.tcl)
+set scan_clock_root_cell sky130_fd_sc_hd__clkbuf_16
+set scan_clock_leg_cell sky130_fd_sc_hd__clkbuf_8
+set scan_clock_delay_cell sky130_fd_sc_hd__clkbuf_2
+set scan_clock_leg_length 600.0
+set scan_clock_balance_window 0.15
 
 # placement
 # The channel regions start at 38% utilization. A target density of 0.50,
@@ -146,7 +166,7 @@ set signal_layers met1-met4
 set clock_layers met3-met4
 set signal_top_layer met4
 set supply_top_layer met5
-set route_thread_count 8
+set route_thread_count 10
 set route_end_iteration 30
 # The first global route at 0.40, 0.30, 0.10 and 0.10 left 630 overflows on
 # the east side of the ch0 region, where the nets that leave for the core

@@ -98,7 +98,7 @@ and its SRAM macros. Only SIGNOFF PASS from `signoff` counts as signed off.
 |---|---|
 | `make ci` | the test command: sign-off of the sources (lock, design, bench, coverage, mutants), the four-state reset check, the flow through global placement with the floorplan and scan check, the scan shift check and the early sign-off |
 | `make place` | synthesis through detailed placement, one checkpoint per stage under `build/regent_sova` |
-| `make route` | on through the clock trees, global route and detailed route |
+| `make route` | on through the clock trees, the scan clock legs with shift-mode hold repair, global route with antenna repair, and detailed route |
 | `make antenna` | antenna repair on the routed database, each round routed again |
 | `make finish` | on through the routed-timing repair, fill and the GDS |
 | `make finish ANTENNA_ROUNDS=0 ECO_REPAIR=0` | the same, with the routed database passed through the antenna repair and the ECO unrepaired, as in run `route-1` |
