@@ -410,3 +410,87 @@ flip-flops 3.5 ns late. The flow's repair leaves scan_en free but does not
 reach that budget. The run's log is ``runs/groute-8/signoff.txt``, its
 figures are in ``runs/signoff.csv``, and its picture is
 ``runs/groute-8/layout.png``. Every failure stands in ``signoff/pending``.
+
+
+Run ``route-2``: scan trees, shift balance and antennas before routing
+---------------------------------------------------------------------
+
+The sign-off run of ``groute-8`` showed three causes, each in its report.
+Its worst setup path ran from scan_en, with its input delay on
+``core_clk``, to ``u_ch0.u_survivor.path[224]/SCE``: a crossing bounded by
+12 ns, which the flow had dropped as a false path on the belief that
+sign-off holds scan_en low in functional mode. It does not: the path took
+3.28 ns of core clock arrival, 5.3 ns outside the block and 6.2 ns through
+20 buffers in a row that the repair had strung. Its worst shift-mode hold
+path ran from ``u_ch1.u_config_receiver.level_acknowledge`` to its
+synchronizer in the core, with the launch clock at 2.71 ns and the capture
+clock at 6.32 ns: the repair's buffers took scan_clk 1.4 ns to the ch1 mux
+and 3.4 ns to the core mux in the far corner, and the core tree is 1.5 ns
+longer than the channel trees. Its 61 clock pins over 150 ps at tt hung on
+one leaf of 16 registers spread over 243 by 340 um, and both npc.2 markers
+sat 0.16 um inside the edge of an and2_0, whose npc steps there.
+
+Commit b9c4240, ``make route`` from synthesis, 6 threads (10 in detailed
+routing):
+
+* scan_en: one inverter tree for each channel region and one for the core
+  (2,003, 2,006 and 3,449 flip-flops; 202, 201 and 367 inverters). A first
+  try with one buffer tree over the whole die took 4.1 ns from the pin to
+  the far SCE pins, its stages slowed by their loads and by two buffers
+  that the repair added; the inverter trees take 2.57 ns to the channels
+  after placement. The flow now times scan_en as sign-off does.
+* scan_clk (new stage ``scan_clock``): legs of 2,290, 1,615 and 3,716 um
+  with 3, 2 and 6 repeaters; five balance rounds placed 37 delay buffers,
+  and the mean register arrivals at ss came to 7.082 ns (ch0), 7.065 ns
+  (ch1) and 7.073 ns (core). Shift-mode hold was then -0.028 ns at ss
+  (1 endpoint) and -0.095 ns at ff (39), and 58 hold buffers brought it to
+  +0.266 ns and +0.050 ns.
+* global route: no overflow (39 s), the whole stage 191 s. The antenna
+  repair on the global routes found 569 violations, put in 313 jumpers and
+  1,180 diodes (the legalizer left some unplaced at first, DPL-0036, and
+  placed them on the second pass), and left 9 nets for the check.
+
+.. list-table:: setup WNS at ss (ns), failing endpoints in brackets
+   :header-rows: 1
+
+   * - stage
+     - ch0
+     - ch1
+     - core
+     - hold ss / ff
+   * - place
+     - +1.589
+     - +1.221
+     - -0.260 (5)
+     - +0.214 / +0.057
+   * - clock tree
+     - -0.073 (331)
+     - +0.093
+     - -0.163 (3)
+     - +0.186 / +0.050
+   * - global route, after repair
+     - -0.257 (1,363)
+     - -0.046 (155)
+     - -0.716 (69)
+     - +0.207 / +0.061
+
+Every figure now includes the scan_en paths. The channel misses after the
+tree are scan_en from ``core_clk`` into the channels' crossing FIFO
+entries: the tree's 2.57 ns leaves too little of the 12 ns once the core's
+mean clock arrival is added. The core's worst path is the rewrite queue's
+write path, from ``writer_full[1]`` to ``write_data[29]``, as in
+``groute-8``.
+
+The project's clock-tree script on this run's tree reads the core skew at
+ss as 0.900 ns, against 0.7 ns, from
+``u_core.u_buffer_manager1.histogram[0][29]`` (earliest) to
+``u_core.u_grader.stage_last[1]`` (latest, 3.915 ns): a miss that
+``groute-8`` did not have (0.654 ns), which the leaves split by span
+brought in. The late register hangs on ``core_clk_hub_1_1_2_3``, a
+clkinv_16 in the grader that now drives 13 inverters, its output slew
+0.584 ns at ss, while the balance step sized the early branch's inverters
+down to clkinv_4. The split adds leaves to a parent that is already the
+largest clock inverter of the kit, so a wide group needs a level of its own
+above the leaves rather than more leaves on the same parent. Channel skew and insertion stay within their limits (ch0
+0.203 / 2.057 ns, ch1 0.183 / 2.056 ns at ss), and the core's insertion is
+3.915 ns against 4.0 ns.
