@@ -149,3 +149,13 @@ otherwise.
      - 1 (router), 2 (deck)
      - 2,308,605 after global route
      - Frozen RTL: global route, detailed route and sign-off
+   * - ``route-2``
+     - b9c4240
+     - whole sign-off run, antenna repair on the routed wires and ECO skipped
+     - -0.510 (sign-off, rewrite queue)
+     - -132.1 (sign-off, 1,313 endpoints)
+     - -0.092 (shift mode, ff)
+     - 0
+     - 13 (router), 6 (deck)
+     - 2,320,255 after global route
+     - Frozen RTL: global route, detailed route and sign-off

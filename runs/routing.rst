@@ -494,3 +494,69 @@ largest clock inverter of the kit, so a wide group needs a level of its own
 above the leaves rather than more leaves on the same parent. Channel skew and insertion stay within their limits (ch0
 0.203 / 2.057 ns, ch1 0.183 / 2.056 ns at ss), and the core's insertion is
 3.915 ns against 4.0 ns.
+
+The detailed route (10 threads, 30 passes, 1 h 48 min) ended with 13
+violations, 7 met1 spacing and 6 met1 shorts, all in the core band between
+rows B and C and under row A (``u_core.u_buffer_manager1.cell_4085`` to
+``core_clk_hub_1_0_1_0_net`` at (1,135.47, 705.97) um among them):
+
+45,037, 29,753, 27,681, 9,686, 5,070, 3,226, 2,450, 1,741, 1,403, 1,265,
+759, 593, 389, 330, 277, 195, 182, 235, 109, 65, 52, 38, 38, 38, 38, 38,
+32, 32, 13, 13, 13.
+
+The antenna check on the routed wires found 88 nets and 95 pins over the
+ratio, against 324 nets in ``groute-8``. A repair there would start another
+detailed route, so the checkpoint went on with ``ANTENNA_ROUNDS=0
+ECO_REPAIR=0``, as in ``groute-8``. Extracted, functional setup at ss is
+-0.225 ns (ch0, 1,189 endpoints, scan_en from ``core_clk``), +0.005 ns
+(ch1) and -0.512 ns (core, 60 endpoints), with hold +0.202 ns at ss and
++0.057 ns at ff (``runs/route-2/timing_extracted.txt``); the scan clock
+stage's figures are in ``runs/route-2/scan_clock_timing.txt``.
+
+
+Sign-off run of ``route-2``
+---------------------------
+
+``signoff run signoff/regent_sova.toml -j 14 --record`` on the GDS and
+database of ``route-2``, whole, in both modes at the three corners
+(``runs/route-2/signoff.txt``):
+
+.. code-block:: text
+
+   SIGNOFF FAIL regent_sova (not signed off): 22 passed; failed: clocks; open: routing, antenna, drc, lvs, slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - ``route-2``
+     - ``groute-8``
+   * - setup, func, ss
+     - -0.510 ns, rewrite queue ``writer_full[1]`` to ``rw_data[4]``, 1,313 endpoints
+     - -3.527 ns from scan_en, 5,049 endpoints
+   * - hold, shift
+     - -0.025 (ss), -0.053 (tt), -0.092 ns (ff), 117 endpoints at ff
+     - -2.767 (ss), -1.660 (tt), -1.121 ns (ff)
+   * - port skew, shift, scan_clk
+     - passes
+     - 1.724 ns against 1.2 ns
+   * - clock slew, tt
+     - 183.4 ps at 325 pins
+     - 176.83 ps at 61 pins
+   * - electrical
+     - 39 pins, worst 1.0 ns at ``u_core.u_buffer_manager1.cell_5084/A``
+     - 11 SRAM data inputs, worst 0.841 ns
+   * - antenna
+     - 88 nets
+     - 324 nets
+   * - routing, lvs
+     - 13 violations, 3 shorts
+     - 1 short
+   * - drc
+     - 5 m1.2, 1 m4.2 at the routing errors; no npc.2
+     - 2 npc.2
+
+Its figures are in ``runs/signoff.csv`` and its picture is
+``runs/route-2/layout.png``. IR drop, power (125.6 mW at tt) and the other
+22 checks pass. Every failure stands in ``signoff/pending``. The clock slew
+at tt rose, and its cause is not yet traced.

@@ -11,9 +11,9 @@ decoder reports its corrections, and queues a rewrite request for every
 codeword that fails. The block is one flat level, `regent_sova`, in
 sky130hd with seven SRAMs.
 
-![Routed layout of regent_sova: channel regions on the west above the keep-out, SRAM rows A, B and C, core logic between the rows, under the met4 and met5 grid](runs/groute-8/layout.png)
+![Routed layout of regent_sova: channel regions on the west above the keep-out, SRAM rows A, B and C, core logic between the rows, under the met4 and met5 grid](runs/route-2/layout.png)
 
-The picture is the GDS of run `groute-8` (`scripts/layout_picture.py`).
+The picture is the GDS of run `route-2` (`scripts/layout_picture.py`).
 
 The design is not signed off. RTL freeze is declared at commit bb14ef8:
 after it, an RTL change needs a reason from a report, a review or a failing
@@ -22,26 +22,26 @@ standard cells (2,091,563 um2 with the SRAMs), and the plan's 46% starting
 utilization at 1.2:1 gives a die of 2,441.22 x 2,034.56 um (run
 `route-1`). Figures of earlier runs, on the RTL before the freeze, name
 their runs in `runs/`. The whole sign-off run of the routed design of run
-`groute-8`, which the committed flow builds, ends in SIGNOFF FAIL: 22
+`route-2`, which the committed flow builds, ends in SIGNOFF FAIL: 22
 checks pass, clocks fails, and routing, antenna, drc, lvs, slack and
 electrical stand open in `signoff/pending`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| channel clocks | 12.048 ns at ss, 0.362 ns setup uncertainty | routed and extracted, scan_en paths left out: +1.568 ns (ch0), +0.511 ns (ch1) | `groute-8` |
-| core clock | 13.333 ns at ss, 0.400 ns setup uncertainty | routed and extracted, scan_en paths left out: -0.299 ns (6 endpoints) | `groute-8` |
-| setup, sign-off | 0 ns at every corner | -3.527 ns at ss, worst from scan_en against its 4.8 ns functional budget, 5,049 of 22,829 endpoints | `groute-8` sign-off |
-| hold | 0.05 ns uncertainty, every corner, both modes | functional mode passes (+0.077 ns at ff after extraction); shift mode -2.767 ns at ss, -1.121 ns at ff on paths between domains | `groute-8` sign-off |
+| channel clocks | 12.048 ns at ss, 0.362 ns setup uncertainty | routed and extracted: -0.225 ns (ch0, scan_en from core_clk), +0.005 ns (ch1) | `route-2` |
+| core clock | 13.333 ns at ss, 0.400 ns setup uncertainty | routed and extracted: -0.512 ns (60 endpoints, rewrite queue write path) | `route-2` |
+| setup, sign-off | 0 ns at every corner | -0.510 ns at ss, rewrite queue write path, 1,313 of 22,829 endpoints | `route-2` sign-off |
+| hold | 0.05 ns uncertainty, every corner, both modes | functional mode passes (+0.057 ns at ff after extraction); shift mode -0.025 ns at ss, -0.092 ns at ff on paths between domains | `route-2` sign-off |
 | throughput | 1000 per mille on both channels | 1000 | bench `test=workload` |
 | rewrite latency | at most 12 core cycles | 7 | bench, largest over all runs |
 | stop-restart | 6 stops per channel clock within 45,000 cycles, grades bit-exact | passes, two seeds | bench `test=stop_restart` |
-| cells | about 36,000 | 36,471 after synthesis | `groute-8` |
-| starting utilization | 46% at 1.2:1 | 45.99%, die 2,441.22 x 2,034.56 um | `groute-8` |
-| skew and insertion | 0.5 / 3.5 ns channel, 0.7 / 4.0 ns core | ss: ch0 0.186 / 2.028 ns, ch1 0.230 / 2.097 ns, core 0.654 / 3.663 ns (wires estimated from placement); scan_clk port skew in shift mode 1.724 ns against sign-off's 1.2 ns | `route-1`, `groute-8` sign-off |
+| cells | about 36,000 | 36,471 after synthesis (sign-off counts 36,464) | `route-2` |
+| starting utilization | 46% at 1.2:1 | 45.99%, die 2,441.22 x 2,034.56 um | `route-2` |
+| skew and insertion | 0.5 / 3.5 ns channel, 0.7 / 4.0 ns core | ss: ch0 0.203 / 2.057 ns, ch1 0.183 / 2.056 ns, core 0.900 / 3.915 ns (wires estimated from placement; core skew missed); scan_clk port skew in shift mode passes sign-off | `route-2` |
 | recovery and removal | every reset endpoint, both corners | positive on every checked endpoint (worst removal +0.099 ns at ff after the tree); three `rst_n` second stages unchecked | `route-1` |
-| static IR drop | 3% per rail | 0.046% (VSS), supplies ideal at the met5 pins | `groute-8` sign-off |
-| power | estimate | 126 mW at tt on the workload, SRAMs from typical views | `groute-8` sign-off |
-| routing and decks | clean | 1 short after detailed routing, seen again by LVS; 2 npc.2 in the deck; 324 antenna nets unrepaired | `groute-8` sign-off |
+| static IR drop | 3% per rail | passes; 0.046% (VSS) in `groute-8`, supplies ideal at the met5 pins | `route-2`, `groute-8` sign-off |
+| power | estimate | 125.6 mW at tt on the workload, SRAMs from typical views | `route-2` sign-off |
+| routing and decks | clean | 13 violations after detailed routing (3 shorts, seen again by LVS); 5 m1.2 and 1 m4.2 in the deck; 88 antenna nets after the repair on the global routes | `route-2` sign-off |
 | port budgets | inputs 4.8 / 6.7 ns, outputs 6.0 / 7.3 ns | in the SDC of both modes | `place-1` early sign-off |
 
 Runs and their records are in `runs/` (Runs). What is still open stands in
@@ -59,21 +59,22 @@ SPEF and the SDC of both modes), which were written from the routed design
 of run `route-1`. The floorplan and scan check, the four-state check, the
 scan shift check and the early sign-off pass in CI.
 
-Open: run `route-1` routed from a global route with 371 overflows along
-the channel regions' east edge, because the timing-driven placement kept
-buffers that joined no group and the placer pushed them out of the regions.
-The flow now drops those buffers and aligns row B with the router's
-GCells, and run `groute-8` routes globally without overflow and in detail
-to one violation. Its whole sign-off run fails on setup from scan_en
-(-3.527 ns), on hold in shift mode between domains (-2.767 ns), on the
-scan clock's port skew (1.724 ns) and clock slew at tt, on 11 SRAM input
-slews, on 324 antenna nets, on one short and on two npc.2 violations. Its
-antenna repair and its ECO were skipped, because the routes after them
-would have taken hours more (`runs/routing.rst`). The locked limits state a
-planned size of 72,000 cells, twice the specification's figure. The second
-stages of the three reset synchronizers that `rst_n` clears have no removal
-check, because `rst_n` has no clock. Each of these is a row of
-`signoff/pending`.
+Open: run `route-2` builds scan_en as one inverter tree per channel region
+and one for the core, gives scan_clk a leg of its own to each clock mux
+with delay buffers that balance the three domains in shift mode, repairs
+shift-mode hold, and repairs antennas on the global routes. Its whole
+sign-off run fails on setup at ss (-0.510 ns, the rewrite queue's write
+path; the channels' scan_en crossings miss by up to -0.225 ns after
+extraction), on hold in shift mode (-0.092 ns at ff), on clock slew at tt
+(183.4 ps at 325 pins), on 39 slews, on 88 antenna nets, on 13 routing
+violations with 3 shorts, and on 6 spacing violations in the deck. The
+core clock skew measured by the project's script is 0.900 ns against
+0.7 ns. The antenna repair on the routed wires and the ECO were skipped,
+because the routes after them would have taken hours more
+(`runs/routing.rst`). The locked limits state a planned size of 72,000
+cells, twice the specification's figure. The second stages of the three
+reset synchronizers that `rst_n` clears have no removal check, because
+`rst_n` has no clock. Each sign-off failure is a row of `signoff/pending`.
 
 ## Documents
 
