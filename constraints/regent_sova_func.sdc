@@ -18,9 +18,12 @@ if {$tree_built} {
 }
 
 # Hold test_mode low, so that each clock mux passes its functional clock and
-# the reset synchronizers drive their domains. scan_en stays free, which
-# keeps the shift paths timed and repaired for hold in this mode.
+# the reset synchronizers drive their domains.
 set_case_analysis 0 [get_ports test_mode]
+
+# Hold scan_en low. It changes only while test_mode is high, when every
+# domain runs on scan_clk, so the shift mode times it and the capture cycle.
+set_case_analysis 0 [get_ports scan_en]
 
 # derates
 set_timing_derate -early 0.95 -cell_delay
@@ -78,22 +81,20 @@ set_output_delay {*}$core_outside -min 0.0 $rewrite_outputs
 set_input_delay {*}$core_outside -max 7.3 [get_ports rw_ready]
 set_input_delay {*}$core_outside -min 0.0 [get_ports rw_ready]
 
-# Scan ports are timed on the clock of the chains that they serve, with 40%
-# of its period outside the block, and scan_en on all three.
-set_input_delay {*}$ch0_outside -max 4.8 [get_ports {scan_en scan_in[0] scan_in[1]}]
-set_input_delay {*}$ch0_outside -min 0.0 [get_ports {scan_en scan_in[0] scan_in[1]}]
+# scan chain ports
+# The sky130 scan flip-flops check SCD against the clock whatever SCE holds,
+# so scan_in and scan_out keep budgets on the clock of the chains that they
+# serve, with 40% of its period outside the block.
+set_input_delay {*}$ch0_outside -max 4.8 [get_ports {scan_in[0] scan_in[1]}]
+set_input_delay {*}$ch0_outside -min 0.0 [get_ports {scan_in[0] scan_in[1]}]
 set_output_delay {*}$ch0_outside -max 4.8 [get_ports {scan_out[0] scan_out[1]}]
 set_output_delay {*}$ch0_outside -min 0.0 [get_ports {scan_out[0] scan_out[1]}]
 set_input_delay {*}$ch1_outside -max 4.8 [get_ports {scan_in[2] scan_in[3]}]
 set_input_delay {*}$ch1_outside -min 0.0 [get_ports {scan_in[2] scan_in[3]}]
-set_input_delay {*}$ch1_outside -max 4.8 -add_delay [get_ports scan_en]
-set_input_delay {*}$ch1_outside -min 0.0 -add_delay [get_ports scan_en]
 set_output_delay {*}$ch1_outside -max 4.8 [get_ports {scan_out[2] scan_out[3]}]
 set_output_delay {*}$ch1_outside -min 0.0 [get_ports {scan_out[2] scan_out[3]}]
 set_input_delay {*}$core_outside -max 5.3 [get_ports {scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_input_delay {*}$core_outside -max 5.3 -add_delay [get_ports scan_en]
-set_input_delay {*}$core_outside -min 0.0 -add_delay [get_ports scan_en]
 set_output_delay {*}$core_outside -max 5.3 [get_ports {scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_output_delay {*}$core_outside -min 0.0 [get_ports {scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 

@@ -12,10 +12,10 @@ if {$tree_built} {
 }
 
 # Hold test_mode high, so that every clock mux passes scan_clk and every
-# reset synchronizer output stays inactive, and hold scan_en high, so that
-# each scan flip-flop takes the previous one in its chain.
+# reset synchronizer output stays inactive. scan_en stays free, so this
+# mode times the shift and the capture cycle on scan_clk in all three
+# domains, and the paths between them.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 # derates
 set_timing_derate -early 0.95 -cell_delay
@@ -39,8 +39,8 @@ source /opt/signoff/sdc.tcl
 set scan_outside [at_mean_arrival scan_clk]
 
 # scan chains
-set_input_delay {*}$scan_outside -max 16.0 [get_ports {scan_in*}]
-set_input_delay {*}$scan_outside -min 0.0 [get_ports {scan_in*}]
+set_input_delay {*}$scan_outside -max 16.0 [get_ports {scan_en scan_in*}]
+set_input_delay {*}$scan_outside -min 0.0 [get_ports {scan_en scan_in*}]
 set_output_delay {*}$scan_outside -max 16.0 [get_ports {scan_out*}]
 set_output_delay {*}$scan_outside -min 0.0 [get_ports {scan_out*}]
 

@@ -3,10 +3,6 @@
 source [file join [file dirname [info script]] open.tcl]
 read_checkpoint stitch
 source [file join [file dirname [info script]] distribution.tcl]
-# The scan enable tree below is built before any path is timed here, so
-# the constraints are read without the global placement's exceptions on
-# scan_en (flow/open.tcl).
-set ::scan_enable_tree_built 1
 read_constraints
 
 set output_dir $build_dir/place
@@ -19,21 +15,16 @@ buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
 
 # Scan enable trees
 #
-# scan_en reaches all 7,458 scan flip-flops. Sign-off times it in
-# functional mode from each domain's clock, and from the core clock into
-# the channels as a crossing bounded by 12 ns: the core's mean clock
-# arrival (about 3.3 ns at ss), 5.3 ns outside the block and the SCE setup
-# time (0.6 to 0.72 ns at ss) leave a channel's tree about 2.7 ns. The
-# repair's buffer chains took 6.2 ns in run groute-8 (20 buf_16 in a row),
-# and one buffer tree over the whole die took 4.1 ns, its stages slowed to
-# 0.5 to 0.6 ns by their loads and two more buffers that the repair added.
-# So each region, and the core outside them, gets an inverter tree of its
-# own, fed from the port buffer: repeaters along the wire to the middle of
-# its flip-flops, a hub there, the levels of scan_enable_fanouts below it,
-# and leaves of at most scan_enable_leaf_sinks flip-flops within
-# scan_enable_leaf_span microns. An inverter drives a load in about half
-# the time of a buffer of its size, and the resizer does not take
-# inverters out as it does buffers.
+# scan_en reaches all 7,458 scan flip-flops. The repair's buffer chains
+# took 6.2 ns in run groute-8 (20 buf_16 in a row), and one buffer tree
+# over the whole die took 4.1 ns, its stages slowed to 0.5 to 0.6 ns by
+# their loads and two more buffers that the repair added. So each region,
+# and the core outside them, gets an inverter tree of its own, fed from the
+# port buffer: repeaters along the wire to the middle of its flip-flops, a
+# hub there, the levels of scan_enable_fanouts below it, and leaves of at
+# most scan_enable_leaf_sinks flip-flops within scan_enable_leaf_span
+# microns. An inverter drives a load in about half the time of a buffer of
+# its size, and the resizer does not take inverters out as it does buffers.
 set scan_enable_net [[$block findBTerm $scan_enable_port] getNet]
 set port_buffer {}
 foreach iterm [$scan_enable_net getITerms] {
@@ -77,12 +68,8 @@ if {[llength $old_buffers]} {
 }
 legalize
 
-# Repair slew, capacitance, fanout and long wires. The resizer leaves nets
-# under case analysis alone, so test_mode is let go while it runs, to get its
-# buffer tree like any other input, and then held low again.
-unset_case_analysis [get_ports test_mode]
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-set_case_analysis 0 [get_ports test_mode]
+# repair slew, capacitance, fanout and long wires
+repair_electrical
 
 # repair setup
 estimate_parasitics -placement
@@ -91,7 +78,7 @@ legalize
 
 # repair what legalizing moved, and legalize again
 estimate_parasitics -placement
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_electrical
 legalize
 optimize_mirroring
 check_placement -verbose

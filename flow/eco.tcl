@@ -65,9 +65,7 @@ if {$repair_allowed && ($repair_setup || $hold_worst < 0.0 || $electrical ne "")
     puts "buffered [get_full_name $pin]"
   }
 
-  unset_case_analysis [get_ports test_mode]
-  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-  set_case_analysis 0 [get_ports test_mode]
+  repair_electrical
   if {$repair_setup} {
     repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_iterations $repair_iterations
   }

@@ -20,9 +20,7 @@ report_timing_summary $output_dir/timing_before_repair.txt
 
 # repair on the routes, then legalize and reroute what moved
 global_route -start_incremental -allow_congestion
-unset_case_analysis [get_ports test_mode]
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-set_case_analysis 0 [get_ports test_mode]
+repair_electrical
 repair_timing -setup -setup_margin $setup_margin -repair_tns 0 -max_iterations $repair_iterations
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 legalize

@@ -29,36 +29,14 @@ proc write_checkpoint {stage} {
 
 # Read the constraints of a mode, functional unless named, and estimate
 # wires with the platform's layer RC scaled to each corner. The flow times
-# and repairs the functional mode; the shift mode is read only for the scan
-# clock legs and shift hold (flow/scan_clock.tcl).
+# and repairs the functional mode; the shift mode is read for the scan
+# clock legs and for hold in shift and capture.
 proc read_constraints {{mode func}} {
   utl::teeStringBegin
   read_sdc $::project_root/constraints/${::design_name}_$mode.sdc
   set messages [utl::teeStringEnd]
   if {[regexp {\[WARNING STA-\d+\][^\n]* not found[^\n]*} $messages missing]} {
     error "the constraints name something that the design lacks: $missing"
-  }
-
-  # The constraints give scan_en an arrival on each of the three clocks,
-  # since it serves chains in all three domains, and sign-off times every
-  # one of them in functional mode, from one clock into another as a
-  # crossing. Until the scan enable tree is built (flow/detail_place.tcl),
-  # scan_en is one net to 7,458 pins, whose paths would rule the timing-
-  # driven global placement, so only that stage drops the mixed-clock
-  # paths. From the placement on, the flow times scan_en as sign-off does:
-  # once the tree's hub is in the database, or while the placement stage
-  # builds it (scan_enable_tree_built).
-  set tree_built [expr {[[ord::get_db_block] findInst scan_enable_core_hub] ne "NULL"
-    || ([info exists ::scan_enable_tree_built] && $::scan_enable_tree_built)}]
-  if {$mode eq "func" && !$tree_built} {
-    set clocks {ch0_clk ch1_clk core_clk}
-    foreach launch $clocks {
-      foreach capture $clocks {
-        if {$launch ne $capture} {
-          set_false_path -from [get_clocks $launch] -through [get_ports $::scan_enable_port] -to [get_clocks $capture]
-        }
-      }
-    }
   }
 
   set handle [open $::platform_dir/setRC.tcl]
@@ -83,10 +61,21 @@ proc read_constraints {{mode func}} {
     set_wire_rc -corner $corner -clock -layers $::clock_wire_layers
   }
 
-  foreach pattern $::dont_use_cells {
+  foreach pattern [concat $::dont_use_cells $::repair_dont_use_cells] {
     set_dont_use [get_lib_cells */$pattern]
   }
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+# Repair slew, capacitance, fanout and long wires. The resizer leaves nets
+# under case analysis alone, so test_mode and scan_en are let go while it
+# runs, to get their buffer trees like any other input, and then held low
+# again.
+proc repair_electrical {} {
+  set held [get_ports [list test_mode $::scan_enable_port]]
+  unset_case_analysis $held
+  repair_design -slew_margin $::slew_margin -cap_margin $::cap_margin
+  set_case_analysis 0 $held
 }
 
 # Buffers that the resizer adds join no group, and legalizing would push

@@ -49,6 +49,12 @@ set padded_cells [list $tie_cell sky130_fd_sc_hd__and2_0]
 set dont_use_cells {
   sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
 }
+# The repair may not use the weakest buffers. In run route-2 it strung 30
+# clkbuf_1 and clkbuf_2 along the rewrite queue's 850 um write path, which
+# took 9 ns of the core's 13.3 ns.
+set repair_dont_use_cells {
+  sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__buf_1
+}
 
 # Each corner takes the platform's per-layer RC, scaled towards the
 # extraction rules' maximum and minimum corners, which lie about 11% either
@@ -136,6 +142,9 @@ set scan_clock_leg_cell sky130_fd_sc_hd__clkbuf_8
 set scan_clock_delay_cell sky130_fd_sc_hd__clkbuf_2
 set scan_clock_leg_length 600.0
 set scan_clock_balance_window 0.15
+# Shift-mode hold is repaired on placement estimates only, and lost up to
+# 0.14 ns to the detailed route in run route-2 (+0.05 to -0.092 ns at ff).
+set shift_hold_margin 0.2
 
 # placement
 # The channel regions start at 38% utilization. A target density of 0.50,
@@ -157,7 +166,9 @@ set port_buffer_cell sky130_fd_sc_hd__buf_4
 set legalize_displacement {600 700}
 set slew_margin 20
 set cap_margin 20
-set setup_margin 0.05
+# Channel 1 went into detailed routing at -0.046 ns in run route-2 and came
+# out of extraction at +0.005 ns, so the repairs keep a margin above that.
+set setup_margin 0.15
 set hold_margin 0.05
 set repair_iterations 300
 

@@ -75,3 +75,12 @@ min = 1000
 [[goal]]
 figure = "bench_max_rewrite_latency_cycles"
 max = 12
+
+# Outline, from RTL freeze: 1.2:1 at 46% starting utilization of the frozen
+# netlist (381,272 um2 of cells and 1,710,291 um2 of SRAM over the core less
+# the keep-out) gives 2,441.22 x 2,034.56 um, 4,966,809 um2. The bounds are
+# 46.5% and 45.5%.
+[[goal]]
+figure = "die_area_um2"
+min = 4913000
+max = 5021000

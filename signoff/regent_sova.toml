@@ -31,9 +31,10 @@ sdc = ["constraints/regent_sova_func.sdc"]
 name = "shift"
 sdc = ["constraints/regent_sova_shift.sdc"]
 
-# Scan ports in functional mode, timed on the clock of the chains they serve
+# Scan chain ports in functional mode, timed on the clock of the chains they
+# serve; scan_en is held at 0 in this mode and timed on scan_clk in shift
 [[timing.port]]
-name = ["scan_en", "scan_in*", "scan_out*"]
+name = ["scan_in*", "scan_out*"]
 modes = ["func"]
 input_ns = [0.0, 4.8]
 output_ns = [0.0, 4.8]

@@ -71,8 +71,7 @@ violations with 3 shorts, and on 6 spacing violations in the deck. The
 core clock skew measured by the project's script is 0.900 ns against
 0.7 ns. The antenna repair on the routed wires and the ECO were skipped,
 because the routes after them would have taken hours more
-(`runs/routing.rst`). The locked limits state a planned size of 72,000
-cells, twice the specification's figure. The second stages of the three
+(`runs/routing.rst`). The second stages of the three
 reset synchronizers that `rst_n` clears have no removal check, because
 `rst_n` has no clock. Each sign-off failure is a row of `signoff/pending`.
 
