@@ -156,9 +156,11 @@ $(ANTENNA_DB): $(ROUTE_DB) flow/antenna.tcl $(FLOW_FILES)
 
 eco: $(ECO_DB)
 
-$(ECO_DB): $(ANTENNA_DB) flow/eco.tcl flow/extract.tcl $(FLOW_FILES) $(CONSTRAINTS)
+$(ECO_DB): $(ANTENNA_DB) flow/eco.tcl flow/extract.tcl $(FLOW_FILES) $(CONSTRAINTS) constraints/$(DESIGN)_shift.sdc
 	EXTRACT_STAGE=antenna $(OPENROAD) -no_init -no_splash -exit flow/extract.tcl 2>&1 | tee $(BUILD_DIR)/antenna/extract.log
 	$(call run_openroad,eco,flow/eco.tcl)
+	EXTRACT_STAGE=eco $(OPENROAD) -no_init -no_splash -exit flow/extract.tcl 2>&1 | tee $(BUILD_DIR)/eco/extract.log
+	ECO_MODE=shift $(OPENROAD) -no_init -no_splash -exit flow/eco.tcl 2>&1 | tee $(BUILD_DIR)/eco/eco_shift.log
 
 finish: $(FINAL_GDS)
 

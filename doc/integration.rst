@@ -34,8 +34,8 @@ The block's clock trees start at the ports. Skew within a tree is held to
 to 3.5 ns and 4.0 ns. Port budgets count from the mean arrival at the
 registers, so you budget the interfaces as if the clock reached every
 register at that mean. Use the SDC of each mode that the Makefile writes
-with the views: ``func`` (``test_mode`` 0) and ``shift`` (``test_mode`` 1,
-``scan_en`` 1).
+with the views: ``func`` (``test_mode`` and ``scan_en`` 0) and ``shift``
+(``test_mode`` 1, ``scan_en`` an input on ``scan_clk``).
 
 Reset
 -----
@@ -91,11 +91,10 @@ domain runs on ``scan_clk``, every reset synchronizer output is held
 inactive, and the SRAM chip selects are held off. ``scan_clk`` reaches
 the three domains' registers together (within about 0.15 ns of their mean
 arrivals at ss), through legs of its own to the clock muxes, so drive and
-strobe the scan ports on ``scan_clk`` as one clock. ``scan_en`` passes an
-inverter tree of 2.6 ns at ss to the channels' scan flip-flops (placed
-design of run ``route-2``), and in ``func``
-mode it is timed with 4.8 ns outside the block on the channel clocks and
-5.3 ns on ``core_clk``.
+strobe the scan ports on ``scan_clk`` as one clock. Change ``scan_en``
+only while ``test_mode`` is high. It is timed in ``shift`` on ``scan_clk``
+with 16 ns outside the block, for the shift and the capture cycle, and held
+at 0 in ``func``.
 
 Power
 -----

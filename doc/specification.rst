@@ -461,19 +461,41 @@ Test
 Every flip-flop outside the synchronizers is a mux-D scan flip-flop. Eight
 chains are stitched by location after global placement, two in each channel
 domain and four in the core. No chain crosses a clock domain or ends on a
-synchronizer's first stage. In ``shift`` mode (``test_mode`` and ``scan_en``
-high) every domain runs on ``scan_clk``.
+synchronizer's first stage. With ``test_mode`` high every domain runs on
+``scan_clk``, and ``scan_en`` selects shift (high) or capture (low).
+
+The block has no at-speed capture, so ``scan_en`` changes only while
+``test_mode`` is high. The two constraint modes time it where it toggles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - held
+     - what it times
+   * - ``func``
+     - ``test_mode`` and ``scan_en`` at 0
+     - the functional paths on ``ch0_clk``, ``ch1_clk`` and ``core_clk``,
+       the crossings between them, and ``scan_in`` and ``scan_out`` on the
+       clock of their chains
+   * - ``shift``
+     - ``test_mode`` at 1
+     - every path on ``scan_clk`` with ``scan_en`` as an input: the shift
+       through each chain, the capture cycle in all three domains and the
+       paths between the domains, which share ``scan_clk`` in this mode
+
+``scan_in`` and ``scan_out`` keep their port budgets in ``func`` because
+the sky130 scan flip-flops check their scan data pin against the clock
+whatever the enable holds. Hold in ``shift`` covers the paths between
+domains and is repaired with the ``shift`` constraints.
 
 ``scan_en`` reaches the scan flip-flops through three inverter trees built
 like clock trees after global placement, one for each channel region and
 one for the core outside them, all fed from the port buffer: repeaters on
 the wire to the middle of the tree's flip-flops, a hub there, three levels
 of four below it, and leaves of at most 16 flip-flops within 200 um of half
-perimeter. In ``func`` mode ``scan_en`` is timed from each domain's clock,
-and from ``core_clk`` into the channels as a crossing bounded by 12 ns;
-after the core's mean clock arrival (about 3.3 ns at ss), the 5.3 ns outside
-the block and the scan flip-flop's setup time (0.6 to 0.8 ns at ss), that
-leaves a channel's tree about 2.7 ns.
+perimeter. In ``shift`` it has the 40 ns ``scan_clk`` period less its 16 ns
+outside the block.
 
 Verification
 ------------

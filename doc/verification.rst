@@ -299,7 +299,10 @@ states (``+verilator+rand+reset+2``). An earlier version of the bench, before
 ``turns`` and ``grading`` and with the inputs driven at the falling edge of
 ``core_clk``, was repeated by hand on the synthesized netlist with cell models
 made from the Liberty view, from random and all-ones starting states, and
-passed. The present bench has not been run on a netlist.
+passed. Sign-off's gatesim check runs all twelve runs of the present bench
+on the synthesized netlist and on the routed netlist, each from three random
+starting states and from all ones. In the whole sign-off run of ``route-2``
+all 24 items passed (189 s).
 
 .. list-table::
    :header-rows: 1
@@ -408,5 +411,3 @@ Not covered
   survivors stay apart that long and no later minimum covers the change. The
   noisy codewords of ``grading`` give a few such grades, so faults there are
   found by few codewords.
-* Sign-off's gatesim check was not run. Its runs on the final netlist are
-  still to come.

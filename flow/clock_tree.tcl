@@ -47,9 +47,7 @@ proc tree_size {net} {
 # the final cells, and report each tree's size.
 set reset_nets {u_ch0.base_rst_n u_ch0.datapath_rst_n u_ch1.base_rst_n u_ch1.datapath_rst_n core_rst_n}
 estimate_parasitics -placement
-unset_case_analysis [get_ports test_mode]
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-set_case_analysis 0 [get_ports test_mode]
+repair_electrical
 foreach name $reset_nets {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
@@ -84,10 +82,12 @@ foreach clock {ch0_clk ch1_clk core_clk} {
 # about half that time, so every tree here is made of inverters, an even
 # number of them on every path. A clkinv_8 beside the mux drives the wire
 # to the tree, with a clkinv_16 halfway along a wire longer than
-# root_repeater_length. The tree is a hub at the middle of its sinks and
-# the levels of tree_fanouts below it. The sinks are cut in two across the
-# longer side of their box, at its middle unless that leaves less than a
-# quarter of them on one side, and each group gets an inverter at its
+# root_repeater_length. There the root inverter is a clkinv_16 as well,
+# since in run route-2 the core clock's clkinv_8 drove the first 1,093 um
+# at 0.477 ns of slew at ss. The tree is a hub at the middle of its sinks
+# and the levels of tree_fanouts below it. The sinks are cut in two across
+# the longer side of their box, at its middle unless that leaves less than
+# a quarter of them on one side, and each group gets an inverter at its
 # centre. Equal counts instead made the sparse groups wide and their
 # branches 0.75 ns late. The SRAM clock pins are sinks like any register.
 # A leaf drives at most leaf_sinks registers within leaf_span microns of
@@ -100,6 +100,7 @@ set root_repeater_length 800.0
 set leaf_inverter_cell sky130_fd_sc_hd__clkinv_8
 set leaf_sinks 24
 set leaf_span 200.0
+set wide_group_leaves 4
 set root_master [[ord::get_db] findMaster $root_inverter_cell]
 set tree_master [[ord::get_db] findMaster $tree_inverter_cell]
 array set tree [list \
@@ -108,6 +109,170 @@ array set tree [list \
   leaf_sinks $leaf_sinks \
   leaf_span $leaf_span \
   sig_type CLOCK]
+
+# number of leaves that build_leaves would give these sinks
+proc leaf_count {sinks} {
+  set registers {}
+  set count 0
+  foreach sink $sinks {
+    if {[[[[lindex $sink 2] getInst] getMaster] isBlock]} {
+      incr count
+    } else {
+      lappend registers $sink
+    }
+  }
+  if {![llength $registers]} {
+    return $count
+  }
+  set parts 1
+  while {[llength $registers] > $parts * $::tree(leaf_sinks)} {
+    set parts [expr {$parts * 2}]
+  }
+  foreach group [split_sinks $registers $parts] {
+    incr count [llength [split_wide $group]]
+  }
+  return $count
+}
+
+proc register_span {sinks} {
+  set registers {}
+  foreach sink $sinks {
+    if {![[[[lindex $sink 2] getInst] getMaster] isBlock]} {
+      lappend registers $sink
+    }
+  }
+  if {[llength $registers] < 2} {
+    return 0.0
+  }
+  return [span_of $registers]
+}
+
+# Build the levels of fan-outs as build_level does, except at the last
+# level above the leaves. There a group whose registers span more than
+# leaf_span gets an inverter of its own, beside the one that its narrow
+# siblings share and on the same input, so that the inversions on its paths
+# stay even. In run route-2 the wide groups' leaves all hung on one
+# clkinv_16, which drove 13 leaves in the grader at 0.584 ns of slew at ss
+# and made the core skew 0.900 ns.
+proc build_clock_level {input_net sinks fanouts name} {
+  if {[llength $fanouts] > 1} {
+    lassign [clear_of_macros {*}[centroid $sinks]] x y
+    set net [place_driver $::tree(inner) $name $input_net $x $y $::tree(sig_type)]
+    incr ::tree(cells)
+    set index 0
+    foreach group [split_sinks $sinks [lindex $fanouts 0]] {
+      build_clock_level $net $group [lrange $fanouts 1 end] ${name}_$index
+      incr index
+    }
+    if {[llength $fanouts] <= 3} {
+      share_load [$::block findInst $name] $input_net
+    }
+    return
+  }
+
+  set shared {}
+  set index 0
+  foreach group [split_sinks $sinks [lindex $fanouts 0]] {
+    if {[register_span $group] > $::tree(leaf_span)} {
+      build_wide_group $input_net $group ${name}_$index
+    } else {
+      lappend shared [list $group ${name}_$index]
+    }
+    incr index
+  }
+  if {![llength $shared]} {
+    return
+  }
+  set narrow {}
+  foreach entry $shared {
+    lappend narrow {*}[lindex $entry 0]
+  }
+  lassign [clear_of_macros {*}[centroid $narrow]] x y
+  set net [place_driver $::tree(inner) $name $input_net $x $y $::tree(sig_type)]
+  incr ::tree(cells)
+  foreach entry $shared {
+    build_leaves $net {*}$entry
+  }
+  share_load [$::block findInst $name] $input_net
+}
+
+# Give a wide group an inverter at its centre over its leaves, halving it
+# first while it needs more than wide_group_leaves leaves.
+proc build_wide_group {input_net sinks name} {
+  if {[llength $sinks] > 1 && [leaf_count $sinks] > $::wide_group_leaves} {
+    set index 0
+    foreach half [split_sinks $sinks 2] {
+      build_wide_group $input_net $half ${name}_$index
+      incr index
+    }
+    return
+  }
+  lassign [clear_of_macros {*}[centroid $sinks]] x y
+  set net [place_driver $::tree(inner) ${name}_driver $input_net $x $y $::tree(sig_type)]
+  incr ::tree(cells)
+  incr ::tree(wide)
+  build_leaves $net $sinks $name
+  share_load [$::block findInst ${name}_driver] $input_net
+}
+
+# Halve the load of an inverter on the three levels above the leaves that
+# would drive more than max_driver_load, estimated from its inputs and the
+# half perimeter of their box, with a second inverter on the same input.
+# In run cts-t1 the wide groups' inverters alone made core_clk_hub_1_1_2
+# drive nine clkinv_16 over 1,002 um at 0.626 ns of slew at ss. Halving
+# every level cut the hub into five in run cts-t2, which left the root
+# repeater at 0.82 ns, and halving only the lowest two gave
+# core_clk_hub_1_1 seven inverters at 0.715 ns in run cts-t3. The wire
+# term, 0.22 fF per micron of half perimeter, fits the tree nets of run
+# route-2.
+set max_driver_load 0.28
+set wire_capacitance 0.00022
+set input_capacitance {
+  sky130_fd_sc_hd__clkinv_4 0.0102
+  sky130_fd_sc_hd__clkinv_8 0.0202
+  sky130_fd_sc_hd__clkinv_16 0.0377
+}
+proc share_load {inst input_net} {
+  set loads {}
+  set load 0.0
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [centre_of [$iterm getBBox]] x y
+    lappend loads [list $x $y $iterm]
+    set master [[[$iterm getInst] getMaster] getName]
+    set load [expr {$load + ([dict exists $::input_capacitance $master] ? [dict get $::input_capacitance $master] : 0.002)}]
+  }
+  if {[llength $loads] < 2} {
+    return
+  }
+  set load [expr {$load + $::wire_capacitance * [span_of $loads]}]
+  if {$load <= $::max_driver_load} {
+    return
+  }
+  lassign [split_sinks $loads 2] kept moved
+  set master [$inst getMaster]
+  lassign [clear_of_macros {*}[centroid $kept]] x y
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  lassign [clear_of_macros {*}[centroid $moved]] x y
+  set copy 1
+  while {[$::block findInst [$inst getName]_share_$copy] ne "NULL"} {
+    incr copy
+  }
+  set name [$inst getName]_share_$copy
+  set net [place_driver $master $name $input_net $x $y $::tree(sig_type)]
+  foreach load $moved {
+    set iterm [lindex $load 2]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  incr ::tree(cells)
+  incr ::tree(halved)
+  share_load $inst $input_net
+  share_load [$::block findInst $name] $input_net
+}
+
 foreach clock {ch0_clk ch1_clk core_clk} {
   set sinks {}
   foreach iterm [$mux_net($clock) getITerms] {
@@ -121,23 +286,27 @@ foreach clock {ch0_clk ch1_clk core_clk} {
   # root inverter, and a repeater halfway along a long root wire
   lassign [centre_of [$mux($clock) getBBox]] x0 y0
   lassign [clear_of_macros {*}[centroid $sinks]] x1 y1
-  set net [place_driver $root_master ${clock}_root $mux_net($clock) $x0 $y0]
   set inversions [expr {2 + [llength $tree_fanouts($clock)]}]
   set length [microns [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]
   if {$length > $root_repeater_length} {
+    set net [place_driver $tree_master ${clock}_root $mux_net($clock) $x0 $y0]
     lassign [clear_of_macros [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] x y
     set net [place_driver $tree_master ${clock}_root_repeater $net $x $y]
     incr inversions
     puts [format "%s: root wire of %.0f um split at %.0f %.0f um" $clock $length [microns $x] [microns $y]]
+  } else {
+    set net [place_driver $root_master ${clock}_root $mux_net($clock) $x0 $y0]
   }
   if {$inversions % 2} {
     error "$clock would reach its registers inverted: change its tree_fanouts"
   }
 
   set tree(cells) 0
-  build_level $net $sinks $tree_fanouts($clock) ${clock}_hub
-  set groups [expr [join $tree_fanouts($clock) *]]
-  puts [format "%s: %d sinks, %d inverters below the root, %d groups above the leaves" $clock [llength $sinks] $tree(cells) $groups]
+  set tree(wide) 0
+  set tree(halved) 0
+  build_clock_level $net $sinks $tree_fanouts($clock) ${clock}_hub
+  puts [format "%s: %d sinks, %d inverters below the root, %d over wide groups, %d sharing a load" \
+    $clock [llength $sinks] $tree(cells) $tree(wide) $tree(halved)]
 }
 
 # Give the root wires twice the width and spacing, to cut their resistance
@@ -158,72 +327,169 @@ read_constraints
 estimate_parasitics -placement
 report_timing_summary $output_dir/timing_before_repair.txt
 
-# Balance the branches at ss. The groups differ in density, so a sparse
-# branch arrives early and a dense one late. Find the topmost inverters
-# whose sinks are all early by more than balance_window, size each one step
-# down, and time again. That slows the early branch at its own level and
-# lightens its parent. A late branch is left alone: a larger inverter loads
-# its parent and makes the whole branch later. A step that could double an
-# output slew past leaf_slew_limit (inner_slew_limit above the leaves) is
-# taken further down the branch instead, which keeps the clock pin slew at
-# typical under 150 ps.
-set balance_window 0.40
-set leaf_slew_limit 0.08
-set inner_slew_limit 0.20
+# Size the trees for slew. Sign-off allows 150 ps at every register clock
+# pin at typical, which the flow does not time. In run route-2 the clock
+# pin slew at ss was 1.48 to 1.87 times that at typical, so a clock pin
+# may have clock_pin_slew_limit at ss, about 120 ps at typical. An
+# inverter inside the tree may have inner_slew_limit.
+set clock_pin_slew_limit 0.18
+set inner_slew_limit 0.30
+set larger {
+  sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8
+  sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16
+}
 set smaller {
   sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8
   sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_4
 }
 
-# latest arrival at the output of any leaf below an inverter
-proc subtree_latest {inst} {
-  set latest -1.0
-  set children 0
+proc slew_at {pin} {
+  expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}
+}
+
+proc tree_children {inst} {
+  set children {}
   foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
     set child [$iterm getInst]
     if {[$iterm isInputSignal] && [string match *_hub* [$child getName]]} {
-      set latest [expr {max($latest, [subtree_latest $child])}]
-      incr children
+      lappend children $child
     }
   }
-  if {!$children} {
+  return $children
+}
+
+# worst slew at the clock pins below an inverter
+proc clock_pin_slew {inst} {
+  set children [tree_children $inst]
+  if {[llength $children]} {
+    set worst 0.0
+    foreach child $children {
+      set worst [expr {max($worst, [clock_pin_slew $child])}]
+    }
+    return $worst
+  }
+  set worst 0.0
+  foreach pin [get_pins -of_objects [get_nets [[[$inst findITerm Y] getNet] getName]]] {
+    if {[get_property $pin direction] eq "input"} {
+      set worst [expr {max($worst, [slew_at $pin])}]
+    }
+  }
+  return $worst
+}
+
+proc slew_fits {inst} {
+  if {[llength [tree_children $inst]]
+      && [slew_at [get_pins [$inst getName]/Y]] > $::inner_slew_limit} {
+    return 0
+  }
+  return [expr {[clock_pin_slew $inst] <= $::clock_pin_slew_limit}]
+}
+
+# Size up each inverter whose own clock pins or output are over the limits.
+proc size_up_tree {clock} {
+  set resized 0
+  foreach inst [$::block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![string match ${clock}_hub* [$inst getName]] || ![dict exists $::larger $name]} {
+      continue
+    }
+    if {[llength [tree_children $inst]]} {
+      set over [expr {[slew_at [get_pins [$inst getName]/Y]] > $::inner_slew_limit}]
+    } else {
+      set over [expr {[clock_pin_slew $inst] > $::clock_pin_slew_limit}]
+    }
+    if {$over} {
+      $inst swapMaster [[ord::get_db] findMaster [dict get $::larger $name]]
+      incr resized
+    }
+  }
+  return $resized
+}
+
+foreach clock {ch0_clk ch1_clk core_clk} {
+  for {set round 1} {$round <= 2} {incr round} {
+    set resized [size_up_tree $clock]
+    puts "$clock slew round $round: $resized inverters sized up"
+    if {!$resized} {
+      break
+    }
+    estimate_parasitics -placement
+  }
+}
+
+# Balance the branches at ss. The groups differ in density, so a sparse
+# branch arrives early and a dense one late. Find the topmost inverters
+# whose sinks are all early by more than balance_window, size each one step
+# down, and time again. That slows the early branch at its own level and
+# lightens its parent. A late branch is left alone: a larger inverter loads
+# its parent and makes the whole branch later. A step that pushes a slew
+# in its branch past its limit is undone, and the next round tries the
+# inverters below it instead.
+set balance_window 0.40
+
+# latest arrival at the output of any leaf below an inverter
+proc subtree_latest {inst} {
+  set latest -1.0
+  set children [tree_children $inst]
+  foreach child $children {
+    set latest [expr {max($latest, [subtree_latest $child])}]
+  }
+  if {![llength $children]} {
     set latest [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
   }
   dict set ::latest_below [$inst getName] $latest
   return $latest
 }
 
-proc slow_early_branches {inst limit} {
+proc early_branches {inst limit} {
   set name [[$inst getMaster] getName]
-  set pin [get_pins [$inst getName]/Y]
-  set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-  set leaf [expr {[dict get $::latest_below [$inst getName]] == [get_property $pin arrival_max_rise]}]
   if {[dict get $::latest_below [$inst getName]] < $limit && [dict exists $::smaller $name]
-      && $slew < ($leaf ? $::leaf_slew_limit : $::inner_slew_limit)} {
-    $inst swapMaster [[ord::get_db] findMaster [dict get $::smaller $name]]
-    incr ::resized
-    return
+      && ![dict exists $::kept $inst]} {
+    return [list $inst]
   }
-  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-    set child [$iterm getInst]
-    if {[$iterm isInputSignal] && [string match *_hub* [$child getName]]} {
-      slow_early_branches $child $limit
-    }
+  set found {}
+  foreach child [tree_children $inst] {
+    lappend found {*}[early_branches $child $limit]
   }
+  return $found
 }
 
 foreach clock {ch0_clk ch1_clk core_clk} {
   set hub [$block findInst ${clock}_hub]
-  for {set round 1} {$round <= 4} {incr round} {
+  set hubs [tree_children [[driver_of [[$hub findITerm A] getNet]] getInst]]
+  set kept [dict create]
+  for {set round 1} {$round <= 6} {incr round} {
     set latest_below [dict create]
-    set latest [subtree_latest $hub]
-    set resized 0
-    slow_early_branches $hub [expr {$latest - $balance_window}]
-    puts [format "%s balance round %d: latest leaf %.3f ns, %d inverters sized down" $clock $round $latest $resized]
-    if {!$resized} {
-      break
+    set latest -1.0
+    foreach hub $hubs {
+      set latest [expr {max($latest, [subtree_latest $hub])}]
+    }
+    set tried {}
+    foreach hub $hubs {
+      lappend tried {*}[early_branches $hub [expr {$latest - $balance_window}]]
+    }
+    foreach inst $tried {
+      dict set kept $inst [$inst getMaster]
+      $inst swapMaster [[ord::get_db] findMaster [dict get $smaller [[$inst getMaster] getName]]]
     }
     estimate_parasitics -placement
+    set undone 0
+    foreach inst $tried {
+      if {[slew_fits $inst]} {
+        dict unset kept $inst
+      } else {
+        $inst swapMaster [dict get $kept $inst]
+        incr undone
+      }
+    }
+    puts [format "%s balance round %d: latest leaf %.3f ns, %d inverters sized down, %d undone for slew" \
+      $clock $round $latest [expr {[llength $tried] - $undone}] $undone]
+    if {![llength $tried]} {
+      break
+    }
+    if {$undone} {
+      estimate_parasitics -placement
+    }
   }
 }
 legalize
@@ -231,9 +497,7 @@ estimate_parasitics -placement
 report_timing_summary $output_dir/timing_balanced.txt
 
 # repair slew and length, then setup and hold at both corners
-unset_case_analysis [get_ports test_mode]
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-set_case_analysis 0 [get_ports test_mode]
+repair_electrical
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -repair_tns 0 -max_iterations $repair_iterations
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations

@@ -10,8 +10,11 @@ file mkdir $output_dir
 
 estimate_parasitics -placement
 
-# buffer the ports
+# Buffer the ports. buffer_ports skips inputs under case analysis, so
+# scan_en is let go while it runs.
+unset_case_analysis [get_ports $scan_enable_port]
 buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
+set_case_analysis 0 [get_ports $scan_enable_port]
 
 # Scan enable trees
 #

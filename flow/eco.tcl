@@ -1,34 +1,50 @@
 # Timing ECO on the routed database
 
 source [file join [file dirname [info script]] open.tcl]
-read_checkpoint antenna
+
+# The functional round (ECO_MODE func) repairs the routed database; the
+# shift round then repairs hold in shift mode on the functional round's
+# result, in a session of its own, because a second mode's SDC can't be
+# read over the first one's port delays.
+set mode [expr {[info exists ::env(ECO_MODE)] && $::env(ECO_MODE) ne "" ? $::env(ECO_MODE) : "func"}]
+set source_stage [dict get {func antenna shift eco} $mode]
+read_checkpoint $source_stage
 set ::clock_tree_built 1
-read_constraints
+read_constraints $mode
 set_thread_count $route_thread_count
 
 set output_dir $build_dir/eco
 file mkdir $output_dir
 set block [ord::get_db_block]
 
-# Time on the parasitics that the routed database gave. Extracting here
+# Time on the parasitics extracted from the routed database. Extracting here
 # would drop the router's patches from the database that this stage writes.
 foreach corner $corners {
-  read_spef -corner $corner $build_dir/antenna/$corner.spef
+  read_spef -corner $corner $build_dir/$source_stage/$corner.spef
 }
-report_timing_summary $output_dir/timing_before.txt
+if {$mode eq "func"} {
+  report_timing_summary $output_dir/timing_before.txt
+}
 
 set setup_worst [worst_slack_of [find_timing_paths -path_delay max -group_path_count 1]]
 set hold_worst [worst_slack_of [find_timing_paths -path_delay min -group_path_count 1]]
-sta::redirect_string_begin
-report_check_types -max_slew -max_capacitance -violators
-set electrical [string trim [sta::redirect_string_end]]
-puts [format "before the ECO: functional setup %.3f ns, hold %.3f ns, electrical %s" $setup_worst $hold_worst \
-  [expr {$electrical eq "" ? "clean" : "violated"}]]
+set electrical ""
+if {$mode eq "func"} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set electrical [string trim [sta::redirect_string_end]]
+}
+puts [format "before the %s ECO: setup %.3f ns, hold %.3f ns, electrical %s" $mode $setup_worst $hold_worst \
+  [expr {$mode ne "func" ? "not checked in this mode" : $electrical eq "" ? "clean" : "violated"}]]
+foreach corner $corners {
+  report_checks -scenes $corner -path_delay min -group_path_count 5 \
+    -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $output_dir/hold_before_${mode}_$corner.txt
+}
 
-# Setup is repaired here only when the miss is small. A larger one comes
-# from the placement or the global routes, and buffers on the routed
-# database would only lengthen the detailed route.
-set repair_setup [expr {$setup_worst < 0.0 && $setup_worst > -$eco_setup_limit}]
+# Setup is repaired here only when the miss is small and functional. A
+# larger one comes from the placement or the global routes, and buffers on
+# the routed database would only lengthen the detailed route.
+set repair_setup [expr {$mode eq "func" && $setup_worst < 0.0 && $setup_worst > -$eco_setup_limit}]
 
 # ECO_REPAIR=0 passes the database through unrepaired, for a sign-off run
 # that can't wait for the route after the repair.
@@ -36,7 +52,7 @@ set repair_allowed [expr {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR)
 if {!$repair_allowed} {
   puts "ECO_REPAIR=0: no repair"
 }
-if {$repair_allowed && ($repair_setup || $hold_worst < 0.0 || $electrical ne "")} {
+if {$repair_allowed && ($repair_setup || $hold_worst < $eco_hold_trigger || $electrical ne "")} {
   # note each cell's master and place, to find what the repair touched
   set before [dict create]
   foreach inst [$block getInsts] {
@@ -65,11 +81,17 @@ if {$repair_allowed && ($repair_setup || $hold_worst < 0.0 || $electrical ne "")
     puts "buffered [get_full_name $pin]"
   }
 
-  repair_electrical
+  if {$mode eq "func"} {
+    repair_electrical
+  }
   if {$repair_setup} {
     repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_iterations $repair_iterations
   }
   repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+  foreach corner $corners {
+    report_checks -scenes $corner -path_delay min -group_path_count 5 \
+      -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $output_dir/hold_repaired_${mode}_$corner.txt
+  }
 
   # Hold unchanged cells in place, so that only new and resized ones move.
   set locked {}
@@ -108,12 +130,12 @@ if {$repair_allowed && ($repair_setup || $hold_worst < 0.0 || $electrical ne "")
   }
   puts "ECO touched [dict size $touched] nets"
 
-  global_route -end_incremental -allow_congestion -congestion_report_file $output_dir/congestion.rpt
-  route_again $output_dir/drc.rpt
+  global_route -end_incremental -allow_congestion -congestion_report_file $output_dir/congestion_$mode.rpt
+  route_again $output_dir/drc_$mode.rpt
   set round 0
-  while {[check_antennas -report_file $output_dir/antennas_$round.txt] && $round < 2} {
+  while {[check_antennas -report_file $output_dir/antennas_${mode}_$round.txt] && $round < 2} {
     repair_antennas_in_regions
-    route_again $output_dir/drc.rpt
+    route_again $output_dir/drc_$mode.rpt
     incr round
   }
 }

@@ -187,6 +187,8 @@ set antenna_diode_cell sky130_fd_sc_hd__diode_2
 set antenna_iterations 5
 set antenna_ratio_margin 30
 set eco_setup_limit 1.0
+# Sign-off's own extraction read hold up to 0.03 ns apart from the flow's.
+set eco_hold_trigger 0.03
 
 # finishing
 set decap_cells {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3}
