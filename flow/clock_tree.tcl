@@ -500,7 +500,7 @@ report_timing_summary $output_dir/timing_balanced.txt
 repair_electrical
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -repair_tns 0 -max_iterations $repair_iterations
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+repair_hold $hold_margin -allow_setup_violations
 legalize
 check_placement -verbose
 

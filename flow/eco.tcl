@@ -87,7 +87,7 @@ if {$repair_allowed && ($repair_setup || $hold_worst < $eco_hold_trigger || $ele
   if {$repair_setup} {
     repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_iterations $repair_iterations
   }
-  repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+  repair_hold $hold_margin -allow_setup_violations
   foreach corner $corners {
     report_checks -scenes $corner -path_delay min -group_path_count 5 \
       -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $output_dir/hold_repaired_${mode}_$corner.txt

@@ -22,7 +22,7 @@ report_timing_summary $output_dir/timing_before_repair.txt
 global_route -start_incremental -allow_congestion
 repair_electrical
 repair_timing -setup -setup_margin $setup_margin -repair_tns 0 -max_iterations $repair_iterations
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+repair_hold $hold_margin -allow_setup_violations
 legalize
 global_route -end_incremental -allow_congestion -congestion_report_file $output_dir/congestion_repair.rpt
 

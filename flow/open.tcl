@@ -61,7 +61,7 @@ proc read_constraints {{mode func}} {
     set_wire_rc -corner $corner -clock -layers $::clock_wire_layers
   }
 
-  foreach pattern [concat $::dont_use_cells $::repair_dont_use_cells] {
+  foreach pattern [concat $::dont_use_cells $::repair_dont_use_cells $::hold_delay_cells] {
     set_dont_use [get_lib_cells */$pattern]
   }
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
@@ -76,6 +76,17 @@ proc repair_electrical {} {
   unset_case_analysis $held
   repair_design -slew_margin $::slew_margin -cap_margin $::cap_margin
   set_case_analysis 0 $held
+}
+
+# Repair hold with the delay cells, which every other repair leaves alone.
+proc repair_hold {margin args} {
+  set delay_cells {}
+  foreach pattern $::hold_delay_cells {
+    lappend delay_cells {*}[get_lib_cells */$pattern]
+  }
+  unset_dont_use $delay_cells
+  repair_timing -hold -hold_margin $margin {*}$args
+  set_dont_use $delay_cells
 }
 
 # Buffers that the resizer adds join no group, and legalizing would push

@@ -205,7 +205,7 @@ proc report_shift_summary {file} {
   puts [join $lines \n]
 }
 report_shift_summary $output_dir/timing_before_repair.txt
-repair_timing -hold -hold_margin $shift_hold_margin
+repair_hold $shift_hold_margin
 legalize
 check_placement -verbose
 

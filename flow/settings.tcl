@@ -49,11 +49,17 @@ set padded_cells [list $tie_cell sky130_fd_sc_hd__and2_0]
 set dont_use_cells {
   sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
 }
-# The repair may not use the weakest buffers. In run route-2 it strung 30
-# clkbuf_1 and clkbuf_2 along the rewrite queue's 850 um write path, which
-# took 9 ns of the core's 13.3 ns.
+# The repair may not use the weakest buffers, nor the delay cells outside
+# hold repair. repair_design spaces its wire buffers by what the weakest
+# usable buffer can drive: in run route-2 it strung 30 clkbuf_1 and
+# clkbuf_2 along the rewrite queue's 850 um write path (9 ns of the core's
+# 13.3 ns), and with those barred, 40 buf_6 about 20 um apart behind
+# clkdlybuf4s18_1 (placement of run route-3, first try).
 set repair_dont_use_cells {
   sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__buf_1
+}
+set hold_delay_cells {
+  sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal* sky130_fd_sc_hd__clkdlybuf*
 }
 
 # Each corner takes the platform's per-layer RC, scaled towards the
