@@ -82,7 +82,7 @@ if {$repair_allowed && ($repair_setup || $hold_worst < $eco_hold_trigger || $ele
   }
 
   if {$mode eq "func"} {
-    repair_electrical
+    repair_electrical routes
   }
   if {$repair_setup} {
     repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_iterations $repair_iterations

@@ -20,7 +20,7 @@ report_timing_summary $output_dir/timing_before_repair.txt
 
 # repair on the routes, then legalize and reroute what moved
 global_route -start_incremental -allow_congestion
-repair_electrical
+repair_electrical routes
 repair_timing -setup -setup_margin $setup_margin -repair_tns 0 -max_iterations $repair_iterations
 repair_hold $hold_margin -allow_setup_violations
 legalize

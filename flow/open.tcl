@@ -71,11 +71,60 @@ proc read_constraints {{mode func}} {
 # under case analysis alone, so test_mode and scan_en are let go while it
 # runs, to get their buffer trees like any other input, and then held low
 # again.
-proc repair_electrical {} {
+#
+# repair_design strings buffers 10 to 20 um apart along a long net whose
+# driver was weak: 1,502 of them in the placement of run route-3, up to 40
+# on the rewrite queue's write path (-0.497 ns at ss). Such chains are
+# taken out and the nets repaired again with repeaters at most
+# max_wire_length apart, which left that path at +6.69 ns. On routes the
+# chains are only counted, since the wires are estimated from them.
+proc repair_electrical {{parasitics placement}} {
   set held [get_ports [list test_mode $::scan_enable_port]]
   unset_case_analysis $held
-  repair_design -slew_margin $::slew_margin -cap_margin $::cap_margin
+  repair_design -slew_margin $::slew_margin -cap_margin $::cap_margin -max_wire_length $::max_wire_length
+  set chain [buffer_chains]
+  if {$parasitics ne "placement"} {
+    puts "[llength $chain] buffers stand in chains"
+  } elseif {[llength $chain] > 0} {
+    remove_buffers {*}$chain
+    puts "removed [llength $chain] buffers that stood in chains"
+    estimate_parasitics -placement
+    repair_design -slew_margin $::slew_margin -cap_margin $::cap_margin -max_wire_length $::max_wire_length
+  }
   set_case_analysis 0 $held
+}
+
+# Find the resizer's buffers that a buffer drives alone from less than
+# buffer_chain_distance away.
+proc buffer_chains {} {
+  set block [ord::get_db_block]
+  set limit [expr {round($::buffer_chain_distance * [$block getDbUnitsPerMicron])}]
+  set names {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![regexp {^(wire|load_slew|rebuffer)\d+$} $name] || [$inst isDoNotTouch]} {
+      continue
+    }
+    set input [[$inst findITerm A] getNet]
+    if {$input eq "NULL" || [llength [$input getITerms]] != 2} {
+      continue
+    }
+    set driver ""
+    foreach iterm [$input getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^sky130_fd_sc_hd__(buf|clkbuf)_\d+$} [[$driver getMaster] getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    lassign [$driver getLocation] driver_x driver_y
+    if {abs($x - $driver_x) + abs($y - $driver_y) < $limit} {
+      lappend names $name
+    }
+  }
+  return $names
 }
 
 # Repair hold with the delay cells, which every other repair leaves alone.

@@ -177,6 +177,8 @@ set cap_margin 20
 set setup_margin 0.15
 set hold_margin 0.05
 set repair_iterations 300
+set max_wire_length 400
+set buffer_chain_distance 60.0
 
 # routing
 set signal_layers met1-met4

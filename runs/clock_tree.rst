@@ -82,3 +82,84 @@ there are longer than placement estimated. Layer adjustments of 0.25 and
 Neither miss was fixed in this run. Both are open, with the constraint
 change for ``scan_en`` and a placement that relieves the ch0 region's east
 side as the next steps.
+
+Core tree trials on the placement of route-2
+============================================
+
+Runs ``cts-t1`` to ``cts-t4`` rebuilt only the clock trees (``flow/clock_tree.tcl``,
+6 threads) on the placed database of ``route-2`` and measured them with the
+project's clock tree check on wires estimated from placement. Slew at tt was
+read in sessions of their own with the tt library. With the route-2 tree
+rebuilt by the old script, the same estimate on route-2's routed database
+with sign-off's tt extraction gives the 325 pins and 183.4 ps that sign-off
+reported.
+
+All 325 slow pins of route-2 hang on 15 ``clkinv_4`` leaves that drive 18 to
+26 registers over 74 to 140 um. Thirteen of them sit under
+``core_clk_hub_0_1``, in the dense buffer manager and configuration register
+area, which arrives early, so the balancing sized it down. The balancing
+checked slew only before each size-down, and after four rounds 222 core
+inverters were ``clkinv_4``. The core skew of 0.900 ns came from
+``core_clk_hub_1_1_2_3``, a ``clkinv_16`` in the grader that drove 13
+inverters at 0.584 ns.
+
+The fix gives a group whose registers span more than 200 um an inverter of
+its own above its leaves, halves an inverter on the three levels above the
+leaves when its estimated load passes 0.28 pF, sizes every stage for 0.18 ns
+at the register pins at ss before balancing, and undoes any size-down that
+breaks a limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - result
+   * - ``cts-t1``
+     - wide groups with inverters of their own
+     - ``core_clk_hub_1_1_2`` drove nine ``clkinv_16`` over 1,002 um at 0.626 ns
+   * - ``cts-t2``
+     - load halved on every level
+     - the hub cut into five, the root repeater at 0.82 ns
+   * - ``cts-t3``
+     - load halved on the lowest two levels
+     - ``core_clk_hub_1_1`` drove seven inverters at 0.715 ns
+   * - ``cts-t4``
+     - load halved on the three levels above the leaves, root ``clkinv_16``
+     - skew and insertion below
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock, corner
+     - skew, route-2 tree (ns)
+     - skew, cts-t4 (ns)
+     - insertion, route-2 tree (ns)
+     - insertion, cts-t4 (ns)
+   * - ch0_clk, ss
+     - 0.203
+     - 0.203
+     - 2.057
+     - 2.057
+   * - ch1_clk, ss
+     - 0.183
+     - 0.183
+     - 2.056
+     - 2.056
+   * - core_clk, ss
+     - 0.900
+     - 0.479
+     - 3.915
+     - 3.551
+   * - core_clk, ff
+     - 0.354
+     - 0.199
+     - 1.454
+     - 1.343
+
+Register clock pins over 150 ps at tt fell from 344 to none (worst 110.2 ps,
+in ch0, against 189.7 ps), and the core's setup after the tree's repair from
+-0.199 to -0.074 ns at ss, for 2,913 um2 more cell area. These are estimates
+from placement; the routed figures are in the record of the next full run.
+The check still fails on its removal item, for the three second-stage
+synchronizer flip-flops that ``rst_n`` clears.
