@@ -175,8 +175,21 @@ proc adopt_new_cells {} {
 # (DPL-0036 on ANTENNA_210), since it had joined no group, and put two
 # others against tie cells, ignoring their padding, and fixed them there.
 # On global routes (routes = global) the cells that the legalizing moves
-# are routed again incrementally.
+# are routed again incrementally. On detailed routes every placed cell is
+# locked, so that only the diodes move, and only the nets that gained a
+# diode lose their wires.
 proc repair_antennas_in_regions {{routes detailed} {iterations 1}} {
+  set block [ord::get_db_block]
+  set existing [dict create]
+  set locked {}
+  foreach inst [$block getInsts] {
+    dict set existing [$inst getName] 1
+    if {$routes eq "detailed" && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+
   if {[catch {repair_antennas $::antenna_diode_cell -ratio_margin $::antenna_ratio_margin \
         -iterations $iterations} message]} {
     if {![string match *DPL-0036* $message]} {
@@ -184,7 +197,7 @@ proc repair_antennas_in_regions {{routes detailed} {iterations 1}} {
     }
     puts "repair_antennas left diodes unplaced, legalizing them again"
   }
-  foreach inst [[ord::get_db_block] getInsts] {
+  foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $::antenna_diode_cell && [$inst getPlacementStatus] eq "FIRM"} {
       $inst setPlacementStatus PLACED
     }
@@ -196,6 +209,31 @@ proc repair_antennas_in_regions {{routes detailed} {iterations 1}} {
   if {$routes eq "global"} {
     global_route -end_incremental -allow_congestion
   }
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # strip the wires of the nets that gained a diode
+  if {$routes eq "detailed"} {
+    set nets [dict create]
+    foreach inst [$block getInsts] {
+      if {[dict exists $existing [$inst getName]]} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set nets [$net getName] $net
+        }
+      }
+    }
+    foreach net [dict values $nets] {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "antenna repair: [dict size $nets] nets to route again"
+  }
   check_placement -verbose
 }
 
@@ -204,6 +242,24 @@ proc repair_antennas_in_regions {{routes detailed} {iterations 1}} {
 # that the repair did not touch. That net's wires are destroyed and the
 # route runs again, which in route-1 passed the pin and stopped on the next.
 proc route_again {drc_file} {
+  # Strip the asynchronous reset nets first. On routed wires the router
+  # found no access point on sdfrtp_1 RESET_B pins even with nothing
+  # repaired, and each stop cost a new pin access of 4.5 minutes. With
+  # them and the repaired nets stripped, and every cell locked, the reroute
+  # of route-2's antenna repair began at 6,143 violations, against 24,000
+  # to 26,000 in route-1 and groute-8, where the router's first passes
+  # routed the stripped nets against every other wire as fixed.
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] in {RESET_B SET_B}} {
+        odb::dbWire_destroy [$net getWire]
+        break
+      }
+    }
+  }
   for {set attempt 1} {$attempt <= 12} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {detailed_route -output_drc $drc_file -droute_end_iter $::route_end_iteration -verbose 1} message]
