@@ -76,20 +76,25 @@ proc read_constraints {{mode func}} {
 # driver was weak: 1,502 of them in the placement of run route-3, up to 40
 # on the rewrite queue's write path (-0.497 ns at ss). Such chains are
 # taken out and the nets repaired again with repeaters at most
-# max_wire_length apart, which left that path at +6.69 ns. On routes the
-# chains are only counted, since the wires are estimated from them.
+# max_wire_length apart, which left that path at +6.84 ns. On routes the
+# chains are only counted, since the wires are estimated from them, and
+# the wire length is not capped: the scan clock legs run 600 um between
+# cells that must not be touched (RSZ-3006 in run route-3).
 proc repair_electrical {{parasitics placement}} {
   set held [get_ports [list test_mode $::scan_enable_port]]
   unset_case_analysis $held
-  repair_design -slew_margin $::slew_margin -cap_margin $::cap_margin -max_wire_length $::max_wire_length
-  set chain [buffer_chains]
-  if {$parasitics ne "placement"} {
-    puts "[llength $chain] buffers stand in chains"
-  } elseif {[llength $chain] > 0} {
-    remove_buffers {*}$chain
-    puts "removed [llength $chain] buffers that stood in chains"
-    estimate_parasitics -placement
+  if {$parasitics eq "placement"} {
     repair_design -slew_margin $::slew_margin -cap_margin $::cap_margin -max_wire_length $::max_wire_length
+    set chain [buffer_chains]
+    if {[llength $chain] > 0} {
+      remove_buffers {*}$chain
+      puts "removed [llength $chain] buffers that stood in chains"
+      estimate_parasitics -placement
+      repair_design -slew_margin $::slew_margin -cap_margin $::cap_margin -max_wire_length $::max_wire_length
+    }
+  } else {
+    repair_design -slew_margin $::slew_margin -cap_margin $::cap_margin
+    puts "[llength [buffer_chains]] buffers stand in chains"
   }
   set_case_analysis 0 $held
 }

@@ -177,7 +177,10 @@ set cap_margin 20
 set setup_margin 0.15
 set hold_margin 0.05
 set repair_iterations 300
-set max_wire_length 400
+# With repeaters at most 400 um apart, the placement of run route-3 put
+# some in the 60 um channels between row B's SRAMs, and global routing
+# overflowed at 148 GCells along their edges.
+set max_wire_length 2000
 set buffer_chain_distance 60.0
 
 # routing
