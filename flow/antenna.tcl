@@ -8,20 +8,17 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set output_dir $build_dir/antenna
 file mkdir $output_dir
 
-# Repair antennas on the routed wires, and route again. The SRAM LEF
-# copies carry antenna gate area, so the macro inputs count. A repair
-# after global route, on 876 estimated nets, put 1,899 diodes into the
-# crowded channel regions and kept the incremental global route busy for
-# over ten minutes, so the repair works on the real wires instead.
-# ANTENNA_ROUNDS, when set, overrides the number of repair rounds. With 0
-# the routed database passes through unrepaired, with its violations
-# reported.
+# Repair what the global route's repair left on the routed wires, and
+# route again. The SRAM LEF copies carry antenna gate area, so the macro
+# inputs count. ANTENNA_ROUNDS, when set, overrides the number of repair
+# rounds. With 0 the routed database passes through unrepaired, with its
+# violations reported.
 if {[info exists ::env(ANTENNA_ROUNDS)] && $::env(ANTENNA_ROUNDS) ne ""} {
-  set antenna_iterations $::env(ANTENNA_ROUNDS)
+  set antenna_route_rounds $::env(ANTENNA_ROUNDS)
 }
 
 set round 0
-while {[check_antennas -report_file $output_dir/antennas_$round.txt] && $round < $antenna_iterations} {
+while {[check_antennas -report_file $output_dir/antennas_$round.txt] && $round < $antenna_route_rounds} {
   repair_antennas_in_regions
   route_again $output_dir/drc.rpt
   incr round

@@ -196,6 +196,8 @@ set route_end_iteration 30
 set layer_adjustments {met1 0.25 met2 0.20 met3 0.0 met4 0.0}
 set antenna_diode_cell sky130_fd_sc_hd__diode_2
 set antenna_iterations 5
+# Each round on routed wires is a reroute of the changed and reset nets.
+set antenna_route_rounds 2
 set antenna_ratio_margin 30
 set eco_setup_limit 1.0
 # Sign-off's own extraction read hold up to 0.03 ns apart from the flow's.
