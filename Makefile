@@ -65,7 +65,7 @@ endef
 .PRECIOUS: $(ROUTE_DB) $(ANTENNA_DB)
 
 .PHONY: all kit synth synth-trials floorplan power scan global-place stitch place \
-        cts scan-clock global-route route antenna eco finish views picture check-clock-tree signoff \
+        cts scan-clock global-route route antenna eco finish views check-views check-views-fail picture check-clock-tree signoff \
         four-state four-state-fail scan-shift scan-shift-fail \
         check-floorplan check-floorplan-fail utilization ci-flow early ci clean
 
@@ -174,18 +174,54 @@ $(FINAL_GDS): $(FINAL_DB) flow/stream.py
 	klayout -zz -rd build_dir=$(BUILD_DIR) -rd design=$(DESIGN) -r flow/stream.py 2>&1 | tee $(BUILD_DIR)/final/stream.log && \
 	echo "stream $$(( $$(date +%s) - start )) s" | tee -a $(BUILD_DIR)/final/runtime.txt
 
-# One session for each corner's timing model, because with both corners
-# loaded the fast model takes the slow clock-to-output.
+# Every view names the run and the commit that made it.
+RUN_NAME ?= unnamed
+VIEW_COMMIT := $(shell git rev-parse --short HEAD 2>/dev/null || echo unknown)$(shell git status --porcelain 2>/dev/null | grep -q . && echo -dirty)
+VIEW_MODES := func shift
+VIEW_CORNERS := ss tt ff
+VIEW_ENV = RUN_NAME='$(RUN_NAME)' VIEW_COMMIT='$(VIEW_COMMIT)'
+
+# The views are written afresh, so that none is left from an older run. The
+# constraints and the timing model take one session for each mode and
+# corner, because with several corners loaded the fast model takes the slow
+# clock-to-output.
 views: $(FINAL_GDS)
-	@mkdir -p $(VIEWS_DIR)
-	cp $(FINAL_GDS) $(VIEWS_DIR)/$(DESIGN).gds
-	$(OPENROAD) -no_init -no_splash -exit flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/views.log
-	for mode in func shift; do \
-	  VIEW_MODE=$$mode $(OPENROAD) -no_init -no_splash -exit flow/mode_sdc.tcl 2>&1 | tee $(VIEWS_DIR)/sdc_$$mode.log || exit 1; \
+	rm -rf $(VIEWS_DIR)
+	@mkdir -p $(VIEWS_DIR)/logs
+	@echo "== views of run $(RUN_NAME), commit $(VIEW_COMMIT)"
+	$(VIEW_ENV) $(OPENROAD) -no_init -no_splash -exit flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/logs/views.log
+	for mode in $(VIEW_MODES); do \
+	  for corner in $(VIEW_CORNERS); do \
+	    $(VIEW_ENV) VIEW_MODE=$$mode VIEW_CORNER=$$corner $(OPENROAD) -no_init -no_splash -exit flow/mode_sdc.tcl 2>&1 | \
+	      tee $(VIEWS_DIR)/logs/sdc_$${mode}_$$corner.log || exit 1; \
+	    $(VIEW_ENV) VIEW_MODE=$$mode VIEW_CORNER=$$corner $(OPENROAD) -no_init -no_splash -exit flow/timing_model.tcl 2>&1 | \
+	      tee $(VIEWS_DIR)/logs/timing_model_$${mode}_$$corner.log || exit 1; \
+	  done; \
 	done
-	for corner in ss tt ff; do \
-	  VIEW_CORNER=$$corner $(OPENROAD) -no_init -no_splash -exit flow/timing_model.tcl 2>&1 | tee $(VIEWS_DIR)/timing_model_$$corner.log || exit 1; \
-	done
+
+# Read each hand-off SDC back in a session of its own with the netlist and
+# the kit's Liberty. Every run is made, and the target fails if one failed.
+check-views:
+	@failed=0; \
+	for mode in $(VIEW_MODES); do \
+	  for corner in $(VIEW_CORNERS); do \
+	    CHECK_SDC=$(VIEWS_DIR)/$(DESIGN)_$${mode}_$$corner.sdc CHECK_CORNER=$$corner \
+	      $(OPENROAD) -no_init -no_splash -exit scripts/check_views.tcl || failed=1; \
+	  done; \
+	done; \
+	exit $$failed
+
+# Run the check on a copy of one SDC that sources the sign-off helper; it
+# must fail.
+check-views-fail:
+	@mkdir -p $(BUILD_DIR)/checks/views
+	{ echo "source /opt/signoff/sdc.tcl"; cat $(VIEWS_DIR)/$(DESIGN)_func_ss.sdc; } > $(BUILD_DIR)/checks/views/broken.sdc
+	@if CHECK_SDC=$(BUILD_DIR)/checks/views/broken.sdc CHECK_CORNER=ss \
+	    $(OPENROAD) -no_init -no_splash -exit scripts/check_views.tcl; then \
+	  echo "check-views-fail: the broken copy passed"; exit 1; \
+	else \
+	  echo "check-views-fail: the broken copy failed as it must"; \
+	fi
 
 picture: $(PICTURE)
 
@@ -199,7 +235,7 @@ check-clock-tree: $(CTS_DB)
 # step runs, and the target fails if any of them failed.
 signoff: $(FINAL_GDS)
 	@failed=0; \
-	$(MAKE) --no-print-directory views picture || failed=1; \
+	$(MAKE) --no-print-directory views check-views picture || failed=1; \
 	$(SIGNOFF) run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) || failed=1; \
 	CHECK_DB=$(FINAL_DB) $(OPENROAD) -no_init -no_splash -exit scripts/clock_tree.tcl || failed=1; \
 	CHECK_DB=$(FINAL_DB) $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl || failed=1; \

@@ -107,7 +107,89 @@ the clock-pin energy that the typical-only Liberty view charges.
 Views
 -----
 
-``make views`` writes the GDS, LEF, Liberty (slow, typical and fast),
-netlist, SPEF and the SDC of both modes under ``build/regent_sova/views``.
+``make views`` writes the hand-off views from the final routed database
+under ``build/regent_sova/views``, which it clears first. Give the run's
+name in ``RUN_NAME`` (for example ``make views RUN_NAME=route-2``);
+without it the views say ``unnamed``. Every view names the run and the
+commit that made it, the short hash of ``HEAD`` with ``-dirty`` added when
+the checkout has changes. Where the format has no header, a text file
+beside the view carries them. The views are never committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - built from
+     - run and commit
+   * - layout
+     - ``regent_sova.gds``
+     - copy of the GDS that ``make finish`` streams from the final database
+     - ``regent_sova.gds.info`` beside it, with the GDS checksum (SHA-256)
+   * - abstract
+     - ``regent_sova.lef``
+     - ``write_abstract_lef`` on the final database, with the keep-out opened
+     - ``#`` lines at the top
+   * - netlist
+     - ``regent_sova.v``
+     - final database, without supply pins, decap, fill and tap cells
+     - ``//`` lines at the top
+   * - netlist with supplies
+     - ``regent_sova_supplies.v``
+     - final database, with supply pins and decap cells, without fill and
+       tap cells
+     - ``//`` lines at the top
+   * - parasitics
+     - ``regent_sova_ss.spef``, ``regent_sova_tt.spef``,
+       ``regent_sova_ff.spef``
+     - OpenRCX on the final database with the maximum, nominal and minimum
+       rules of the PDK
+     - ``//`` lines before ``*SPEF``
+   * - constraints
+     - ``regent_sova_MODE_CORNER.sdc`` for modes ``func`` and ``shift`` and
+       corners ``ss``, ``tt`` and ``ff``
+     - the project's constraints of the mode, read on the final database
+       with that corner's parasitics and written by ``write_sdc``, port
+       delays resolved to numbers
+     - ``#`` lines at the top, with the reference registers and their
+       arrivals
+   * - timing model
+     - ``regent_sova_MODE_CORNER.lib`` for the same modes and corners
+     - ``write_timing_model`` on the final database with that corner's
+       parasitics and the mode's constraints, driving cell left out
+     - the library's ``comment`` attribute
+
+The abstract blocks every layer from the wells to met5 over the whole die,
+except li1 to met3 over the keep-out at the south end of the west edge.
+You place the read channel's trim fuse bank in the keep-out and route to it
+on those layers, which the block leaves empty. The block's own met4 and met5
+cross the keep-out. The wells stay blocked, because the nwell of the cells
+beside the keep-out reaches 0.19 um into it. The pins lie on the edges
+given in the specification (Floorplan).
+
+The project's constraints give each port budget against the clock arrival
+at a register near the middle of that clock's tree, found when they are
+read. The hand-off constraints state the same budgets against the ideal
+clock edge. Each input delay has the register's arrival at the corner added
+and each output delay has it taken away, the late arrival for ``-max`` and
+the early one for ``-min``, as the timer does with a reference register.
+The arrivals differ by corner, so there is one file for each mode and
+corner, and its header names the registers and the arrivals taken. The
+files source nothing and name no internal pin. ``make check-views`` reads
+each one back in a session of its own with the netlist, that corner's
+parasitics, the cell Liberty and the SRAM Liberty as the PDK ships it. It
+fails on any warning or error from the timer, on a line that sources or
+opens a file, and on a reference pin. ``make check-views-fail`` runs the
+same check on a copy that sources a file, which must fail.
+
+The timing models differ between the modes, because the functional mode
+clocks the block on ``ch0_clk``, ``ch1_clk`` and ``core_clk`` and the shift
+mode on ``scan_clk`` alone, with ``test_mode`` high. Use the model of the
+mode that you time. Each corner's model is written in a session of its own,
+because with several corners loaded the fast model takes the slow corner's
+clock-to-output. The models carry no port delays, no driving cell and no
+derates, the SRAMs' 10% included, so your own drivers, budgets and derates
+apply on top of them.
+
 SRAM timing rests on typical-only models with a 10% derate, so every timing
 figure that involves an SRAM is an estimate.
