@@ -8,15 +8,6 @@ set output_dir $build_dir/cts
 file mkdir $output_dir
 source [file join [file dirname [info script]] distribution.tcl]
 
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return {}
-}
-
 # Walk a buffered net down to its sinks and return the sink count and the
 # largest number of buffers passed on the way.
 proc tree_size {net} {
@@ -164,9 +155,7 @@ proc build_clock_level {input_net sinks fanouts name} {
       build_clock_level $net $group [lrange $fanouts 1 end] ${name}_$index
       incr index
     }
-    if {[llength $fanouts] <= 3} {
-      share_load [$::block findInst $name] $input_net
-    }
+    share_load [$::block findInst $name] $input_net
     return
   }
 
@@ -215,47 +204,90 @@ proc build_wide_group {input_net sinks name} {
   share_load [$::block findInst ${name}_driver] $input_net
 }
 
-# Halve the load of an inverter on the three levels above the leaves that
-# would drive more than max_driver_load, estimated from its inputs and the
-# half perimeter of their box, with a second inverter on the same input.
-# In run cts-t1 the wide groups' inverters alone made core_clk_hub_1_1_2
-# drive nine clkinv_16 over 1,002 um at 0.626 ns of slew at ss. Halving
-# every level cut the hub into five in run cts-t2, which left the root
-# repeater at 0.82 ns, and halving only the lowest two gave
-# core_clk_hub_1_1 seven inverters at 0.715 ns in run cts-t3. The wire
-# term, 0.22 fF per micron of half perimeter, fits the tree nets of run
-# route-2.
-set max_driver_load 0.28
+# Halve the load of an inverter that would drive more than
+# max_driver_load with a second inverter on the same input, at the middle
+# of the loads that it takes over or beside the first. Each level is checked after the levels
+# below it have shared their loads, up to the root, since every copy adds
+# to its parent's load. The load is the inputs and wire_capacitance per
+# micron of the rectilinear spanning tree from the driver to its loads.
+# Run route-3 checked only the three levels above the leaves, by the half
+# perimeter of the loads' box, and core_clk_hub_1 came to drive six
+# clkinv_16 over 2,922 um of spanning tree. On a global route of its tree
+# that net held 0.62 pF of wire, and its loads saw up to 1.47 ns of slew
+# at ss. There the core tree nets held 0.19 to 0.22 fF per micron of
+# spanning tree, and a clkinv_16 gave about 1.1 ns of slew per pF at ss.
+# A smaller inverter may drive a share of that load in proportion to its
+# input capacitance.
+set max_driver_load 0.30
 set wire_capacitance 0.00022
 set input_capacitance {
   sky130_fd_sc_hd__clkinv_4 0.0102
   sky130_fd_sc_hd__clkinv_8 0.0202
   sky130_fd_sc_hd__clkinv_16 0.0377
 }
-proc share_load {inst input_net} {
-  set loads {}
+
+# length in microns of the rectilinear spanning tree over points {x y ...}
+proc spanning_length {points} {
+  set reached [list [lindex $points 0]]
+  set left [lrange $points 1 end]
+  set length 0
+  while {[llength $left]} {
+    set shortest {}
+    set index 0
+    foreach point $left {
+      lassign $point x y
+      foreach node $reached {
+        set distance [expr {abs($x - [lindex $node 0]) + abs($y - [lindex $node 1])}]
+        if {$shortest eq "" || $distance < $shortest} {
+          set shortest $distance
+          set nearest $index
+        }
+      }
+      incr index
+    }
+    incr length $shortest
+    lappend reached [lindex $left $nearest]
+    set left [lreplace $left $nearest $nearest]
+  }
+  return [microns $length]
+}
+
+proc driver_load {inst} {
+  set points [list [centre_of [$inst getBBox]]]
   set load 0.0
   foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
     if {![$iterm isInputSignal]} {
       continue
     }
-    lassign [centre_of [$iterm getBBox]] x y
-    lappend loads [list $x $y $iterm]
+    lappend points [centre_of [$iterm getBBox]]
     set master [[[$iterm getInst] getMaster] getName]
     set load [expr {$load + ([dict exists $::input_capacitance $master] ? [dict get $::input_capacitance $master] : 0.002)}]
   }
-  if {[llength $loads] < 2} {
-    return
+  return [expr {$load + $::wire_capacitance * [spanning_length $points]}]
+}
+
+proc share_load {inst input_net {placement centre}} {
+  set loads {}
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [centre_of [$iterm getBBox]] x y
+      lappend loads [list $x $y $iterm]
+    }
   }
-  set load [expr {$load + $::wire_capacitance * [span_of $loads]}]
-  if {$load <= $::max_driver_load} {
+  set master [$inst getMaster]
+  set limit [expr {$::max_driver_load * [dict get $::input_capacitance [$master getName]]
+    / [dict get $::input_capacitance $::tree_inverter_cell]}]
+  if {[llength $loads] < 2 || [driver_load $inst] <= $limit} {
     return
   }
   lassign [split_sinks $loads 2] kept moved
-  set master [$inst getMaster]
-  lassign [clear_of_macros {*}[centroid $kept]] x y
-  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
-  lassign [clear_of_macros {*}[centroid $moved]] x y
+  if {$placement eq "beside"} {
+    lassign [centre_of [$inst getBBox]] x y
+  } else {
+    lassign [clear_of_macros {*}[centroid $kept]] x y
+    $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    lassign [clear_of_macros {*}[centroid $moved]] x y
+  }
   set copy 1
   while {[$::block findInst [$inst getName]_share_$copy] ne "NULL"} {
     incr copy
@@ -269,8 +301,8 @@ proc share_load {inst input_net} {
   }
   incr ::tree(cells)
   incr ::tree(halved)
-  share_load $inst $input_net
-  share_load [$::block findInst $name] $input_net
+  share_load $inst $input_net $placement
+  share_load [$::block findInst $name] $input_net $placement
 }
 
 foreach clock {ch0_clk ch1_clk core_clk} {
@@ -305,6 +337,19 @@ foreach clock {ch0_clk ch1_clk core_clk} {
   set tree(wide) 0
   set tree(halved) 0
   build_clock_level $net $sinks $tree_fanouts($clock) ${clock}_hub
+
+  # Share the hubs among copies of the root repeater beside it, and leave
+  # the root inverter alone on the clock mux. In run cts-u1 the copies
+  # moved to the middle of their hubs, and on a global route the root
+  # inverter drove 2,555 um to one of them at 0.64 ns of slew at ss. In
+  # run cts-u2 they stayed halfway to their hubs, four root inverters
+  # beside the mux2_4 drove them, and the mux output had 0.75 ns of slew
+  # at ss. In run cts-u3 the one root inverter drove four repeaters, with
+  # 0.39 pF on a global route and 0.43 ns of slew at ss.
+  set repeater [$block findInst ${clock}_root_repeater]
+  if {$repeater ne "NULL"} {
+    share_load $repeater [[[$block findInst ${clock}_root] findITerm Y] getNet] beside
+  }
   puts [format "%s: %d sinks, %d inverters below the root, %d over wide groups, %d sharing a load" \
     $clock [llength $sinks] $tree(cells) $tree(wide) $tree(halved)]
 }
@@ -313,7 +358,7 @@ foreach clock {ch0_clk ch1_clk core_clk} {
 # and coupling.
 create_ndr -name clock_trunk -width {met1 0.14 met2 0.14 met3 0.6 met4 0.6} -spacing {met1 0.14 met2 0.14 met3 0.6 met4 0.6}
 foreach net [$block getNets] {
-  if {[regexp {_clk_root(_repeater)?_net$} [$net getName]]} {
+  if {[regexp {_clk_root(_repeater)?(_share_\d+)*_net$} [$net getName]]} {
     assign_ndr -ndr clock_trunk -net [$net getName]
   }
 }
@@ -424,8 +469,10 @@ foreach clock {ch0_clk ch1_clk core_clk} {
 # lightens its parent. A late branch is left alone: a larger inverter loads
 # its parent and makes the whole branch later. A step that pushes a slew
 # in its branch past its limit is undone, and the next round tries the
-# inverters below it instead.
-set balance_window 0.40
+# inverters below it instead. A window of 0.40 ns and six rounds left the
+# core skew at 0.708 ns at ss in run cts-u3. With 0.30 ns the balance
+# settled after nine rounds in run cts-u4, at 0.674 ns.
+set balance_window 0.30
 
 # latest arrival at the output of any leaf below an inverter
 proc subtree_latest {inst} {
@@ -455,10 +502,14 @@ proc early_branches {inst limit} {
 }
 
 foreach clock {ch0_clk ch1_clk core_clk} {
-  set hub [$block findInst ${clock}_hub]
-  set hubs [tree_children [[driver_of [[$hub findITerm A] getNet]] getInst]]
+  set hubs {}
+  foreach inst [$block getInsts] {
+    if {[regexp "^${clock}_hub(_share_\\d+)*\$" [$inst getName]]} {
+      lappend hubs $inst
+    }
+  }
   set kept [dict create]
-  for {set round 1} {$round <= 6} {incr round} {
+  for {set round 1} {$round <= 10} {incr round} {
     set latest_below [dict create]
     set latest -1.0
     foreach hub $hubs {

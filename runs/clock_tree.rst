@@ -163,3 +163,59 @@ in ch0, against 189.7 ps), and the core's setup after the tree's repair from
 from placement; the routed figures are in the record of the next full run.
 The check still fails on its removal item, for the three second-stage
 synchronizer flip-flops that ``rst_n`` clears.
+
+Core tree upper levels on global routes
+=======================================
+
+A global route of the clock-tree database of ``route-3`` showed that the
+load sharing of ``cts-t4`` had left the levels above it unchecked. The
+copies hang on their parent's net, so ``core_clk_hub_1`` drove six
+``clkinv_16`` over 2,922 um of spanning tree (0.82 pF), and its loads saw
+1.47 ns of slew at ss. The half perimeter (1,757 um) had undercounted that
+wire. Routed nets of the tree carry 0.19 to 0.22 fF per micron of their
+spanning tree.
+
+Runs ``cts-u1`` to ``cts-u4`` rebuilt the trees on the placement of
+``route-3`` (3 threads) and were judged on a global route of their own with
+the flow's layer adjustments. The load is now estimated from the spanning
+tree from the driver to its loads, every inner level is shared bottom-up,
+the root repeater's copies stand beside it halfway along the root wire,
+and the balance window is 0.30 ns over up to ten rounds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - measure
+     - ``route-3``
+     - ``cts-u1``
+     - ``cts-u2``
+     - ``cts-u3``
+     - ``cts-u4``
+   * - core skew ss / ff, placement (ns)
+     - 0.779 / 0.315
+     - 0.850 / 0.363
+     - 0.726 / 0.318
+     - 0.708 / 0.310
+     - 0.674 / 0.291
+   * - core insertion ss, placement (ns)
+     - 3.734
+     - 3.597
+     - 3.667
+     - 3.132
+     - 3.098
+   * - core latency at ss on global routes (ns)
+     - 2.909 to 4.588
+     - 2.648 to 3.595
+     - 2.702 to 3.718
+     - 2.266 to 3.206
+     - 2.279 to 3.179
+
+In ``cts-u1`` the repeater copies stood at their hubs and the root drove
+2,555 um to one of them (0.64 ns on routes); in ``cts-u2`` four root
+inverters loaded the clock mux to 0.75 ns. With ``cts-u4`` no tree
+inverter's loads see more than 0.446 ns at ss on routes (seven pins were
+over 0.75 ns), and the channel trees are unchanged. The core skew on
+global routes is still 0.90 ns at ss against 0.7 ns: the early end is the
+registers beside the read ports of ``u_buffer_manager1``'s SRAMs, and the
+balancing works on placement estimates only. ``cts-u4`` has not been
+routed in detail.
