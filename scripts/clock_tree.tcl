@@ -99,8 +99,19 @@ if {[llength $unbuilt]} {
   give_up "the clocks are not built ([join $unbuilt {, }]), so insertion delay, skew and reset timing cannot be measured"
 }
 
-estimate_parasitics -placement
-puts "wire parasitics estimated from placement"
+# Read the extracted parasitics that lie beside a routed database, and
+# estimate wires from placement only for a database without them.
+set spef_dir [file dirname $::env(CHECK_DB)]
+set extracted [expr {[llength [lmap corner $corners {expr {[file exists $spef_dir/$corner.spef] ? 1 : [continue]}}]] == [llength $corners]}]
+if {$extracted} {
+  foreach corner $corners {
+    read_spef -corner $corner $spef_dir/$corner.spef
+  }
+  puts "extracted parasitics read from $spef_dir"
+} else {
+  estimate_parasitics -placement
+  puts "wire parasitics estimated from placement"
+}
 
 # Read the late rising arrival at a pin from report_arrival.
 proc late_arrival {pin corner clock} {
