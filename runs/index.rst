@@ -159,3 +159,33 @@ otherwise.
      - 13 (router), 6 (deck)
      - 2,320,255 after global route
      - Frozen RTL: global route, detailed route and sign-off
+   * - ``cts-t1`` to ``cts-t4``
+     - 66dc6ca
+     - clock trees on the placement of ``route-2``
+     - -0.074 (core, after the tree)
+     -
+     - +0.186
+     -
+     -
+     - 2,312,358 after the tree
+     - Core tree trials on the placement of route-2
+   * - ``route-3``
+     - b59d882
+     - detailed route, 18 of 30 passes
+     - -0.322 (core, global route)
+     - -1.259 (5 endpoints)
+     - +0.244
+     - 0
+     - 271 (router, pass 18)
+     - 2,344,052 after global route
+     - Run route-3: scan_en by mode, buffer chains, rebuilt core tree
+   * - ``cts-u1`` to ``cts-u4``
+     - 8d69e51
+     - clock trees on the placement of ``route-3``, judged on global routes
+     - +0.206 (core, after the tree)
+     -
+     - +0.054 (ff)
+     -
+     -
+     -
+     - Core tree upper levels on global routes

@@ -560,3 +560,108 @@ Its figures are in ``runs/signoff.csv`` and its picture is
 ``runs/route-2/layout.png``. IR drop, power (125.6 mW at tt) and the other
 22 checks pass. Every failure stands in ``signoff/pending``. The clock slew
 at tt rose, and its cause is not yet traced.
+
+
+Run ``route-3``: scan_en by mode, buffer chains, rebuilt core tree
+-----------------------------------------------------------------
+
+The sign-off run of ``route-2`` failed setup at ss on two causes. The
+functional SDC gave scan_en input delays on all three functional clocks,
+so sign-off timed scan_en from ``core_clk`` into the channels as a 12 ns
+crossing (-0.225 ns after extraction). scan_en changes only while
+``test_mode`` is high, so ``func`` now holds it at 0 and ``shift`` times it
+as an input on ``scan_clk``, with the shift and the capture cycle in all
+three domains. The rewrite queue's write path (-0.510 ns) ran through 30
+``clkbuf_1`` and ``clkbuf_2`` that the repair had strung along 850 um.
+
+The first placements of this run showed the same fault in another form.
+With the weakest buffers barred from the repair, the placement's first
+``repair_design`` put 40 ``buf_6`` 12 to 20 um apart on the same path,
+behind a ``clkdlybuf4s18_1`` (core -1.086 ns at ss, ideal clocks). With the
+delay cells barred outside hold repair as well, the chain stayed
+(-0.497 ns). On that placement the design held 1,502 buffers that another
+buffer drove alone from under 60 um. Taking them out and repairing again
+left the path at +6.84 ns with -max_wire_length 2000, and +6.69 ns with
+400. The flow now removes such chains after every repair on placement
+estimates. A first global route with 400 um overflowed at 148 GCells along
+the edges of row B's SRAMs, where repeaters had been put in the 60 um
+channels between them, and its repair stopped on a scan clock leg
+(RSZ-3006, the leg's cells are dont_touch). The run went on with 2,000 um
+on placement and no cap on routes.
+
+The core clock tree was rebuilt as the trials ``cts-t1`` to ``cts-t4``
+describe (``runs/clock_tree.rst``). Antennas repaired on routed wires now
+lock every cell and strip only the nets that gained a diode and the reset
+nets. Measured on route-2's routed database, ``repair_antennas`` had moved
+no existing cell and the flow's legalizing only 27 earlier diodes, so
+legalizing was not why the reroutes of route-1 and groute-8 began at
+24,000 to 26,000 violations. The router stops on ``sdfrtp_1`` RESET_B
+pins without an access point even with nothing repaired, and in its first
+passes it routes the stripped nets against every other wire as fixed. With
+the new repair, route-2's reroute began at 6,143 violations, fell to 819
+after four passes (12.5 minutes at 4 threads), and left 20 antenna nets of
+88.
+
+Commit b59d882, ``make global-route`` from the global placement (synthesis,
+floorplan, grid and scan replacement taken unchanged from ``route-2``,
+whose inputs these commits do not change), 6 threads:
+
+* placement: 2,806 and then 57 chained buffers taken out, 263 s.
+* clock tree (``cts-t4``'s script): 271 s.
+* scan_clk: legs as in ``route-2``; four balance rounds placed 36 delay
+  buffers, and the mean register arrivals at ss came to 6.916 ns (ch0),
+  7.056 ns (ch1) and 7.033 ns (core). With scan_en free in ``shift`` the
+  capture cycle between domains is timed there too: hold was -0.218 ns at
+  ss (4 endpoints) and -0.127 ns at ff (33), and 479 hold buffers brought it
+  to +0.534 ns and +0.200 ns, the margin asked for.
+* global route: no overflow; the repair added 65 buffers and 6 hold
+  buffers; the antenna repair found 340 nets, put in 268 jumpers and 1,259
+  diodes, and left 10 nets. The stage took 288 s.
+
+.. list-table:: setup WNS at ss (ns), failing endpoints in brackets
+   :header-rows: 1
+
+   * - stage
+     - ch0
+     - ch1
+     - core
+     - hold ss / ff
+   * - place
+     - +1.586
+     - +1.709
+     - +0.252
+     - +0.241 / +0.071
+   * - clock tree
+     - +1.467
+     - +0.499
+     - +0.147
+     - +0.242 / n/a
+   * - global route, before repair
+     - +0.153
+     - +0.309
+     - -1.252 (193)
+     - +0.244 / -0.003
+   * - global route, after repair
+     - +0.359
+     - +0.286
+     - -0.322 (5)
+     - +0.244 / +0.074
+
+The channels now keep positive margin through global routing, against
+-0.257 and -0.046 ns in ``route-2``. The core's five endpoints end at
+``u_core.u_buffer_manager1.pending_first``, a chain of three ``maj3_1`` of
+about 1.06 ns each, with the capture clock 0.49 ns ahead of the launch.
+After the repair, seven clock pins of the core tree's upper levels still
+saw 0.81 to 0.86 ns of slew at ss (limit 0.75): ``core_clk_hub_1`` drove
+six ``clkinv_16`` over 2,922 um of spanning tree. The trials ``cts-u1`` to
+``cts-u4`` (``runs/clock_tree.rst``) fixed the script after this run; the
+fix has not been routed in detail. The figures are in
+``runs/route-3/global_route_timing.txt``.
+
+The detailed route (10 threads) went from 45,496 violations after the
+first pass to 271 after the eighteenth, in 2 h 25 min. From the thirteenth
+pass on, passes took 5 to 20 minutes on about one core, against 1 h 48 min
+for all 30 passes of ``route-2``. The route did not finish within the time
+left for this record, so no routed database, ECO or sign-off run exists for
+``route-3``, and the sign-off figures in the README and in
+``signoff/pending`` are still those of ``route-2``.

@@ -37,7 +37,7 @@ electrical stand open in `signoff/pending`.
 | stop-restart | 6 stops per channel clock within 45,000 cycles, grades bit-exact | passes, two seeds | bench `test=stop_restart` |
 | cells | about 36,000 | 36,471 after synthesis (sign-off counts 36,464) | `route-2` |
 | starting utilization | 46% at 1.2:1 | 45.99%, die 2,441.22 x 2,034.56 um | `route-2` |
-| skew and insertion | 0.5 / 3.5 ns channel, 0.7 / 4.0 ns core | ss: ch0 0.203 / 2.057 ns, ch1 0.183 / 2.056 ns, core 0.900 / 3.915 ns (wires estimated from placement; core skew missed); scan_clk port skew in shift mode passes sign-off | `route-2` |
+| skew and insertion | 0.5 / 3.5 ns channel, 0.7 / 4.0 ns core | ss, extracted: ch0 0.207 / 1.980 ns, ch1 0.180 / 1.959 ns, core 0.788 / 3.712 ns (core skew missed); scan_clk port skew in shift mode passes sign-off | `route-2` |
 | recovery and removal | every reset endpoint, both corners | positive on every checked endpoint (worst removal +0.099 ns at ff after the tree); three `rst_n` second stages unchecked | `route-1` |
 | static IR drop | 3% per rail | passes; 0.046% (VSS) in `groute-8`, supplies ideal at the met5 pins | `route-2`, `groute-8` sign-off |
 | power | estimate | 125.6 mW at tt on the workload, SRAMs from typical views | `route-2` sign-off |
@@ -75,6 +75,20 @@ because the routes after them would have taken hours more
 reset synchronizers that `rst_n` clears have no removal check, because
 `rst_n` has no clock. Each sign-off failure is a row of `signoff/pending`.
 
+Since `route-2` the functional SDC holds `scan_en` at 0 and the shift SDC
+times it on `scan_clk` with the capture cycle (the early sign-off of the
+constraints passes), the repair takes out the buffer chains that had slowed
+the rewrite queue's write path, the core clock tree is rebuilt, antennas
+on routed wires are repaired without moving other cells, the ECO stage has
+a shift-mode round, and the views stand alone. Run `route-3` (commit
+b59d882) reached global route with no overflow, the channels at +0.359 and
++0.286 ns and the core at -0.322 ns (5 endpoints) at ss, but its detailed
+route slowed to passes of 5 to 20 minutes on about one core and had not
+finished after 18 of 30 passes (271 violations), so it has no sign-off run. The clock tree script
+was fixed again after it (runs `cts-u1` to `cts-u4`, `runs/clock_tree.rst`)
+and has not been routed in detail. The project's clock-tree check now reads
+extracted parasitics: core skew 0.788 ns on `route-2`'s final database.
+
 ## Documents
 
 | document | contents |
@@ -101,10 +115,11 @@ and its SRAM macros. Only SIGNOFF PASS from `signoff` counts as signed off.
 | `make route` | on through the clock trees, the scan clock legs with shift-mode hold repair, global route with antenna repair, and detailed route |
 | `make antenna` | antenna repair on the routed database, each round routed again |
 | `make finish` | on through the routed-timing repair, fill and the GDS |
-| `make finish ANTENNA_ROUNDS=0 ECO_REPAIR=0` | the same, with the routed database passed through the antenna repair and the ECO unrepaired, as in run `route-1` |
-| `make views` | the hand-off views under `build/regent_sova/views`: GDS, LEF, Liberty at ss, tt and ff, netlist, SPEF and the SDC of both modes |
+| `make finish ANTENNA_ROUNDS=0 ECO_REPAIR=0` | the same, with the routed database passed through the antenna repair and the ECO unrepaired, as in runs `route-1` and `route-2`; a release run never uses it |
+| `make views RUN_NAME=name` | the hand-off views under `build/regent_sova/views`, each naming the run and commit: GDS, LEF, Liberty and SDC for each mode at ss, tt and ff, netlists with and without supplies, SPEF |
+| `make check-views` | reads each hand-off SDC back alone with the netlist and Liberty (`check-views-fail` shows it failing on an SDC that sources a file) |
 | `make picture` | a picture of the GDS |
-| `make signoff` | the whole flow to GDS, the views, the sign-off command and the project's own checks |
+| `make signoff` | the whole flow to GDS, the views and their check, the sign-off command and the project's own checks |
 | `make synth-trials` | synthesis at windows 12, 16 and 24 |
 
 `build/` is not committed. CI runs `.ci/run`, which calls `make ci`.
