@@ -171,12 +171,12 @@ otherwise.
      - Core tree trials on the placement of route-2
    * - ``route-3``
      - b59d882
-     - detailed route, 18 of 30 passes
+     - detailed route stopped after 19 of 30 passes
      - -0.322 (core, global route)
      - -1.259 (5 endpoints)
      - +0.244
      - 0
-     - 271 (router, pass 18)
+     - 223 (router, pass 19)
      - 2,344,052 after global route
      - Run route-3: scan_en by mode, buffer chains, rebuilt core tree
    * - ``cts-u1`` to ``cts-u4``

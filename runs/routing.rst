@@ -659,9 +659,11 @@ fix has not been routed in detail. The figures are in
 ``runs/route-3/global_route_timing.txt``.
 
 The detailed route (10 threads) went from 45,496 violations after the
-first pass to 271 after the eighteenth, in 2 h 25 min. From the thirteenth
-pass on, passes took 5 to 20 minutes on about one core, against 1 h 48 min
-for all 30 passes of ``route-2``. The route did not finish within the time
-left for this record, so no routed database, ECO or sign-off run exists for
-``route-3``, and the sign-off figures in the README and in
-``signoff/pending`` are still those of ``route-2``.
+first pass to 223 after the nineteenth, and was stopped during the
+twentieth at 2 h 40 min. From the thirteenth pass on, passes took 5 to 20
+minutes on one to three cores, against 1 h 48 min for all 30 passes of
+``route-2``, which had 65 left after its nineteenth. The counts per
+pass are in ``runs/route-3/detailed_route_progress.txt``. No routed
+database, ECO or sign-off run exists for ``route-3``, and the sign-off
+figures in the README and in ``signoff/pending`` are still those of
+``route-2``.

@@ -83,8 +83,9 @@ on routed wires are repaired without moving other cells, the ECO stage has
 a shift-mode round, and the views stand alone. Run `route-3` (commit
 b59d882) reached global route with no overflow, the channels at +0.359 and
 +0.286 ns and the core at -0.322 ns (5 endpoints) at ss, but its detailed
-route slowed to passes of 5 to 20 minutes on about one core and had not
-finished after 18 of 30 passes (271 violations), so it has no sign-off run. The clock tree script
+route slowed to passes of 5 to 20 minutes on one to three cores and was
+stopped after 19 of 30 passes (223 violations), so it has no
+sign-off run. The clock tree script
 was fixed again after it (runs `cts-u1` to `cts-u4`, `runs/clock_tree.rst`)
 and has not been routed in detail. The project's clock-tree check now reads
 extracted parasitics: core skew 0.788 ns on `route-2`'s final database.
