@@ -662,7 +662,9 @@ The detailed route (10 threads) went from 45,496 violations after the
 first pass to 223 after the nineteenth, and was stopped during the
 twentieth at 2 h 40 min. From the thirteenth pass on, passes took 5 to 20
 minutes on one to three cores, against 1 h 48 min for all 30 passes of
-``route-2``, which had 65 left after its nineteenth. The counts per
+``route-2``, which had 65 left after its nineteenth. Where the violations
+of the late passes lay, and why so few work units remained busy, was not
+traced, since the router writes its report only at the end. The counts per
 pass are in ``runs/route-3/detailed_route_progress.txt``. No routed
 database, ECO or sign-off run exists for ``route-3``, and the sign-off
 figures in the README and in ``signoff/pending`` are still those of
