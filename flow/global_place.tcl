@@ -11,7 +11,8 @@ file mkdir $build_dir/global_place
 # in run route-1, 4,956 such buffers stood east of the regions and 3,455
 # nets crossed the regions' east edge. The passes only weight nets here,
 # and the repair after placement buffers inside the regions.
-global_placement -density $place_density -timing_driven -keep_resize_below_overflow 0
+global_placement -density $place_density -timing_driven -keep_resize_below_overflow 0 \
+  -pad_left $place_padding -pad_right $place_padding
 
 # Legalize, so that the chains are stitched between the cells' own places
 # and the checkpoint holds no cell outside its region or in the keep-out.

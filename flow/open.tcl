@@ -293,6 +293,7 @@ proc route_again {drc_file} {
 # move up to its width to reach one.
 proc legalize {} {
   adopt_new_cells
+  set_placement_padding -global -left $::legalize_padding -right $::legalize_padding
   set_placement_padding -masters $::padded_cells -left 1 -right 1
   detailed_placement -max_displacement $::legalize_displacement
 }

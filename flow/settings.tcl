@@ -158,6 +158,15 @@ set shift_hold_margin 0.2
 # route overflow from 41 to 216 and lost 6 ns on an ACS path after routing
 # (run groute-d50), so the target stays at 0.60.
 set place_density 0.60
+# Padding in sites on either side of every cell. Route-2's last routing
+# violations were met1 pin access at small multi-input cells (o21ai_0,
+# a222oi_1, and3b_1, nand2_1) abutting each other in 72 to 83% dense
+# windows of the buffer managers. Global placement spreads with the padding
+# counted, so that no window packs that densely, and each legalization
+# keeps the padding as a free site between neighbours. A padding added
+# only at legalization overfilled 262 windows of route-3's placement.
+set place_padding 1
+set legalize_padding 1
 set channel_regions {u_ch0 u_ch1}
 
 # clock trees: fan-out of each level below the hub
@@ -188,7 +197,7 @@ set signal_layers met1-met4
 set clock_layers met3-met4
 set signal_top_layer met4
 set supply_top_layer met5
-set route_thread_count 10
+set route_thread_count 7
 set route_end_iteration 30
 # The first global route at 0.40, 0.30, 0.10 and 0.10 left 630 overflows on
 # the east side of the ch0 region, where the nets that leave for the core
