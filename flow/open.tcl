@@ -295,6 +295,14 @@ proc legalize {} {
   adopt_new_cells
   set_placement_padding -global -left $::legalize_padding -right $::legalize_padding
   set_placement_padding -masters $::padded_cells -left 1 -right 1
+
+  # Release the address drivers that the floorplan fixes side by side at
+  # the SRAM pins, since the padding check fails them (DPL-0011).
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "FIRM"} {
+      dpl::set_padding_inst $inst 0 0
+    }
+  }
   detailed_placement -max_displacement $::legalize_displacement
 }
 
