@@ -296,10 +296,11 @@ proc legalize {} {
   set_placement_padding -global -left $::legalize_padding -right $::legalize_padding
   set_placement_padding -masters $::padded_cells -left 1 -right 1
 
-  # Release the address drivers that the floorplan fixes side by side at
-  # the SRAM pins, since the padding check fails them (DPL-0011).
+  # Release the cells that stand fixed, the taps and the address drivers
+  # that the floorplan puts side by side at the SRAM pins, since the
+  # padding check fails them against each other (DPL-0011).
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getPlacementStatus] eq "FIRM"} {
+    if {[$inst getPlacementStatus] in {FIRM FIXED LOCKED}} {
       dpl::set_padding_inst $inst 0 0
     }
   }
