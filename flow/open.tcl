@@ -293,17 +293,7 @@ proc route_again {drc_file} {
 # move up to its width to reach one.
 proc legalize {} {
   adopt_new_cells
-  set_placement_padding -global -left $::legalize_padding -right $::legalize_padding
   set_placement_padding -masters $::padded_cells -left 1 -right 1
-
-  # Release the cells that stand fixed, the taps and the address drivers
-  # that the floorplan puts side by side at the SRAM pins, since the
-  # padding check fails them against each other (DPL-0011).
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getPlacementStatus] in {FIRM FIXED LOCKED}} {
-      dpl::set_padding_inst $inst 0 0
-    }
-  }
   detailed_placement -max_displacement $::legalize_displacement
 }
 

@@ -158,15 +158,16 @@ set shift_hold_margin 0.2
 # route overflow from 41 to 216 and lost 6 ns on an ACS path after routing
 # (run groute-d50), so the target stays at 0.60.
 set place_density 0.60
-# Padding in sites on either side of every cell. Route-2's last routing
-# violations were met1 pin access at small multi-input cells (o21ai_0,
-# a222oi_1, and3b_1, nand2_1) abutting each other in 72 to 83% dense
-# windows of the buffer managers. Global placement spreads with the padding
-# counted, so that no window packs that densely, and each legalization
-# keeps the padding as a free site between neighbours. A padding added
-# only at legalization overfilled 262 windows of route-3's placement.
+# Global placement pads every cell by one site on either side. Route-2's
+# last routing violations were met1 pin access at small multi-input cells
+# (o21ai_0, a222oi_1, and3b_1, nand2_1) packed to 72 to 83% in windows of
+# the buffer managers, and route-3's detailed route stalled after 19 passes.
+# With the padding the detailed route of run route-5 ended clean after 13
+# passes in 32 minutes. Run route-4 kept the padding at every legalization
+# as well, which needed the fixed taps and SRAM address drivers exempted
+# from the padding check (DPL-0011). It was stopped in its first routing
+# pass, once route-5 had routed clean, and was not judged.
 set place_padding 1
-set legalize_padding 1
 set channel_regions {u_ch0 u_ch1}
 
 # clock trees: fan-out of each level below the hub
