@@ -39,6 +39,7 @@ GLOBAL_DB := $(BUILD_DIR)/global_place/$(DESIGN).odb
 STITCH_DB := $(BUILD_DIR)/stitch/$(DESIGN).odb
 PLACE_DB := $(BUILD_DIR)/place/$(DESIGN).odb
 CTS_DB := $(BUILD_DIR)/cts/$(DESIGN).odb
+CLOCK_DELAY_DB := $(BUILD_DIR)/clock_delay/$(DESIGN).odb
 SCAN_CLOCK_DB := $(BUILD_DIR)/scan_clock/$(DESIGN).odb
 GROUTE_DB := $(BUILD_DIR)/groute/$(DESIGN).odb
 ROUTE_DB := $(BUILD_DIR)/route/$(DESIGN).odb
@@ -65,7 +66,7 @@ endef
 .PRECIOUS: $(ROUTE_DB) $(ANTENNA_DB)
 
 .PHONY: all kit synth synth-trials floorplan power scan global-place stitch place \
-        cts scan-clock global-route route antenna eco finish views check-views check-views-fail picture check-clock-tree signoff \
+        cts clock-delay scan-clock global-route route antenna eco finish views check-views check-views-fail picture check-clock-tree signoff \
         four-state four-state-fail scan-shift scan-shift-fail \
         check-floorplan check-floorplan-fail utilization ci-flow early ci clean
 
@@ -136,9 +137,14 @@ $(CTS_DB): $(PLACE_DB) flow/clock_tree.tcl flow/distribution.tcl $(FLOW_FILES) $
 
 global-route: $(GROUTE_DB)
 
+clock-delay: $(CLOCK_DELAY_DB)
+
+$(CLOCK_DELAY_DB): $(CTS_DB) flow/clock_delay.tcl flow/distribution.tcl $(FLOW_FILES) $(CONSTRAINTS)
+	$(call run_openroad,clock_delay,flow/clock_delay.tcl)
+
 scan-clock: $(SCAN_CLOCK_DB)
 
-$(SCAN_CLOCK_DB): $(CTS_DB) flow/scan_clock.tcl flow/distribution.tcl $(FLOW_FILES) $(CONSTRAINTS) constraints/$(DESIGN)_shift.sdc
+$(SCAN_CLOCK_DB): $(CLOCK_DELAY_DB) flow/scan_clock.tcl flow/distribution.tcl $(FLOW_FILES) $(CONSTRAINTS) constraints/$(DESIGN)_shift.sdc
 	$(call run_openroad,scan_clock,flow/scan_clock.tcl)
 
 $(GROUTE_DB): $(SCAN_CLOCK_DB) flow/global_route.tcl $(FLOW_FILES) $(CONSTRAINTS)

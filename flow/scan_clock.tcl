@@ -1,7 +1,7 @@
 # Scan clock legs and shift-mode hold
 
 source [file join [file dirname [info script]] open.tcl]
-read_checkpoint cts
+read_checkpoint clock_delay
 source [file join [file dirname [info script]] distribution.tcl]
 set ::clock_tree_built 1
 read_constraints shift
