@@ -26,6 +26,56 @@ if {$mode eq "func"} {
   report_timing_summary $output_dir/timing_before.txt
 }
 
+# Note each cell's master and place, to find what a repair touched.
+proc cell_snapshot {} {
+  set cells [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  return $cells
+}
+
+# Legalize the new and resized cells around the others, and strip the
+# wires of every net on a cell that changed.
+proc place_changed_cells {before} {
+  # Hold unchanged cells in place, so that only new and resized ones move.
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  legalize
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # Strip the wires of every net on a new, resized or moved cell.
+  set touched [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "ECO touched [dict size $touched] nets"
+}
+
 set setup_worst [worst_slack_of [find_timing_paths -path_delay max -group_path_count 1]]
 set hold_worst [worst_slack_of [find_timing_paths -path_delay min -group_path_count 1]]
 set electrical ""
@@ -53,11 +103,7 @@ if {!$repair_allowed} {
   puts "ECO_REPAIR=0: no repair"
 }
 if {$repair_allowed && ($repair_setup || $hold_worst < $eco_hold_trigger || $electrical ne "")} {
-  # note each cell's master and place, to find what the repair touched
-  set before [dict create]
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  }
+  set before [cell_snapshot]
 
   global_route -start_incremental -allow_congestion
 
@@ -67,7 +113,7 @@ if {$repair_allowed && ($repair_setup || $hold_worst < $eco_hold_trigger || $ele
   set halo [expr {round(2.0 * $dbu)}]
   set height [expr {round($row_height * $dbu)}]
   foreach line [split $electrical \n] {
-    if {![regexp {^(\S+/u_macro/dout\S+)\s.*VIOLATED} $line -> name]} {
+    if {![regexp {^(\S+[./]u_macro/dout\S+)\s.*VIOLATED} $line -> name]} {
       continue
     }
     set pin [get_pins $name]
@@ -77,7 +123,9 @@ if {$repair_allowed && ($repair_setup || $hold_worst < $eco_hold_trigger || $ele
     set macro [[$iterm getInst] getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {[$box yMin] - [$macro yMin] < [$macro yMax] - [$box yMax] ? [$macro yMin] - $halo - $height : [$macro yMax] + $halo}]
-    insert_buffer -buffer_cell $port_buffer_cell -net $net -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    set buffer_name read_port_buffer_[llength [get_cells -quiet read_port_buffer_*]]
+    insert_buffer -buffer_cell $port_buffer_cell -net $net -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name $buffer_name -net_name ${buffer_name}_net
     puts "buffered [get_full_name $pin]"
   }
 
@@ -93,42 +141,7 @@ if {$repair_allowed && ($repair_setup || $hold_worst < $eco_hold_trigger || $ele
       -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $output_dir/hold_repaired_${mode}_$corner.txt
   }
 
-  # Hold unchanged cells in place, so that only new and resized ones move.
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-        && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  legalize
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-
-  # Strip the wires of every net on a new, resized or moved cell.
-  set touched [dict create]
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] $net
-      }
-    }
-  }
-  foreach net [dict values $touched] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  puts "ECO touched [dict size $touched] nets"
+  place_changed_cells $before
 
   global_route -end_incremental -allow_congestion -congestion_report_file $output_dir/congestion_$mode.rpt
   route_again $output_dir/drc_$mode.rpt
@@ -137,6 +150,47 @@ if {$repair_allowed && ($repair_setup || $hold_worst < $eco_hold_trigger || $ele
     repair_antennas_in_regions
     route_again $output_dir/drc_$mode.rpt
     incr round
+  }
+
+  # Buffer the SRAM inputs that still break the antenna rule. Their nets
+  # run up to 560 um and reach the pin, whose gate area is 0.06 um2, on
+  # met4, so that 40 diodes beside the pin left the met4 side area over the
+  # limit (23 din0 pins of u_buffer_manager0's hard-decision SRAM after two
+  # rounds in run route-5). A buffer beside the pin leaves a short wire on
+  # it, and the long wire ends on the buffer and the diodes.
+  set macro_pins {}
+  set handle [open $output_dir/antennas_${mode}_$round.txt]
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^\s*Pin:\s+(\S+[./]u_macro/\S+)\s} $line -> name]} {
+      lappend macro_pins $name
+    }
+  }
+  close $handle
+  if {[llength $macro_pins]} {
+    set before [cell_snapshot]
+    global_route -start_incremental -allow_congestion
+    set count 0
+    foreach name $macro_pins {
+      set iterm [$block findITerm $name]
+      set pin [get_pins -quiet $name]
+      if {$iterm eq "NULL" || [llength $pin] != 1} {
+        puts "antenna buffer: pin $name not found, left unbuffered"
+        continue
+      }
+      set box [$iterm getBBox]
+      set macro [[$iterm getInst] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {[$box yMin] - [$macro yMin] < [$macro yMax] - [$box yMax] ? [$macro yMin] - $halo - $height : [$macro yMax] + $halo}]
+      insert_buffer -buffer_cell $port_buffer_cell -load_pins $pin \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name antenna_buffer_$count -net_name antenna_buffer_${count}_net
+      incr count
+    }
+    puts "antenna buffer: $count SRAM inputs buffered"
+    place_changed_cells $before
+    global_route -end_incremental -allow_congestion
+    route_again $output_dir/drc_$mode.rpt
+    check_antennas -report_file $output_dir/antennas_${mode}_buffered.txt
   }
 }
 
