@@ -3,8 +3,8 @@ Integration notes
 
 ``regent_sova`` is one flat hard block with seven SRAMs. You place eight of
 them in the controller, one for each pair of verify-head tracks. This note
-gives what the block needs from its surroundings: clocks, resets, the lock
-and clock-stop sequence, scan, and the views that come with the layout.
+gives what the block needs from its surroundings and the views that come
+with the layout.
 
 Clocks
 ------
@@ -29,13 +29,180 @@ Clocks
      - 40 ns
      - only while ``test_mode`` is high
 
-The block's clock trees start at the ports. Skew within a tree is held to
-0.5 ns on the channel clocks and 0.7 ns on ``core_clk``, and insertion delay
-to 3.5 ns and 4.0 ns. Port budgets count from the mean arrival at the
-registers, so you budget the interfaces as if the clock reached every
-register at that mean. Use the SDC of each mode that the Makefile writes
-with the views: ``func`` (``test_mode`` and ``scan_en`` 0) and ``shift``
-(``test_mode`` 1, ``scan_en`` an input on ``scan_clk``).
+The block's clock trees start at the ports. The limits on skew within a
+tree are 0.5 ns on the channel clocks and 0.7 ns on ``core_clk``, and on
+insertion delay 3.5 ns and 4.0 ns. The figures reached are under Measured
+figures. Use the SDC of each mode that the Makefile writes with the views:
+``func`` (``test_mode`` and ``scan_en`` 0) and ``shift`` (``test_mode`` 1,
+``scan_en`` an input on ``scan_clk``).
+
+Pins
+----
+
+Each group of pins sits on the edge that faces the logic it serves. Pins on
+the west and east edges are on met3, and pins on the north and south edges
+on met2. The table lists each group in the order in which it is placed
+along its edge. The abstract gives the exact position of every pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 8 14 28
+
+   * - edge
+     - ports, in order
+     - layer
+     - pitch
+     - position
+   * - west
+     - ``ch0_sample[0]`` to ``ch0_sample[2]``, ``ch0_lock``, ``ch0_clk``,
+       ``ch0_cw_start``, ``ch0_sample[3]`` to ``ch0_sample[5]``, south to
+       north
+     - met3
+     - 8.0 um
+     - centred on the ch0 region, the upper third of the edge, with
+       ``ch0_clk`` in the middle
+   * - west
+     - ``ch1_sample[0]`` to ``ch1_sample[2]``, ``ch1_lock``, ``ch1_clk``,
+       ``ch1_cw_start``, ``ch1_sample[3]`` to ``ch1_sample[5]``, south to
+       north
+     - met3
+     - 8.0 um
+     - centred on the ch1 region, the middle third of the edge, with
+       ``ch1_clk`` in the middle
+   * - north
+     - ``hd_data[31]`` to ``hd_data[0]``, ``hd_tag[9]`` to ``hd_tag[0]``,
+       ``hd_valid``, ``hd_ready``, ``core_clk``, ``rpt_data[31]`` to
+       ``rpt_data[0]``, ``rpt_type[1]``, ``rpt_type[0]``, ``rpt_valid``,
+       ``rpt_ready``, west to east
+     - met2
+     - 4.60 um, or less in whole 0.46 um steps where the band is narrower
+       (2.30 um in run ``route-1``)
+     - centred on the band between the east end of SRAM row A and the
+       core's east edge
+   * - east
+     - ``rw_data[31]`` to ``rw_data[0]``, ``rw_valid``, ``rw_ready``, south
+       to north
+     - met3
+     - 9.20 um
+     - centred level with the rewrite queue SRAM at the east end of row B
+   * - south
+     - ``scan_in[0]``, ``scan_out[0]`` and so on to ``scan_out[3]``, then
+       ``scan_clk``, ``test_mode``, ``scan_en``, ``rst_n``, then
+       ``scan_in[4]``, ``scan_out[4]`` and so on to ``scan_out[7]``, west to
+       east
+     - met2
+     - 9.20 um
+     - the first pin 60 um east of the keep-out
+
+The keep-out takes the south-west corner of the die, from the die's
+origin to x = 494.50 um and y = 682.72 um (run ``route-2``). Its east edge
+lies a fifth of the core width east of the core's west edge, and its top a
+third of the core height above the core's bottom edge, rounded to sites and
+rows. It holds no rows, cells, taps or macros. Its routing blockages on li1
+to met3 stop 0.48 um (one rail width) short of its top edge, so that the
+met1 rail of the row above stays whole. Below that, only the block's met4
+and met5 cross it.
+
+Port budgets
+------------
+
+Every budget is the time outside the block. An input delay is the latest
+time after the clock edge at which the signal may reach the pin, and an
+output delay is the time that your logic needs from the pin before the next
+edge. The edge is the clock's arrival at the block's reference register,
+the register whose arrival lies nearest the mean arrival over all registers
+of that clock at every corner. You budget the interfaces as if the clock
+reached every register at that mean. Every minimum delay is 0 ns. The rest
+of the period, less the setup uncertainty, is the block's own (Regent-SOVA
+specification, Sizes and margins).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 44 10 12 26
+
+   * - mode
+     - ports
+     - direction
+     - clock
+     - delay outside the block
+   * - ``func``
+     - ``ch0_sample``, ``ch0_cw_start``, ``ch0_lock``
+     - in
+     - ``ch0_clk``
+     - 4.8 ns
+   * - ``func``
+     - ``ch1_sample``, ``ch1_cw_start``, ``ch1_lock``
+     - in
+     - ``ch1_clk``
+     - 4.8 ns
+   * - ``func``
+     - ``rpt_data``, ``rpt_type``, ``rpt_valid``
+     - in
+     - ``core_clk``
+     - 6.7 ns
+   * - ``func``
+     - ``rpt_ready``
+     - out
+     - ``core_clk``
+     - 6.7 ns
+   * - ``func``
+     - ``hd_data``, ``hd_tag``, ``hd_valid``
+     - out
+     - ``core_clk``
+     - 6.0 ns
+   * - ``func``
+     - ``hd_ready``
+     - in
+     - ``core_clk``
+     - 6.0 ns
+   * - ``func``
+     - ``rw_data``, ``rw_valid``
+     - out
+     - ``core_clk``
+     - 7.3 ns
+   * - ``func``
+     - ``rw_ready``
+     - in
+     - ``core_clk``
+     - 7.3 ns
+   * - ``func``
+     - ``scan_in[1:0]``, ``scan_out[1:0]``
+     - in / out
+     - ``ch0_clk``
+     - 4.8 ns
+   * - ``func``
+     - ``scan_in[3:2]``, ``scan_out[3:2]``
+     - in / out
+     - ``ch1_clk``
+     - 4.8 ns
+   * - ``func``
+     - ``scan_in[7:4]``, ``scan_out[7:4]``
+     - in / out
+     - ``core_clk``
+     - 5.3 ns
+   * - ``shift``
+     - ``scan_en``, ``scan_in``, and the functional inputs above
+     - in
+     - ``scan_clk``
+     - 16 ns
+   * - ``shift``
+     - ``scan_out``, and the functional outputs above
+     - out
+     - ``scan_clk``
+     - 16 ns
+   * - both
+     - ``rst_n``
+     - in
+     - none
+     - at most 12 ns to the reset synchronizers, no hold check
+
+In ``func``, ``test_mode`` and ``scan_en`` are held at 0, and in ``shift``
+``test_mode`` is held at 1. The scan ports keep a budget in ``func``, 40% of
+the period of their chains' clock, because the sky130 scan flip-flops check
+their scan data pin against the clock whatever the enable holds. In
+``shift`` the tester drives and strobes the functional ports on
+``scan_clk`` as well. Every port is registered inside the block, so no path
+runs from an input port to an output port.
 
 Reset
 -----
@@ -49,6 +216,42 @@ channel or the core.
 Keep ``rst_n`` low across every change of ``test_mode``. The clock muxes are
 plain muxes, so the change can make a runt pulse, and the flip-flops that
 only ``rst_n`` resets keep scan data after shift.
+
+Resetting one domain
+~~~~~~~~~~~~~~~~~~~~
+
+You can reset either channel alone, in one of two ways. Both reset the
+channel datapath (branch-metric unit, add-compare-select array, path
+memory, packer and the channel's status bit) and nothing else. The input
+stage with its sequence count, the configuration receiver with the branch
+levels, and the write side of the crossing FIFO are reset by ``rst_n``
+alone and keep their state.
+
+* Hold ``chc_lock`` low. The datapath is cleared asynchronously while lock
+  is low, whether or not the clock runs, and released on ``chc_clk`` in
+  time for the first sample captured with lock high. This is the stop that
+  Lock and clock stop describes.
+* Send a soft reset on the report stream: a configuration beat
+  (``rpt_type`` 0) with opcode 5 in ``rpt_data[31:28]`` and bit 0 set for
+  channel 0, bit 1 for channel 1, or both. Send it only while the channel is
+  locked and its clock runs, because the command reaches the channel
+  through a two-stage synchronizer on ``chc_clk``. The core holds the
+  command until the channel's status, synchronized into the core, shows
+  the datapath in reset, and then releases it. The datapath is held from
+  about 3 to about 10 channel cycles after the beat is accepted, and a
+  codeword that starts more than 40 channel cycles after the beat is graded
+  as usual.
+
+Either way, the codeword in progress, and any that had started but had not
+reached the FIFO, are requested for rewrite (reason 2). Samples taken while
+the datapath is in reset are not graded. Starts are counted during a soft
+reset, so a codeword that starts in one gets its sequence number and a
+request. The other channel and the core carry on undisturbed.
+
+The core has no reset of its own. Its reset synchronizer is cleared by
+``rst_n`` alone, so to reset the core you must assert ``rst_n``, which
+resets both channels, the configuration registers and the branch levels
+with it.
 
 Lock and clock stop
 -------------------
@@ -86,15 +289,26 @@ Scan
 ----
 
 Eight chains run from ``scan_in[i]`` to ``scan_out[i]``: chains 0 and 1 in
-channel 0, 2 and 3 in channel 1, 4 to 7 in the core. In ``shift`` mode every
-domain runs on ``scan_clk``, every reset synchronizer output is held
-inactive, and the SRAM chip selects are held off. ``scan_clk`` reaches
-the three domains' registers together (within about 0.15 ns of their mean
-arrivals at ss), through legs of its own to the clock muxes, so drive and
-strobe the scan ports on ``scan_clk`` as one clock. Change ``scan_en``
-only while ``test_mode`` is high. It is timed in ``shift`` on ``scan_clk``
-with 16 ns outside the block, for the shift and the capture cycle, and held
-at 0 in ``func``.
+channel 0, 2 and 3 in channel 1, 4 to 7 in the core. The stitching stage
+cuts each domain's scan flip-flops, in serpentine order by location, into
+equal parts, so the chains of one domain differ in length by at most one
+flip-flop. It writes the lengths to ``build/regent_sova/stitch/chains.txt``,
+but no run record gives them yet.
+
+In ``shift`` mode every domain runs on ``scan_clk``, every reset
+synchronizer output is held inactive, and the SRAM chip selects are held
+off. ``scan_clk`` reaches the three domains' registers together (within
+about 0.15 ns of their mean arrivals at ss, 7.065 to 7.082 ns in run
+``route-2``), through legs of its own to the clock muxes, so drive and
+strobe the scan ports on ``scan_clk`` as one clock.
+
+``scan_clk`` runs at 25 MHz (40 ns), with 1.2 ns of setup uncertainty and
+0.05 ns of hold uncertainty. The ``shift`` constraints time every path on
+``scan_clk``: the shift through each chain, the capture cycle in all three
+domains, and the paths between the domains, which share ``scan_clk`` in
+this mode. Change ``scan_en`` only while ``test_mode`` is high. It is timed
+in ``shift`` on ``scan_clk`` with 16 ns outside the block, for the shift and
+the capture cycle, and held at 0 in ``func``.
 
 Power
 -----
@@ -103,6 +317,52 @@ The static IR-drop limit of 3% on each rail is taken by this block alone.
 If you build a hierarchy above it, share the limit between the levels,
 because their drops add. SRAM power is an estimate: 5 mW per macro on top of
 the clock-pin energy that the typical-only Liberty view charges.
+
+Measured figures
+----------------
+
+These figures come from run ``route-2``, the latest run with a routed
+database and a whole sign-off run. The block is not signed off. Skew and
+insertion delay were read by the project's clock-tree check on the
+extracted parasitics of the final database, except where the table says
+otherwise. Power and static IR drop come from the sign-off run, with the
+activity of the workload, and are estimates, because the SRAM views are
+typical only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - run
+   * - ``ch0_clk`` skew / insertion, ss
+     - 0.207 / 1.980 ns
+     - ``route-2``
+   * - ``ch1_clk`` skew / insertion, ss
+     - 0.180 / 1.959 ns
+     - ``route-2``
+   * - ``core_clk`` skew / insertion, ss
+     - 0.788 / 3.712 ns, skew over the 0.7 ns limit
+     - ``route-2``
+   * - ``ch0_clk`` and ``ch1_clk`` skew / insertion, ff
+     - not recorded
+     - ``route-2``
+   * - ``core_clk`` skew / insertion, ff
+     - 0.354 / 1.454 ns, wires estimated from placement
+     - ``route-2``
+   * - power, tt, workload
+     - 125.6 mW
+     - ``route-2``
+   * - static IR drop, VDD
+     - within the 3% limit, drop not recorded
+     - ``route-2``
+   * - static IR drop, VSS
+     - within the 3% limit, drop not recorded
+     - ``route-2``
+
+The sign-off run passed its IR check on both rails, with the supplies ideal
+at the met5 pins, but its log gives no drop. The last recorded drop is
+0.046% on VSS, in run ``groute-8``.
 
 Views
 -----
@@ -164,14 +424,14 @@ except li1 to met3 over the keep-out at the south end of the west edge.
 You place the read channel's trim fuse bank in the keep-out and route to it
 on those layers, which the block leaves empty. The block's own met4 and met5
 cross the keep-out. The wells stay blocked, because the nwell of the cells
-beside the keep-out reaches 0.19 um into it. The pins lie on the edges
-given in the specification (Floorplan).
+beside the keep-out reaches 0.19 um into it. The pins lie where Pins
+gives.
 
-The project's constraints give each port budget against the clock arrival
-at a register near the middle of that clock's tree, found when they are
-read. The hand-off constraints state the same budgets against the ideal
-clock edge. Each input delay has the register's arrival at the corner added
-and each output delay has it taken away, the late arrival for ``-max`` and
+The project's constraints give each port budget against the reference
+register of Port budgets, found when they are read. The hand-off
+constraints state the same budgets against the ideal clock edge. Each
+input delay has the register's arrival at the corner added and each output
+delay has it taken away, the late arrival for ``-max`` and
 the early one for ``-min``, as the timer does with a reference register.
 The arrivals differ by corner, so there is one file for each mode and
 corner, and its header names the registers and the arrivals taken. The

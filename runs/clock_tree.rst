@@ -219,3 +219,65 @@ global routes is still 0.90 ns at ss against 0.7 ns: the early end is the
 registers beside the read ports of ``u_buffer_manager1``'s SRAMs, and the
 balancing works on placement estimates only. ``cts-u4`` has not been
 routed in detail.
+
+
+Core tree branches delayed on global routes
+-------------------------------------------
+
+The tree of ``cts-u4``, built again on the placement of ``route-5``, spread
+the core sinks from 2.451 to 3.401 ns at ss on global routes (0.950 ns,
+against 0.7 ns). The earliest leaves lie in the north-east of the core
+(``core_clk_hub_1_1_3_3_*`` near (2,270, 1,800) um), the latest in the
+south-west (``core_clk_hub_0_0_*`` near (700 to 1,020, 500 to 820) um),
+whose upper levels reach them round row B and C's SRAMs: the leaf inputs
+there arrive 0.97 ns after those in the north-east. The trials were made on
+copies of ``route-5``'s checkpoints.
+
+* Sizing the early branches' inverters down on global routes, as the tree
+  stage does on placement estimates: 21 inverters sized down and 146 sizes
+  undone for slew over seven rounds, and the spread stayed at 0.950 ns.
+  The repair after it stopped with EST-0104 in the same session.
+* A clock delay cell (``clkdlybuf4s15_2``) in front of each branch early by
+  more than 0.30 ns, slowed one size each round: the latest sinks rose to
+  4.372 ns, over the 4.0 ns insertion limit, because the larger cells
+  overshot.
+* One ``clkbuf_2`` in front of each early branch per round with a window
+  of 0.25 ns: each buffer added about 0.48 ns, more than the window, and the
+  latest sinks rose round by round to 4.027 ns.
+* One ``clkbuf_4`` per round in front of each branch early by more than
+  0.45 ns, in a stage of its own between the tree and the scan clock
+  (``flow/clock_delay.tcl``), run ``route-6``: 64 buffers in three rounds,
+  176 s.
+
+.. list-table:: core sinks at ss on global routes, run ``route-6``
+   :header-rows: 1
+
+   * - round
+     - buffers placed
+     - earliest (ns)
+     - latest (ns)
+     - spread (ns)
+   * - before
+     -
+     - 2.451
+     - 3.401
+     - 0.950
+   * - 1
+     - 39
+     - 2.667
+     - 3.392
+     - 0.725
+   * - 2
+     - 16
+     - 2.836
+     - 3.392
+     - 0.556
+   * - 3
+     - 9
+     - 2.923
+     - 3.392
+     - 0.469
+
+The core's setup at ss on these routes went from -0.452 ns (19 endpoints)
+to -0.325 ns (8 endpoints) before any repair, and the channel trees were
+not changed.
