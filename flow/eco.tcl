@@ -105,6 +105,16 @@ if {!$repair_allowed} {
 if {$repair_allowed && ($repair_setup || $hold_worst < $eco_hold_trigger || $electrical ne "")} {
   set before [cell_snapshot]
 
+  # Take the trunk rule off the clock root nets. In run route-5 the route
+  # after the repair stopped with DRT-0206 (checkConnectivity) on every net
+  # that carried it, each with pins not visited by its wires. The wires
+  # stay as they were routed, wider and further apart than the rule asks.
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+    }
+  }
+
   global_route -start_incremental -allow_congestion
 
   # An SRAM read port may carry only about 28 fF, and a detour around the
