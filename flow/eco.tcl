@@ -105,17 +105,25 @@ if {!$repair_allowed} {
 if {$repair_allowed && ($repair_setup || $hold_worst < $eco_hold_trigger || $electrical ne "")} {
   set before [cell_snapshot]
 
-  # Take the trunk rule off the clock root nets. In run route-5 the route
-  # after the repair stopped with DRT-0206 (checkConnectivity) on every net
-  # that carried it, each with pins not visited by its wires. The wires
-  # stay as they were routed, wider and further apart than the rule asks.
+  # Route the clock root nets again without their trunk rule. In run
+  # route-5 the route after the repair stopped with DRT-0206
+  # (checkConnectivity) on exactly the nine nets that carried it, each
+  # with pins not visited by its wires, whether or not the rule was taken
+  # off first.
+  set trunk_nets {}
   foreach net [$block getNets] {
     if {[$net getNonDefaultRule] ne "NULL"} {
       $net setNonDefaultRule NULL
+      lappend trunk_nets $net
     }
   }
 
   global_route -start_incremental -allow_congestion
+  foreach net $trunk_nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
 
   # An SRAM read port may carry only about 28 fF, and a detour around the
   # macro's edge takes more. Put a buffer right outside each such pin.
