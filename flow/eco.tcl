@@ -107,7 +107,7 @@ if {$repair_allowed && ($repair_setup || $hold_worst < $eco_hold_trigger || $ele
 
   # Route the clock root nets again without their trunk rule. In run
   # route-5 the route after the repair stopped with DRT-0206
-  # (checkConnectivity) on exactly the nine nets that carried it, each
+  # (checkConnectivity) on seven of the nine nets that carried it, each
   # with pins not visited by its wires, whether or not the rule was taken
   # off first.
   set trunk_nets {}
