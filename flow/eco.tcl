@@ -147,6 +147,44 @@ if {$repair_allowed && ($repair_setup || $hold_worst < $eco_hold_trigger || $ele
     puts "buffered [get_full_name $pin]"
   }
 
+  # Buffer the SRAM inputs that break the antenna rule after the antenna
+  # stage. Their nets run up to 560 um and reach the pin, whose gate area is
+  # 0.06 um2, on met4, so that 40 diodes beside the pin left the met4 side
+  # area over the limit (23 din0 pins of u_buffer_manager0's hard-decision
+  # SRAM after two rounds in run route-5). A buffer beside the pin leaves a
+  # short wire on it, and the long wire ends on the buffer and the diodes.
+  # The buffers go in with the repair, since a second incremental route
+  # after it stopped with DRT-0352.
+  if {$mode eq "func"} {
+    check_antennas -report_file $output_dir/antennas_before.txt
+    set macro_pins {}
+    set handle [open $output_dir/antennas_before.txt]
+    foreach line [split [read $handle] \n] {
+      if {[regexp {^\s*Pin:\s+(\S+[./]u_macro/\S+)\s} $line -> name]} {
+        lappend macro_pins $name
+      }
+    }
+    close $handle
+    set count 0
+    foreach name $macro_pins {
+      set iterm [$block findITerm $name]
+      set pin [get_pins -quiet $name]
+      if {$iterm eq "NULL" || [llength $pin] != 1} {
+        puts "antenna buffer: pin $name not found, left unbuffered"
+        continue
+      }
+      set box [$iterm getBBox]
+      set macro [[$iterm getInst] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {[$box yMin] - [$macro yMin] < [$macro yMax] - [$box yMax] ? [$macro yMin] - $halo - $height : [$macro yMax] + $halo}]
+      insert_buffer -buffer_cell $port_buffer_cell -load_pins $pin \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name antenna_buffer_$count -net_name antenna_buffer_${count}_net
+      incr count
+    }
+    puts "antenna buffer: $count SRAM inputs buffered"
+  }
+
   if {$mode eq "func"} {
     repair_electrical routes
   }
@@ -168,47 +206,6 @@ if {$repair_allowed && ($repair_setup || $hold_worst < $eco_hold_trigger || $ele
     repair_antennas_in_regions
     route_again $output_dir/drc_$mode.rpt
     incr round
-  }
-
-  # Buffer the SRAM inputs that still break the antenna rule. Their nets
-  # run up to 560 um and reach the pin, whose gate area is 0.06 um2, on
-  # met4, so that 40 diodes beside the pin left the met4 side area over the
-  # limit (23 din0 pins of u_buffer_manager0's hard-decision SRAM after two
-  # rounds in run route-5). A buffer beside the pin leaves a short wire on
-  # it, and the long wire ends on the buffer and the diodes.
-  set macro_pins {}
-  set handle [open $output_dir/antennas_${mode}_$round.txt]
-  foreach line [split [read $handle] \n] {
-    if {[regexp {^\s*Pin:\s+(\S+[./]u_macro/\S+)\s} $line -> name]} {
-      lappend macro_pins $name
-    }
-  }
-  close $handle
-  if {[llength $macro_pins]} {
-    set before [cell_snapshot]
-    global_route -start_incremental -allow_congestion
-    set count 0
-    foreach name $macro_pins {
-      set iterm [$block findITerm $name]
-      set pin [get_pins -quiet $name]
-      if {$iterm eq "NULL" || [llength $pin] != 1} {
-        puts "antenna buffer: pin $name not found, left unbuffered"
-        continue
-      }
-      set box [$iterm getBBox]
-      set macro [[$iterm getInst] getBBox]
-      set x [expr {([$box xMin] + [$box xMax]) / 2}]
-      set y [expr {[$box yMin] - [$macro yMin] < [$macro yMax] - [$box yMax] ? [$macro yMin] - $halo - $height : [$macro yMax] + $halo}]
-      insert_buffer -buffer_cell $port_buffer_cell -load_pins $pin \
-        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-        -buffer_name antenna_buffer_$count -net_name antenna_buffer_${count}_net
-      incr count
-    }
-    puts "antenna buffer: $count SRAM inputs buffered"
-    place_changed_cells $before
-    global_route -end_incremental -allow_congestion
-    route_again $output_dir/drc_$mode.rpt
-    check_antennas -report_file $output_dir/antennas_${mode}_buffered.txt
   }
 }
 
