@@ -39,13 +39,20 @@ proc cell_snapshot {} {
 # wires of every net on a cell that changed.
 proc place_changed_cells {before} {
   # Hold unchanged cells in place, so that only new and resized ones move.
+  # A resized cell that stood FIRM is let go: in run route-6 an sdfrtp_1
+  # that the repair sized up stayed FIRM and overlapped its neighbour.
   set locked {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-        && [$inst getPlacementStatus] eq "PLACED"} {
+    if {![dict exists $before $name]} {
+      continue
+    }
+    set resized [expr {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]}]
+    if {!$resized && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
+    } elseif {$resized && [$inst getPlacementStatus] eq "FIRM"} {
+      $inst setPlacementStatus PLACED
     }
   }
   legalize

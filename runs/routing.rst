@@ -669,3 +669,97 @@ pass are in ``runs/route-3/detailed_route_progress.txt``. No routed
 database, ECO or sign-off run exists for ``route-3``, and the sign-off
 figures in the README and in ``signoff/pending`` are still those of
 ``route-2``.
+
+
+Runs ``route-4``, ``route-5`` and ``route-6``: padded placement, branch delays
+-------------------------------------------------------------------------------
+
+Route-2's last violations were met1 pin access at small multi-input cells
+packed to 72 to 83% in the buffer managers, and route-3's detailed route
+slowed to passes of 5 to 20 minutes and was stopped after 19. Global
+placement now pads every cell by one site on either side
+(``place_padding``), so that it spreads the cells as if they were wider.
+Both runs were made from synthesis on a clean clone, 6 threads, 7 in
+detailed routing, side by side.
+
+* ``route-4`` (commits 5524c2e to 9a78f00) kept the padding at every
+  legalization as well. Its placement stopped twice on the padding check
+  (DPL-0011): 34 and then 23 of the SRAM address drivers that the floorplan
+  fixes side by side at the pins, and the taps beside them. With every
+  fixed cell exempted, legalization and the check passed on its stitched
+  database. It reached +0.264 ns on the core after placement and, at global
+  route, ch0 +0.337, ch1 +0.278 and core +0.189 ns, hold +0.308 / +0.098 ns.
+  It was stopped in pin access of its detailed route once ``route-5`` had
+  routed clean, so its routing was not judged. Its global placement was
+  legalized by the first of those commits.
+* ``route-5`` (commit 05aa4d1, the flow of 4339d9f: padding in global
+  placement only) routed clean after 13 passes in 32 minutes, against
+  route-3's 223 violations after 19 passes in 2 h 40 min:
+
+  .. code-block:: text
+
+     35804 20774 19325 4700 1195 604 257 162 110 52 5 4 4 0
+
+Timing at ss in ``route-5``, setup WNS in ns with failing endpoints in
+brackets (``runs/route-5/timing.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ch0
+     - ch1
+     - core
+     - hold ss / ff
+   * - place
+     - +1.530
+     - +1.738
+     - +0.590
+     - +0.230 / +0.065
+   * - clock tree
+     - +1.292
+     - +1.661
+     - +0.196
+     - +0.227 / +0.050
+   * - global route, before repair
+     - +0.317
+     - +0.382
+     - -0.457 (16)
+     - +0.241 / +0.068
+   * - global route, after repair
+     - +0.288
+     - +0.364
+     - +0.124
+     - +0.244 / +0.068
+   * - routed, two antenna rounds, extracted
+     - +0.554
+     - +0.694
+     - -0.113 (9)
+     - +0.236 / +0.002
+
+The antenna repair on the global routes found 549 nets and left 67 after
+335 jumpers and 1,238 diodes. After the detailed route 85 nets were over
+the ratio, and two rounds on the routed wires (615 diodes in the first)
+left 24, of which 23 are ``din0`` pins of ``u_buffer_manager0.u_hard``'s
+SRAM. Each such net runs up to 560 um from a ``buf_16`` and ends on met4
+at a pin of 0.06 um2 of gate, with about 40 diodes beside the pin, and its
+met4 side-area ratio stays at 14,575 against 9,764 allowed
+(``net30148``). The ECO stage now puts a buffer beside each such pin with
+its repair. The ECO's first route failed twice on this run: with DRT-0206
+(checkConnectivity) in its third pass on seven of the nine clock root nets
+that carry the trunk rule, also with the rule taken off, and, once those
+nets were stripped and routed again, with DRT-0352 (route guides
+congested) on a second incremental route for the antenna buffers. Both
+are fixed in ``flow/eco.tcl``. The scan chains of this run (985 and 986
+flip-flops in each channel's chains, 879 in each core chain) are in
+``runs/route-5/chains.txt``, and its routing progress in
+``runs/route-5/routing_progress.txt``.
+
+``route-6`` took ``route-5``'s checkpoints up to the clock tree and ran the
+new clock delay stage after it (``runs/clock_tree.rst``, Core tree branches
+delayed on global routes): 64 ``clkbuf_4`` in front of the core tree's
+early branches brought the core sinks' spread on global routes from 0.950
+to 0.469 ns at ss, with the latest sink unchanged at 3.392 ns. After the
+scan clock stage and the global route's repair, setup at ss was +0.288 ns
+(ch0), +0.364 ns (ch1) and -0.023 ns (core, one endpoint), hold +0.246 /
++0.069 ns, with no overflow. Its detailed route ended clean after 14 passes.
