@@ -272,6 +272,19 @@ proc route_again {drc_file} {
     if {!$failed} {
       return
     }
+
+    # Route globally again when the router finds the guides marked
+    # congested (DRT-0352). In run route-6 the second antenna round of the
+    # ECO stopped so, after guides that the antenna repair had saved.
+    if {[string match *DRT-0352* $message] && ![info exists rerouted]} {
+      puts "route attempt $attempt found the guides marked congested; routing globally again"
+      foreach {layer adjustment} $::layer_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+      }
+      global_route -congestion_iterations 50 -allow_congestion
+      set rerouted 1
+      continue
+    }
     if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $log -> pin]} {
       error $message
     }
