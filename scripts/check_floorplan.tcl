@@ -342,10 +342,12 @@ proc clock_sinks {port} {
   return $sinks
 }
 
-# The loads on a net, seen through buffers.
-proc loads_through_buffers {net} {
+# The loads on a net, seen through buffers, delay cells and inverters. A
+# load behind an odd number of inverters is listed apart.
+proc loads_through_buffers {net {inverted 0}} {
   set found {}
   set bterms {}
+  set found_inverted {}
   foreach bterm [$net getBTerms] {
     lappend bterms $bterm
   }
@@ -354,19 +356,25 @@ proc loads_through_buffers {net} {
       continue
     }
     set inst [$iterm getInst]
-    if {[string match sky130_fd_sc_hd__*buf_* [[$inst getMaster] getName]]} {
+    set master [[$inst getMaster] getName]
+    set buffer [regexp {^sky130_fd_sc_hd__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)} $master]
+    set inverter [regexp {^sky130_fd_sc_hd__(inv|clkinv|clkinvlp)_} $master]
+    if {$buffer || $inverter} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lassign [loads_through_buffers [$output getNet]] more_iterms more_bterms
+          lassign [loads_through_buffers [$output getNet] [expr {$inverted ^ $inverter}]] more_iterms more_bterms more_inverted
           lappend found {*}$more_iterms
           lappend bterms {*}$more_bterms
+          lappend found_inverted {*}$more_inverted
         }
       }
+    } elseif {$inverted} {
+      lappend found_inverted $iterm
     } else {
       lappend found $iterm
     }
   }
-  return [list $found $bterms]
+  return [list $found $bterms $found_inverted]
 }
 
 set domain [dict create]
@@ -439,14 +447,21 @@ verdict [expr {$chain_count == 8 && [dict size $on_chain] == [llength $scan_flop
   "$chain_count chains hold [dict size $on_chain] of [llength $scan_flops] scan flip-flops"
 
 set scan_enable [$block findBTerm $scan_enable_port]
-lassign [loads_through_buffers [$scan_enable getNet]] enable_loads enable_ports
+lassign [loads_through_buffers [$scan_enable getNet]] enable_loads enable_ports enable_inverted
 set enabled 0
 foreach iterm $enable_loads {
   if {[[$iterm getMTerm] getName] eq "SCE"} {
     incr enabled
   }
 }
-verdict [expr {$enabled == [llength $scan_flops]}] "$scan_enable_port enables $enabled of [llength $scan_flops] scan flip-flops"
+set inverted_enables 0
+foreach iterm $enable_inverted {
+  if {[[$iterm getMTerm] getName] eq "SCE"} {
+    incr inverted_enables
+  }
+}
+verdict [expr {$enabled == [llength $scan_flops] && $inverted_enables == 0}] \
+  "$scan_enable_port enables $enabled of [llength $scan_flops] scan flip-flops ($inverted_enables through an odd number of inverters)"
 
 puts "== $checks checks, $failures failed"
 if {$failures} {
