@@ -72,6 +72,14 @@ to = ["u_ch*.u_base_reset_sync.sync_stage*", "u_ch*.u_datapath_reset_sync.sync_s
 modes = ["func"]
 reason = "rst_n is asserted asynchronously and released through a two-stage reset synchronizer in each clock domain"
 
+# In shift mode the same synchronizers run on scan_clk
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_ch*.u_base_reset_sync.sync_stage*", "u_ch*.u_datapath_reset_sync.sync_stage*", "u_core_reset_sync.sync_stage1", "u_core_reset_sync.sync_stage2"]
+modes = ["shift"]
+reason = "in shift mode every domain runs on scan_clk, and rst_n is still asserted asynchronously and released through each domain's two-stage reset synchronizer"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ch0.u_crossing_fifo.write_pointer_gray", "u_ch1.u_crossing_fifo.write_pointer_gray", "u_ch0.u_input_stage.start_count_gray", "u_ch1.u_input_stage.start_count_gray", "u_ch0.u_input_stage.start_count[15]", "u_ch1.u_input_stage.start_count[15]"]
