@@ -292,14 +292,15 @@ Eight chains run from ``scan_in[i]`` to ``scan_out[i]``: chains 0 and 1 in
 channel 0, 2 and 3 in channel 1, 4 to 7 in the core. The stitching stage
 cuts each domain's scan flip-flops, in serpentine order by location, into
 equal parts, so the chains of one domain differ in length by at most one
-flip-flop. It writes the lengths to ``build/regent_sova/stitch/chains.txt``,
-but no run record gives them yet.
+flip-flop. It writes the lengths to ``build/regent_sova/stitch/chains.txt``.
+In run ``route-5`` (``runs/route-5/chains.txt``) the channel chains hold 985
+and 986 flip-flops and each core chain 879.
 
 In ``shift`` mode every domain runs on ``scan_clk``, every reset
 synchronizer output is held inactive, and the SRAM chip selects are held
 off. ``scan_clk`` reaches the three domains' registers together (within
-about 0.15 ns of their mean arrivals at ss, 7.065 to 7.082 ns in run
-``route-2``), through legs of its own to the clock muxes, so drive and
+about 0.15 ns of their mean arrivals at ss, 6.702 to 6.799 ns after the
+scan clock stage of run ``route-6``), through legs of its own to the clock muxes, so drive and
 strobe the scan ports on ``scan_clk`` as one clock.
 
 ``scan_clk`` runs at 25 MHz (40 ns), with 1.2 ns of setup uncertainty and
@@ -321,13 +322,12 @@ the clock-pin energy that the typical-only Liberty view charges.
 Measured figures
 ----------------
 
-These figures come from run ``route-2``, the latest run with a routed
+These figures come from run ``route-6``, the latest run with a routed
 database and a whole sign-off run. The block is not signed off. Skew and
 insertion delay were read by the project's clock-tree check on the
-extracted parasitics of the final database, except where the table says
-otherwise. Power and static IR drop come from the sign-off run, with the
-activity of the workload, and are estimates, because the SRAM views are
-typical only.
+extracted parasitics of the final database. Power comes from the sign-off
+run with the activity of the workload and is an estimate, because the SRAM
+views are typical only.
 
 .. list-table::
    :header-rows: 1
@@ -336,33 +336,32 @@ typical only.
      - value
      - run
    * - ``ch0_clk`` skew / insertion, ss
-     - 0.207 / 1.980 ns
-     - ``route-2``
+     - 0.338 / 2.053 ns
+     - ``route-6``
+   * - ``ch0_clk`` skew / insertion, ff
+     - 0.152 / 0.798 ns
+     - ``route-6``
    * - ``ch1_clk`` skew / insertion, ss
-     - 0.180 / 1.959 ns
-     - ``route-2``
+     - 0.184 / 1.972 ns
+     - ``route-6``
+   * - ``ch1_clk`` skew / insertion, ff
+     - 0.085 / 0.763 ns
+     - ``route-6``
    * - ``core_clk`` skew / insertion, ss
-     - 0.788 / 3.712 ns, skew over the 0.7 ns limit
-     - ``route-2``
-   * - ``ch0_clk`` and ``ch1_clk`` skew / insertion, ff
-     - not recorded
-     - ``route-2``
+     - 0.586 / 3.225 ns
+     - ``route-6``
    * - ``core_clk`` skew / insertion, ff
-     - 0.354 / 1.454 ns, wires estimated from placement
-     - ``route-2``
+     - 0.271 / 1.257 ns
+     - ``route-6``
    * - power, tt, workload
-     - 125.6 mW
-     - ``route-2``
-   * - static IR drop, VDD
-     - within the 3% limit, drop not recorded
-     - ``route-2``
-   * - static IR drop, VSS
-     - within the 3% limit, drop not recorded
-     - ``route-2``
+     - 128.2 mW
+     - ``route-6``
+   * - static IR drop, worst rail
+     - 0.0455% (0.819 mV), limit 3%
+     - ``route-6``
 
-The sign-off run passed its IR check on both rails, with the supplies ideal
-at the met5 pins, but its log gives no drop. The last recorded drop is
-0.046% on VSS, in run ``groute-8``.
+The IR figure is static, with the supplies ideal at the met5 pins, so the
+drop in your grid above the block comes on top of it.
 
 Views
 -----

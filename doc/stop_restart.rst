@@ -65,5 +65,56 @@ each restart the channel graded again from the first codeword that started
 after lock. The largest rewrite latency without contention was 7 core
 cycles in both runs.
 
-These runs were made on the RTL only. The same runs on the synthesized and
-final netlists belong to the sign-off command's gate-level check.
+Final netlist
+-------------
+
+The sign-off command's gate-level check of run ``route-6`` ran both seeds
+on the final routed netlist of ``route-6`` (commit be9daa2), compiled by
+Verilator with the kit's functional cell models, each seed four times, from
+the four start states that the sign-off command draws (``ones``, ``seed1``
+to ``seed3``). All eight runs passed, with the same counts as on the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - channel
+     - clock edges
+     - graded
+     - interrupted
+     - requests (reason 0, 1, 2)
+     - hard-decision words
+   * - ``+test=stop_restart +seed=1``
+     - 0
+     - 36,204
+     - 13
+     - 7
+     - 9, 0, 7
+     - 780
+   * -
+     - 1
+     - 35,900
+     - 13
+     - 7
+     - 8, 2, 7
+     - 780
+   * - ``+test=stop_restart +seed=2``
+     - 0
+     - 36,498
+     - 13
+     - 7
+     - 9, 0, 7
+     - 780
+   * -
+     - 1
+     - 36,314
+     - 13
+     - 7
+     - 7, 1, 7
+     - 780
+
+The gate-level runs use zero-delay cell models, so they check the netlist's
+function across the stops and not its timing. The clock stops are placed
+by the testbench at random phases of the channel clock, so a stop that
+cuts a pulse short, which only timing simulation of the clock tree would
+show, is not exercised.

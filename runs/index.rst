@@ -189,3 +189,33 @@ otherwise.
      -
      -
      - Core tree upper levels on global routes
+   * - ``route-4``
+     - 5524c2e to 9a78f00
+     - detailed route stopped in pin access
+     - +0.189 (core, global route)
+     - 0
+     - +0.308
+     - 0
+     -
+     -
+     - Runs route-4, route-5 and route-6: padded placement, branch delays
+   * - ``route-5``
+     - 05aa4d1 (flow of 4339d9f), ECO of 7e50677
+     - whole sign-off run
+     - -0.734 (sign-off, buffer_manager1 ``update_slot``)
+     - -28.2 (sign-off, 102 endpoints)
+     - +0.002 (ff, before the ECO)
+     - 0
+     - 0 (router), 2 npc.2 (deck)
+     - 2,349,492 after global route
+     - Runs route-4, route-5 and route-6: padded placement, branch delays
+   * - ``route-6``
+     - 7176f4a to be9daa2, stages to the tree from ``route-5``
+     - whole sign-off run
+     - -0.509 (sign-off, buffer_manager1 ``update_slot``)
+     - -8.246 (sign-off, 48 endpoints)
+     - passes (sign-off, both modes)
+     - 0
+     - 0 (router), 2 npc.2 (deck)
+     - 2,347,991 after global route
+     - Runs route-4, route-5 and route-6: padded placement, branch delays

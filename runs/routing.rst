@@ -413,7 +413,7 @@ figures are in ``runs/signoff.csv``, and its picture is
 
 
 Run ``route-2``: scan trees, shift balance and antennas before routing
----------------------------------------------------------------------
+----------------------------------------------------------------------
 
 The sign-off run of ``groute-8`` showed three causes, each in its report.
 Its worst setup path ran from scan_en, with its input delay on
@@ -763,3 +763,123 @@ to 0.469 ns at ss, with the latest sink unchanged at 3.392 ns. After the
 scan clock stage and the global route's repair, setup at ss was +0.288 ns
 (ch0), +0.364 ns (ch1) and -0.023 ns (core, one endpoint), hold +0.246 /
 +0.069 ns, with no overflow. Its detailed route ended clean after 14 passes.
+
+
+Sign-off run of ``route-5``
+---------------------------
+
+``make signoff RUN_NAME=route-5`` on ``route-5``'s final database, with the
+ECO of commit 7e50677 (``runs/route-5/signoff.txt``):
+
+.. code-block:: text
+
+   SIGNOFF FAIL regent_sova (not signed off): 21 passed; failed: crossings, routing, antenna, lvs, slack, record; open: drc, clocks, electrical; not applicable: frozen, rebuilt, levels, faults
+
+Routing, antenna, LVS and hold in shift mode now pass: they fail only
+because their pending rows have nothing left under them. DRC shows two
+npc.2 markers, at (408.10, 1,761.04) and (132.10, 2,000.40) um. What
+remains:
+
+* setup at ss in ``func``: -0.734 ns at 102 endpoints, from
+  ``u_core.u_buffer_manager1.update_slot[1]`` through a chain of about 20
+  buffers that synthesis (``cell_6311`` to ``cell_6380``) and the repair
+  strung along the slot select's fan-out, to ``histogram[3][131]``. The
+  flow takes out only the resizer's chains. Before the ECO the core stood
+  at -0.113 ns, and the ECO's repair and reroute left it at -0.691 ns.
+* electrical: 383 pins over the slew limit at ss, worst 2.148 ns, all
+  behind ``u_core.u_buffer_manager0.cell_5156``, an o21ai_2 that drives one
+  o22ai_4 46 um away through 121 fF after the ECO's reroute.
+* clock slew at tt: 180.64 ps at 112 of 7,564 clock pins.
+* crossings: ``rst_n`` into the reset synchronizers was unlisted in
+  ``shift``; the configuration now lists it.
+* record: the figures moved from those recorded for route-2.
+
+The project's clock-tree check read the core skew as 0.822 ns at ss
+(insertion 3.135 ns) and the channels as 0.342 / 2.061 ns and 0.182 /
+1.972 ns. The floorplan and scan check failed 13 items on this database,
+because it followed scan paths and scan_en only through buffers, while
+the scan shift simulation passed all eight chains and the four-state check
+passed. The check now follows delay cells and inverters and passes all 67
+items here, and it still fails on the broken copy.
+
+
+Sign-off run of ``route-6``
+---------------------------
+
+``route-6``'s ECO stopped three times before it ran through, and each
+cause is fixed in the flow: DRT-0352 on the second incremental route for
+the antenna buffers (the buffers now go in with the repair), an sdfrtp_1
+that the repair sized up while it stood FIRM and so overlapped its
+neighbour (DPL-0033 at the next antenna round; a resized FIRM cell may now
+move), and DRT-0352 again on the ECO's second antenna round, after guides
+that the antenna repair had saved (the route now runs the global route
+again once and retries). The run went on from its antenna checkpoint with
+the fixed scripts, so its ECO, fill and GDS come from commit 8644626 and
+later, and its stages up to the clock tree from ``route-5``.
+``runs/route-6/routing_progress.txt`` and ``runs/route-6/timing.txt``
+hold its progress and timing.
+
+``signoff run signoff/regent_sova.toml -j 12 --record`` on commit be9daa2,
+with ``make views check-views picture RUN_NAME=route-6`` and the project's
+own checks beside it (``runs/route-6/signoff.txt``):
+
+.. code-block:: text
+
+   SIGNOFF FAIL regent_sova (not signed off): 22 passed; failed: routing, lvs, slack; open: antenna, drc, clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - ``route-6``
+     - ``route-5``
+     - ``route-2``
+   * - setup, func, ss
+     - -0.509 ns, 48 endpoints
+     - -0.734 ns, 102 endpoints
+     - -0.510 ns, 1,313 endpoints
+   * - hold, shift
+     - passes
+     - passes
+     - -0.092 ns (ff)
+   * - clock slew, tt
+     - 180.74 ps at 112 pins
+     - 180.64 ps at 112 pins
+     - 183.4 ps at 325 pins
+   * - electrical
+     - 285 pins, worst 1.655 ns
+     - 383 pins, worst 2.148 ns
+     - 39 pins, worst 1.0 ns
+   * - antenna
+     - 1 net (ratio 438.7)
+     - passes
+     - 88 nets
+   * - routing, lvs
+     - clean
+     - clean
+     - 13 violations, 3 shorts
+   * - drc
+     - 2 npc.2
+     - 2 npc.2
+     - 5 m1.2, 1 m4.2
+   * - core skew / insertion, ss (own check)
+     - 0.586 / 3.225 ns
+     - 0.822 / 3.135 ns
+     - 0.788 / 3.712 ns
+
+Routing and LVS fail only because their pending rows have nothing left
+under them, and those rows are gone. The core's setup miss is buffer
+manager 1's slot select chain (``update_slot[1]`` through about 20
+buffers). Before the ECO the routed, extracted core stood at +0.042 ns and
+the flow counted 20 slews; after it -0.474 ns and 240, because the ECO's
+reroute left ``update_slot[1]``'s net at 128 fF and
+``u_core.u_buffer_manager0.cell_5156``'s at 88.7 fF, the same two nets as
+in ``route-5``. Why the router lengthens exactly these nets was not traced.
+The two npc.2 markers stand at the west edges of two and2_0 cells in the
+ch0 region. The power estimate is 128.2 mW at tt, and the static IR drop
+0.0455% (0.819 mV). Gatesim passed 24 of 24, the stop-restart runs on the
+final netlist among them (``doc/stop_restart.rst``). The floorplan and scan
+check (67 items), the four-state check, the scan shift through all eight
+chains and the utilization (45.99%) pass, and the clock-tree check fails
+only on the three ``rst_n`` second stages without a removal check. The
+picture is ``runs/route-6/layout.png``.
