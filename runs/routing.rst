@@ -563,7 +563,7 @@ at tt rose, and its cause is not yet traced.
 
 
 Run ``route-3``: scan_en by mode, buffer chains, rebuilt core tree
------------------------------------------------------------------
+------------------------------------------------------------------
 
 The sign-off run of ``route-2`` failed setup at ss on two causes. The
 functional SDC gave scan_en input delays on all three functional clocks,
