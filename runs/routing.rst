@@ -883,3 +883,10 @@ check (67 items), the four-state check, the scan shift through all eight
 chains and the utilization (45.99%) pass, and the clock-tree check fails
 only on the three ``rst_n`` second stages without a removal check. The
 picture is ``runs/route-6/layout.png``.
+
+Read on route-6's extracted tt parasitics in OpenROAD, the register clock
+pins over 150 ps hang on ``clkinv_4`` leaves that drive 20 to 25 registers
+each in the core's west half (``core_clk_hub_0_1_1_0_1`` at 0.181 ns,
+``core_clk_hub_0_1_0_0_3`` at 0.179 ns). The tree stage sizes leaves
+against 0.18 ns at ss on placement estimates, which leaves no margin once
+the wires are extracted.
