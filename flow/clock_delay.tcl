@@ -127,6 +127,70 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Size the leaves for slew on the routes. The tree stage sizes them
+# against clock_pin_slew_limit at ss on placement estimates, and in run
+# route-6 sign-off then found 180.74 ps at typical (limit 150 ps) at 112
+# clock pins, below clkinv_4 leaves that drove 20 to 25 registers in the
+# core's west half. Here the same limit is applied on the global routes,
+# before the branch delays, so that the delays balance the sized tree.
+set clock_pin_slew_limit 0.18
+set larger {
+  sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8
+  sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16
+}
+
+proc is_leaf {inst clock} {
+  foreach iterm [[output_net $inst] getITerms] {
+    if {[$iterm isInputSignal] && [is_tree_cell [$iterm getInst] $clock]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc leaf_slew {inst} {
+  set worst 0.0
+  foreach pin [get_pins -of_objects [get_nets [[output_net $inst] getName]]] {
+    if {[get_property $pin direction] eq "input"} {
+      set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+  }
+  return $worst
+}
+
+for {set round 1} {$round <= 3} {incr round} {
+  set over {}
+  foreach inst [$block getInsts] {
+    foreach clock {ch0_clk ch1_clk core_clk} {
+      if {[string match ${clock}_hub* [$inst getName]] && [is_leaf $inst $clock]} {
+        set slew [leaf_slew $inst]
+        if {$slew > $clock_pin_slew_limit} {
+          lappend over $inst $slew
+        }
+      }
+    }
+  }
+  set resized 0
+  set unsized 0
+  global_route -start_incremental -allow_congestion
+  foreach {inst slew} $over {
+    set master [[$inst getMaster] getName]
+    if {[dict exists $larger $master]} {
+      $inst swapMaster [[ord::get_db] findMaster [dict get $larger $master]]
+      incr resized
+    } else {
+      incr unsized
+    }
+  }
+  legalize
+  global_route -end_incremental -allow_congestion
+  estimate_parasitics -global_routing
+  puts "leaf slew round $round: [expr {[llength $over] / 2}] leaves over $clock_pin_slew_limit ns at ss, $resized sized up, $unsized already largest"
+  if {!$resized} {
+    break
+  }
+}
+
 # Delay the early branches of the core tree. The tree stage balances on
 # placement estimates, and on global routes the detours round the SRAMs
 # spread the core tree's sinks over 0.95 ns at ss, the north-east branches
