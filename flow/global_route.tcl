@@ -8,6 +8,14 @@ read_constraints
 set output_dir $build_dir/groute
 file mkdir $output_dir
 
+# Buffer the long SRAM inputs before the routes (see buffer_sram_inputs).
+source [file join [file dirname [info script]] distribution.tcl]
+set block [ord::get_db_block]
+estimate_parasitics -placement
+if {[buffer_sram_inputs] > 0} {
+  legalize
+}
+
 # Leave room on the lower layers for pin access and the detailed router.
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment

@@ -302,6 +302,56 @@ proc route_again {drc_file} {
   error "the detailed route stopped on pins without access points 12 times"
 }
 
+# Buffer each SRAM input whose net spans more than sram_input_span, with
+# a buffer right outside the macro's edge beside the pin. The pins have
+# 0.06 um2 of gate area, so a long wire that ends on one on met4 breaks the
+# side-area rule however many diodes stand beside it: in run route-6, 23
+# din0 pins of u_buffer_manager0's hard-decision SRAM stayed over the limit
+# after the antenna stage, and the ECO's buffers then needed a reroute that
+# lengthened other nets. The same long nets gave the SRAM data inputs up to
+# 0.81 ns of slew at ss after detailed routing (limit 0.75 ns). With the
+# buffer in before the global route, the long wire ends on the buffer and
+# is repaired and routed with everything else.
+proc buffer_sram_inputs {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set span_limit [expr {round($::sram_input_span * $dbu)}]
+  set halo [expr {round(2.0 * $dbu)}]
+  set height [expr {round($::row_height * $dbu)}]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set macro [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set x0 1e15; set y0 1e15; set x1 -1e15; set y1 -1e15
+      foreach other [$net getITerms] {
+        lassign [centre_of [$other getBBox]] x y
+        set x0 [expr {min($x0, $x)}]; set x1 [expr {max($x1, $x)}]
+        set y0 [expr {min($y0, $y)}]; set y1 [expr {max($y1, $y)}]
+      }
+      if {($x1 - $x0) + ($y1 - $y0) <= $span_limit} {
+        continue
+      }
+      set name [$inst getName]/[[$iterm getMTerm] getName]
+      set box [$iterm getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {[$box yMin] - [$macro yMin] < [$macro yMax] - [$box yMax] ? [$macro yMin] - $halo - $height : [$macro yMax] + $halo}]
+      insert_buffer -buffer_cell $::port_buffer_cell -load_pins [get_pins $name] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name sram_input_buffer_$count -net_name sram_input_buffer_${count}_net
+      incr count
+    }
+  }
+  puts "SRAM inputs: $count pins on nets over $::sram_input_span um buffered"
+  return $count
+}
+
 # Legalize. Buffers that the resizer put in the keep-out, which has no rows,
 # move up to its width to reach one.
 proc legalize {} {

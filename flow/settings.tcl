@@ -179,6 +179,9 @@ array set tree_fanouts {
 
 # repair
 set port_buffer_cell sky130_fd_sc_hd__buf_4
+# SRAM inputs on nets longer than this (half-perimeter, um) get a buffer
+# beside the pin before the global route (flow/open.tcl, buffer_sram_inputs)
+set sram_input_span 100.0
 set legalize_displacement {600 700}
 set slew_margin 20
 set cap_margin 20
