@@ -56,6 +56,42 @@ proc place_changed_cells {before} {
     }
   }
   legalize
+
+  # Undo each resize that did not fit where the cell stood. In run route-6
+  # the repair sized u_core.u_buffer_manager1.histogram[0][124] from
+  # sdfxtp_1 to sdfxtp_2, legalizing moved it 38 um, and the global route
+  # of the ECO then sent the net from update_slot[1] 200 um round
+  # congestion (18 fF of wire before, 112 fF after): sign-off found that
+  # flip-flop's Q at 1.18 ns of slew and the core's worst setup path behind
+  # it. A resized cell that moved more than eco_resize_move goes back to its
+  # master and place, with every other old cell held, and the new cells
+  # are legalized round it.
+  set limit [expr {round($::eco_resize_move * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  set undone {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+      continue
+    }
+    lassign [dict get $before $name] master location orient
+    if {$master eq [[$inst getMaster] getName]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    if {abs($x - [lindex $location 0]) + abs($y - [lindex $location 1]) <= $limit} {
+      continue
+    }
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    $inst setOrient $orient
+    $inst setLocation {*}$location
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+    lappend undone $name
+  }
+  if {[llength $undone]} {
+    puts "ECO: [llength $undone] resizes undone, since the cells moved more than $::eco_resize_move um: $undone"
+    legalize
+  }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }

@@ -213,6 +213,9 @@ set antenna_iterations 5
 set antenna_route_rounds 2
 set antenna_ratio_margin 30
 set eco_setup_limit 1.0
+# An ECO resize whose cell legalizing moves further than this (um) is
+# undone (flow/eco.tcl, place_changed_cells).
+set eco_resize_move 3.0
 # Sign-off's own extraction read hold up to 0.03 ns apart from the flow's.
 set eco_hold_trigger 0.03
 
