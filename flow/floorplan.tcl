@@ -63,6 +63,34 @@ initialize_floorplan -site $site \
 source $platform_dir/make_tracks.tcl
 read_constraints
 
+# Take out the buffers of synthesis, once the core is sized from the
+# synthesized cells. ABC buffers a wide net as a chain, each buffer driving
+# some loads and the next one, and the repairs later size the chain up but
+# keep it: in run route-6 the core's worst setup path ran from
+# u_core.u_buffer_manager1.update_slot[1] through 18 buffers in series
+# (synthesis cells cell_6311 to cell_6380 and the resizer's buffers
+# between them), 8 of its 12 ns. The resizer buffers each net again after
+# global placement as a tree by location.
+set synthesis_buffers {}
+foreach inst [$block getInsts] {
+  if {[regexp {(^|\.)cell_\d+$} [$inst getName]]
+      && [regexp {^sky130_fd_sc_hd__(buf|clkbuf)_\d+$} [[$inst getMaster] getName]]
+      && ![$inst isDoNotTouch]} {
+    lappend synthesis_buffers [$inst getName]
+  }
+}
+if {[llength $synthesis_buffers] == 0} {
+  error "no synthesis buffers found; remove_buffers with no names would take out every buffer"
+}
+remove_buffers {*}$synthesis_buffers
+set left 0
+foreach inst [$block getInsts] {
+  if {[regexp {^sky130_fd_sc_hd__(buf|clkbuf)_\d+$} [[$inst getMaster] getName]]} {
+    incr left
+  }
+}
+puts "synthesis buffers: [llength $synthesis_buffers] named, $left buffers left in the netlist"
+
 set core [$block getCoreArea]
 set core_left [microns [$core xMin]]
 set core_bottom [microns [$core yMin]]
