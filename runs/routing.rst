@@ -890,3 +890,68 @@ each in the core's west half (``core_clk_hub_0_1_1_0_1`` at 0.181 ns,
 ``core_clk_hub_0_1_0_0_3`` at 0.179 ns). The tree stage sizes leaves
 against 0.18 ns at ss on placement estimates, which leaves no margin once
 the wires are extracted.
+
+
+Tracing route-6's misses
+------------------------
+
+Each of route-6's open items was read on its databases before the next
+run. The records of the trials are ``runs/route-6/eco_trials.txt``.
+
+* Setup and electrical. The net from
+  ``u_core.u_buffer_manager1.update_slot[1]`` had 70 um of met1 and 13 um
+  of met2 after the antenna stage (17.7 fF of wire at ss) and 505 um on
+  met1 to met4 after the ECO (111.9 fF), its wires reaching 200 um south to
+  y = 603 um. The ECO's repair had sized ``histogram[0][124]``, one of its
+  loads, from sdfxtp_1 to sdfxtp_2, and legalizing moved that flip-flop
+  38 um, so the ECO stripped the net and its global route went round
+  congestion. ``cell_1581`` of the same unit, whose clkbuf_4 driver
+  carried 244 fF in sign-off, went the same way. Replayed on route-6's
+  antenna database (trial 1), the ECO's incremental global route rerouted
+  126 nets, and 39 of the stripped nets had guides more than 50 um beyond
+  their pins' box. A full global route after it (trial 2) routed only the
+  345 nets without wires and detoured 46. With each resize undone whose
+  cell moved more than 3 um (trial 3, commit e2f8a58), 13 resizes went
+  back, ``u_core.u_buffer_manager0.cell_5156`` (the other long net of
+  route-5 and route-6) and ``histogram[0][124]`` among them, 77 nets were
+  rerouted, and ``update_slot[1]``'s guides stayed within 4.2 um of its
+  pins. The 29 detours left were mostly the nets of the ECO's 22 buffers
+  at SRAM inputs, which run from drivers up to 560 um away.
+* The setup path itself runs through 18 buffers in series from
+  ``update_slot[1]`` (synthesis cells ``cell_6311`` to ``cell_6380`` and
+  the resizer's buffers between them), 8 of its 12 ns: ABC buffers a wide
+  net as a chain, and the repairs size the chain up but keep it.
+* SRAM inputs. On route-6's scan clock database, 190 ``din0`` pins and 4
+  chip selects of the seven SRAMs lie on nets over 200 um (99 over
+  400 um); the address pins have their own drivers beside them. The
+  antenna stage left 23 ``din0`` pins of ``u_buffer_manager0.u_hard`` over
+  the met4 side-area limit, and extracted slews on ``din0`` pins reached
+  0.81 ns at ss (limit 0.75 ns).
+* npc.2. Both markers lie where a ``decap_12`` of the filler placement
+  abuts the west edge of an ``and2_0``. Legalization leaves a free site on
+  each side of the padded cells, and the filler placement filled it with
+  decap cells, whose NPC shape reaches the cell edge; ``fill_1`` has none.
+* Clock slew at tt: see the end of the previous section.
+
+The fixes, in commits 773646f to b5ccee5:
+
+* the clock delay stage sizes leaves up on global routes until every
+  clock pin is within 0.18 ns at ss, before it delays branches; on
+  route-6's tree this sized 79 leaves, then 7, then none;
+* the global route stage buffers every SRAM input on a net over 100 um
+  (half perimeter) beside its pin before the routes; on route-6's scan
+  clock database that is 196 pins, with at most 15 um of legalizing
+  displacement;
+* the ECO undoes a resize whose cell legalizing moved more than 3 um;
+* the finish stage puts a ``fill_1`` in the free site on each side of a
+  padded cell before the filler placement; on route-6's ECO database 275
+  of them, and both npc.2 spots then have a ``fill_1`` between the
+  ``and2_0`` and the decap cells;
+* the floorplan stage takes the 2,279 buffers of synthesis out, once the
+  core is sized from the synthesized cells (the die is unchanged), so
+  that the resizer buffers each wide net after global placement as a tree
+  by location.
+
+``route-7`` (commit b5ccee5) and ``route-8`` (commit 2bd9a3d, the same
+without the last change) each ran ``make signoff`` from a clean checkout,
+side by side on the 15 cores.
