@@ -59,20 +59,23 @@ First review
      - The FIFO write enable is gated by the raw lock and the synchronized
        soft reset as ordinary logic.
      - ``test=stop_restart`` (lock dropped at each offset in a packer word),
-       sign-off timing of the lock inputs
+       sign-off ``slack`` of the release run ``route-7``, whose worst
+       setup path starts at ``ch0_lock``
    * - SRAM address pins carry a 0.04 ns slew limit that no buffer meets at
        the slow corner.
      - serious
      - ``wmask0`` tied high. Each address pin has its own ``inv_8`` in the
        wrapper, placed beside the pin. Pins still over the limit are listed
        with the best slew reached.
-     - placement and routing runs, slews recorded in runs/
+     - release run ``route-7``: 0.054 to 0.061 ns at the 120 address pins
+       at ss, all still over the pins' 0.04 ns, listed in
+       ``runs/route-7/sram_address_slew.txt``
    * - The plan's cell estimate could not reach 36,000 anywhere in the
        window's range.
      - serious
      - Estimates corrected. The first synthesis counts cells at windows 12,
        16 and 24 and sets the window. The die follows the synthesized area.
-     - first synthesis, counts by unit in runs/
+     - run ``synth-windows``, counts by unit in runs/
    * - Alternating strictly between channels let an unlocked channel block
        the other.
      - minor
@@ -82,7 +85,8 @@ First review
      - minor
      - Named in the specification. Decision and difference registers are
        replicated per group of window positions.
-     - placed timing at ss
+     - extracted timing at ss of the release run ``route-7`` and its
+       sign-off ``slack``
    * - The throughput figure counted per delivered codeword, so a lost
        codeword still gave 1000.
      - minor
@@ -109,15 +113,17 @@ First review
      - minor
      - The project's script reports utilization as the specification
        defines it.
-     - floorplan check in CI
+     - floorplan and scan check in CI and on the final database of the
+       release run ``route-7``
    * - The SRAM Liberty views already charge clock-pin energy.
      - minor
      - 5 mW per SRAM is added on top, so the drop estimate errs high.
-     - sign-off ``ir``
+     - sign-off ``ir`` of the release run ``route-7``
    * - The first floorplan drawing put row C beside the channel 1 region.
      - minor
      - Row C is in the bottom third beside the keep-out.
-     - floorplan check in CI
+     - floorplan and scan check in CI and on the final database of the
+       release run ``route-7``
 
 Second review
 -------------

@@ -293,14 +293,15 @@ channel 0, 2 and 3 in channel 1, 4 to 7 in the core. The stitching stage
 cuts each domain's scan flip-flops, in serpentine order by location, into
 equal parts, so the chains of one domain differ in length by at most one
 flip-flop. It writes the lengths to ``build/regent_sova/stitch/chains.txt``.
-In run ``route-5`` (``runs/route-5/chains.txt``) the channel chains hold 985
-and 986 flip-flops and each core chain 879.
+In run ``route-7`` (``runs/route-7/chains.txt``, read from its final
+database by the scan shift check) the channel chains hold 985 and 986
+flip-flops and each core chain 879.
 
 In ``shift`` mode every domain runs on ``scan_clk``, every reset
 synchronizer output is held inactive, and the SRAM chip selects are held
 off. ``scan_clk`` reaches the three domains' registers together (within
-about 0.15 ns of their mean arrivals at ss, 6.702 to 6.799 ns after the
-scan clock stage of run ``route-6``), through legs of its own to the clock muxes, so drive and
+about 0.15 ns of their mean arrivals at ss, 6.533 to 6.663 ns after the
+scan clock stage of run ``route-7``), through legs of its own to the clock muxes, so drive and
 strobe the scan ports on ``scan_clk`` as one clock.
 
 ``scan_clk`` runs at 25 MHz (40 ns), with 1.2 ns of setup uncertainty and
@@ -322,12 +323,11 @@ the clock-pin energy that the typical-only Liberty view charges.
 Measured figures
 ----------------
 
-These figures come from run ``route-6``, the latest run with a routed
-database and a whole sign-off run. The block is not signed off. Skew and
-insertion delay were read by the project's clock-tree check on the
-extracted parasitics of the final database. Power comes from the sign-off
-run with the activity of the workload and is an estimate, because the SRAM
-views are typical only.
+These figures come from run ``route-7``, the release run (release 1.0,
+signed off). Skew and insertion delay were read by the project's
+clock-tree check on the extracted parasitics of the final database. Power
+comes from the sign-off run with the activity of the workload and is an
+estimate, because the SRAM views are typical only.
 
 .. list-table::
    :header-rows: 1
@@ -336,29 +336,32 @@ views are typical only.
      - value
      - run
    * - ``ch0_clk`` skew / insertion, ss
-     - 0.338 / 2.053 ns
-     - ``route-6``
+     - 0.244 / 2.013 ns
+     - ``route-7``
    * - ``ch0_clk`` skew / insertion, ff
-     - 0.152 / 0.798 ns
-     - ``route-6``
+     - 0.103 / 0.778 ns
+     - ``route-7``
    * - ``ch1_clk`` skew / insertion, ss
-     - 0.184 / 1.972 ns
-     - ``route-6``
+     - 0.164 / 1.951 ns
+     - ``route-7``
    * - ``ch1_clk`` skew / insertion, ff
-     - 0.085 / 0.763 ns
-     - ``route-6``
+     - 0.075 / 0.751 ns
+     - ``route-7``
    * - ``core_clk`` skew / insertion, ss
-     - 0.586 / 3.225 ns
-     - ``route-6``
+     - 0.518 / 3.025 ns
+     - ``route-7``
    * - ``core_clk`` skew / insertion, ff
-     - 0.271 / 1.257 ns
-     - ``route-6``
+     - 0.243 / 1.197 ns
+     - ``route-7``
+   * - clock pin slew, tt, worst
+     - 105.62 ps, limit 150 ps
+     - ``route-7``
    * - power, tt, workload
-     - 128.2 mW
-     - ``route-6``
+     - 129.0 mW (SRAMs 60.3 mW, clock 18.3 mW)
+     - ``route-7``
    * - static IR drop, worst rail
-     - 0.0455% (0.819 mV), limit 3%
-     - ``route-6``
+     - 0.0455% (0.819 mV, VSS), limit 3%
+     - ``route-7``
 
 The IR figure is static, with the supplies ideal at the met5 pins, so the
 drop in your grid above the block comes on top of it.
@@ -368,7 +371,7 @@ Views
 
 ``make views`` writes the hand-off views from the final routed database
 under ``build/regent_sova/views``, which it clears first. Give the run's
-name in ``RUN_NAME`` (for example ``make views RUN_NAME=route-2``);
+name in ``RUN_NAME`` (for example ``make views RUN_NAME=route-7``);
 without it the views say ``unnamed``. Every view names the run and the
 commit that made it, the short hash of ``HEAD`` with ``-dirty`` added when
 the checkout has changes. Where the format has no header, a text file
@@ -452,3 +455,9 @@ apply on top of them.
 
 SRAM timing rests on typical-only models with a 10% derate, so every timing
 figure that involves an SRAM is an estimate.
+
+The SRAM Liberty view limits the address pins to 0.04 ns of slew, which
+no driver meets at ss: each address pin has its own ``inv_8`` beside it,
+and in run ``route-7`` the 120 address pins saw 0.054 to 0.061 ns at ss
+(``runs/route-7/sram_address_slew.txt``). Sign-off holds these pins to the
+SDC's limit in place of their own, as the configuration lists them.

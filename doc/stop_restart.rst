@@ -68,11 +68,14 @@ cycles in both runs.
 Final netlist
 -------------
 
-The sign-off command's gate-level check of run ``route-6`` ran both seeds
-on the final routed netlist of ``route-6`` (commit be9daa2), compiled by
-Verilator with the kit's functional cell models, each seed four times, from
-the four start states that the sign-off command draws (``ones``, ``seed1``
-to ``seed3``). All eight runs passed, with the same counts as on the RTL.
+The sign-off command's gate-level check in the release run of
+``route-7`` (``signoff run signoff/regent_sova.toml --release``, commit
+655fc25) ran both seeds on the final routed netlist of ``route-7`` (built
+from commit b5ccee5), compiled by Verilator with the kit's functional cell
+models, each seed four times, from the four start states that the sign-off
+command draws (``ones``, ``seed1`` to ``seed3``). All eight runs passed
+with no errors, with the same counts as on the RTL
+(``runs/route-7/gatesim_stop_restart.txt``).
 
 .. list-table::
    :header-rows: 1

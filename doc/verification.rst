@@ -301,8 +301,8 @@ states (``+verilator+rand+reset+2``). An earlier version of the bench, before
 made from the Liberty view, from random and all-ones starting states, and
 passed. Sign-off's gatesim check runs all twelve runs of the present bench
 on the synthesized netlist and on the routed netlist, each from three random
-starting states and from all ones. In the whole sign-off run of ``route-2``
-all 24 items passed (189 s).
+starting states and from all ones. In the release run of ``route-7``
+(commit 655fc25) all 24 items passed (211 s).
 
 .. list-table::
    :header-rows: 1

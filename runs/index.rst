@@ -219,3 +219,25 @@ otherwise.
      - 0 (router), 2 npc.2 (deck)
      - 2,347,991 after global route
      - Runs route-4, route-5 and route-6: padded placement, branch delays
+   * - ``route-7``
+     - b5ccee5 (clean checkout, ``make signoff``); sign-off runs on
+       e9111e0 and later, which change no flow file
+     - whole sign-off run
+     - +0.250 (sign-off, ss); +0.263 / +0.257 / +0.414 (ch0 / ch1 / core,
+       extracted)
+     - 0
+     - +0.055 (sign-off); +0.244 / +0.074 (ss / ff, extracted)
+     - 0
+     - 0 (router), 0 (deck)
+     - 591,020 (cell area, sign-off)
+     - Runs route-7 and route-8
+   * - ``route-8``
+     - 2bd9a3d (clean checkout, ``make signoff``)
+     - stopped in the antenna stage
+     - +0.111 (core, global route)
+     - 0
+     - +0.256 (global route)
+     - 0
+     - 0 (router)
+     -
+     - Runs route-7 and route-8

@@ -955,3 +955,113 @@ The fixes, in commits 773646f to b5ccee5:
 ``route-7`` (commit b5ccee5) and ``route-8`` (commit 2bd9a3d, the same
 without the last change) each ran ``make signoff`` from a clean checkout,
 side by side on the 15 cores.
+
+
+Runs ``route-7`` and ``route-8``
+--------------------------------
+
+Both started at 05:10 from clean checkouts, 6 threads in each stage and 7
+in detailed routing, side by side. ``route-7`` reached the GDS 1 h 46 min
+later; its whole ``make signoff`` (views, their check, the picture, the
+sign-off command and the project's own checks) took 8,348 s. ``route-8``
+was stopped in its antenna stage once ``route-7``'s sign-off had run.
+Timing is in ``runs/route-7/timing.txt``, the routing progress and the
+stages' own lines in ``runs/route-7/routing_progress.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ``route-7`` (b5ccee5)
+     - ``route-8`` (2bd9a3d)
+   * - clock delay stage, leaves sized up
+     - 56, 30, then 44 at clkinv_16 still over 0.18 ns at ss
+     - 74, 50, then 55 at clkinv_16 still over
+   * - core sinks' spread on global routes, ss
+     - 0.683 ns before the branch delays, 0.447 ns after (70 buffers)
+     - 1.448 ns before, 0.687 ns after (35 buffers)
+   * - clock pin slew at tt on global routes (trial session, scan clock
+       checkpoint)
+     - worst 115 ps, none over 150 ps
+     - worst 133 ps, none over 150 ps
+   * - SRAM inputs buffered before the global route
+     - 197
+     - 196
+   * - setup at ss after the global route's repair: ch0 / ch1 / core
+     - +0.012 / +0.051 / +0.056 ns
+     - +0.563 / +0.582 / +0.111 ns
+   * - detailed route
+     - clean after 9 passes, 20 min
+     - clean after 15 passes, 46 min
+   * - antenna stage
+     - 45 nets, then 2, then 0 (13 min)
+     - 67 nets, then 7; stopped
+   * - routed and extracted, before the ECO: ch0 / ch1 / core, hold ss /
+       ff
+     - +0.262 / +0.278 / +0.422 ns, +0.244 / +0.074 ns; 30 slews, all on
+       nets with diodes
+     -
+   * - ECO, functional round
+     - 61 slews found; 49 resized, 18 of them undone, 9 buffers; 128 nets
+       routed again, clean after 5 passes, no antenna net
+     -
+   * - ECO, shift round
+     - 27 hold buffers; 54 nets rerouted, clean after 4 passes
+     -
+   * - final, extracted
+     - +0.263 / +0.257 / +0.414 ns, hold +0.244 / +0.074 ns, no slew or
+       capacitance over its limit
+     -
+
+With the synthesis buffers gone, the channels' worst paths after the
+global route were the lock inputs into the crossing FIFO entries (input
+budget 4.8 ns, a 1.13 ns hold delay cell on ``ch0_lock``, then six of the
+resizer's slew buffers in series), and the channels had far less margin
+than in ``route-8``; after the detailed route and extraction they stood at
++0.26 ns. The core gained most: +0.422 ns before the ECO against +0.042 ns
+in ``route-6``. The ECO undid 18 resizes and stripped and routed again 128 nets,
+against 336 in ``route-6``, and left timing within 0.03 ns of what it
+found.
+
+The first ``make signoff`` (``runs/route-7/signoff.txt``) ended in SIGNOFF
+FAIL with 24 checks passed: antenna, drc, slack, clocks and electrical
+failed only because their pending rows had nothing left under them, and
+record because the figures had moved from ``route-6``'s (setup slack
++0.250 ns against -0.509 ns, wire length 2.32 against 2.67 m). Routing,
+LVS, DRC (no npc.2), antennas, setup and hold in both modes at every
+corner, clock slew at tt, electrical, crossings, gatesim (24 of 24), IR
+drop and power all passed. The project's own checks on the final
+database: floorplan and scan check 67 of 67, four-state PASS, scan shift
+through all eight chains PASS, utilization 45.99%, and the clock-tree
+check passes skew and insertion at ss and ff (core 0.518 / 3.025 ns,
+ch0 0.244 / 2.013 ns, ch1 0.164 / 1.951 ns at ss) and fails only on the
+three ``rst_n`` second stages without a removal check (row
+``rst_n-removal``).
+
+
+Sign-off and release of ``route-7``
+-----------------------------------
+
+The five pending rows that nothing failed under were removed (commit
+e9111e0, which changes no flow file), and in ``route-7``'s checkout at
+that commit ``signoff run signoff/regent_sova.toml --record`` on the same
+final database gave::
+
+   SIGNOFF PASS regent_sova: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Its figures went into ``runs/signoff.csv`` (commit 655fc25). In the same
+checkout at 655fc25, ``signoff run signoff/regent_sova.toml --release``
+gave (``runs/route-7/release.txt``)::
+
+   SIGNOFF PASS regent_sova: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+This is release 1.0. Against ``route-6``'s sign-off run: setup at ss
++0.250 ns (was -0.509 ns), clock slew at tt 105.62 ps (was 180.74 ps),
+no slew or capacitance over its limit (was 285 pins), no antenna net (was
+1), no DRC marker (was 2 npc.2), wire length 2.32 m (was 2.67 m), power
+129.0 mW (was 128.2 mW), IR drop 0.0455% (unchanged). The gatesim
+stop-restart runs on the final netlist are in
+``runs/route-7/gatesim_stop_restart.txt``. The sign-off command's notes
+say what it left out: density rules, the SRAMs' insides (black boxes in
+DRC and LVS), equivalence only with ``scan_en`` at 0 and with 30 of 23,488
+compare points on 20,000 random cycles, and glitch power.
