@@ -377,6 +377,14 @@ commit that made it, the short hash of ``HEAD`` with ``-dirty`` added when
 the checkout has changes. Where the format has no header, a text file
 beside the view carries them. The views are never committed.
 
+The views of release 1.0 are those of run ``route-7``: ``make signoff
+RUN_NAME=route-7`` wrote them from its final database in a clean checkout
+of commit b5ccee5, so each names ``route-7`` and ``b5ccee5``, and ``make
+check-views`` read all six SDC files back. Commits up to the release
+commit 655fc25 change no file that the flow reads, so ``make views
+RUN_NAME=route-7`` on a rebuilt database gives the same views with the
+newer commit in their headers.
+
 .. list-table::
    :header-rows: 1
 

@@ -980,7 +980,8 @@ stages' own lines in ``runs/route-7/routing_progress.txt``.
    * - core sinks' spread on global routes, ss
      - 0.683 ns before the branch delays, 0.447 ns after (70 buffers)
      - 1.448 ns before, 0.687 ns after (35 buffers)
-   * - clock pin slew at tt on global routes (trial session, scan clock
+   * - clock pin slew at tt on global routes (read outside the flow, in
+       an OpenROAD session with the tt Liberty on the scan clock
        checkpoint)
      - worst 115 ps, none over 150 ps
      - worst 133 ps, none over 150 ps
