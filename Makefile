@@ -66,7 +66,7 @@ endef
 .PRECIOUS: $(ROUTE_DB) $(ANTENNA_DB)
 
 .PHONY: all kit synth synth-trials floorplan power scan global-place stitch place \
-        cts clock-delay scan-clock global-route route antenna eco eco-fail finish views check-views check-views-fail picture check-clock-tree signoff signoff-reset-eco \
+        cts clock-delay scan-clock global-route route antenna eco eco-fail finish views write-views check-views check-views-fail picture check-clock-tree signoff signoff-reset-eco \
         four-state four-state-fail scan-shift scan-shift-fail \
         check-floorplan check-floorplan-fail utilization ci-flow early ci clean
 
@@ -241,13 +241,19 @@ RUN_NAME ?= unnamed
 VIEW_COMMIT := $(shell git rev-parse --short HEAD 2>/dev/null || echo unknown)$(shell git status --porcelain 2>/dev/null | grep -q . && echo -dirty)
 VIEW_MODES := func shift
 VIEW_CORNERS := ss tt ff
-VIEW_ENV = RUN_NAME='$(RUN_NAME)' VIEW_COMMIT='$(VIEW_COMMIT)'
+# the stage whose database the views are written from; make
+# views-reset-eco writes the ECO's into a folder of its own
+VIEW_STAGE ?= final
+VIEW_ENV = RUN_NAME='$(RUN_NAME)' VIEW_COMMIT='$(VIEW_COMMIT)' VIEW_STAGE='$(VIEW_STAGE)'
 
 # The views are written afresh, so that none is left from an older run. The
 # constraints and the timing model take one session for each mode and
 # corner, because with several corners loaded the fast model takes the slow
 # clock-to-output.
 views: $(FINAL_GDS)
+	$(MAKE) --no-print-directory write-views
+
+write-views:
 	rm -rf $(VIEWS_DIR)
 	@mkdir -p $(VIEWS_DIR)/logs
 	@echo "== views of run $(RUN_NAME), commit $(VIEW_COMMIT)"
@@ -267,7 +273,7 @@ check-views:
 	@failed=0; \
 	for mode in $(VIEW_MODES); do \
 	  for corner in $(VIEW_CORNERS); do \
-	    CHECK_SDC=$(VIEWS_DIR)/$(DESIGN)_$${mode}_$$corner.sdc CHECK_CORNER=$$corner \
+	    CHECK_SDC=$(VIEWS_DIR)/$(DESIGN)_$${mode}_$$corner.sdc CHECK_CORNER=$$corner VIEW_STAGE=$(VIEW_STAGE) \
 	      $(OPENROAD) -no_init -no_splash -exit scripts/check_views.tcl || failed=1; \
 	  done; \
 	done; \
@@ -310,6 +316,7 @@ signoff: $(FINAL_GDS)
 signoff-reset-eco: $(FINAL_GDS)
 	@failed=0; \
 	$(MAKE) --no-print-directory reset-eco eco-synth || failed=1; \
+	$(MAKE) --no-print-directory views-reset-eco || failed=1; \
 	$(SIGNOFF) run signoff/$(DESIGN)_reset_eco.toml --out $(SIGNOFF_OUT)_reset_eco || failed=1; \
 	CHECK_DB=$(RESET_ECO_DB) $(OPENROAD) -no_init -no_splash -exit scripts/clock_tree.tcl || failed=1; \
 	CHECK_DB=$(RESET_ECO_DB) $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl || failed=1; \

@@ -4,7 +4,10 @@ source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $thread_count
 set mode $::env(VIEW_MODE)
 set corner $::env(VIEW_CORNER)
-set views_dir $build_dir/views
+# The views of the release's final database, or of another stage's
+# database in a folder of its own (VIEW_STAGE=reset_eco)
+set view_stage [expr {[info exists ::env(VIEW_STAGE)] && $::env(VIEW_STAGE) ne "" ? $::env(VIEW_STAGE) : "final"}]
+set views_dir [expr {$view_stage eq "final" ? "$build_dir/views" : "$build_dir/$view_stage/views"}]
 set stamp "run $::env(RUN_NAME), commit $::env(VIEW_COMMIT)"
 
 # Load this corner alone, so that every clock pin has one early and one
@@ -13,7 +16,7 @@ read_liberty $corner_lib($corner)
 foreach lib $sram_libs {
   read_liberty $lib
 }
-read_db $build_dir/final/$design_name.odb
+read_db $build_dir/$view_stage/$design_name.odb
 read_spef $views_dir/${design_name}_$corner.spef
 set ::clock_tree_built 1
 read_sdc $project_root/constraints/${design_name}_$mode.sdc

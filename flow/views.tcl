@@ -1,8 +1,11 @@
 # Hand-off views
 
 source [file join [file dirname [info script]] open.tcl]
-read_checkpoint final
-set views_dir $build_dir/views
+# The views of the release's final database, or of another stage's
+# database in a folder of its own (VIEW_STAGE=reset_eco)
+set view_stage [expr {[info exists ::env(VIEW_STAGE)] && $::env(VIEW_STAGE) ne "" ? $::env(VIEW_STAGE) : "final"}]
+set views_dir [expr {$view_stage eq "final" ? "$build_dir/views" : "$build_dir/$view_stage/views"}]
+read_checkpoint $view_stage
 file mkdir $views_dir
 set stamp "run $::env(RUN_NAME), commit $::env(VIEW_COMMIT)"
 set block [ord::get_db_block]
@@ -25,11 +28,11 @@ proc prepend_header {path comment lines} {
 
 # copy the layout and note its origin
 set gds $views_dir/$design_name.gds
-file copy -force $build_dir/final/$design_name.gds $gds
+file copy -force $build_dir/$view_stage/$design_name.gds $gds
 set handle [open $gds.info w]
 puts $handle "$design_name.gds"
 puts $handle $stamp
-puts $handle "streamed from the final routed database"
+puts $handle "streamed from the routed database of stage $view_stage"
 puts $handle "sha256 [lindex [exec sha256sum $gds] 0]"
 close $handle
 puts "wrote $gds and $gds.info"

@@ -3,8 +3,12 @@
 source [file join [file dirname [info script]] .. flow settings.tcl]
 set sdc $::env(CHECK_SDC)
 set corner $::env(CHECK_CORNER)
-set netlist $build_dir/views/$design_name.v
-set spef $build_dir/views/${design_name}_$corner.spef
+# The views of the release's final database, or of another stage's
+# database in a folder of its own (VIEW_STAGE=reset_eco)
+set view_stage [expr {[info exists ::env(VIEW_STAGE)] && $::env(VIEW_STAGE) ne "" ? $::env(VIEW_STAGE) : "final"}]
+set views_dir [expr {$view_stage eq "final" ? "$build_dir/views" : "$build_dir/$view_stage/views"}]
+set netlist $views_dir/$design_name.v
+set spef $views_dir/${design_name}_$corner.spef
 puts "checking [file tail $sdc] with [file tail $netlist], [file tail $spef] and the kit's Liberty at $corner"
 
 set failures 0
