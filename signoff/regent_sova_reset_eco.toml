@@ -14,13 +14,13 @@ synth = "$build/regent_sova_reset_eco/synthesis/regent_sova.v"
 odb = "$build/regent_sova/reset_eco/regent_sova.odb"
 gds = "$build/regent_sova/reset_eco/regent_sova.gds"
 
-# The ECO starts from the release's final database. Each delay cell, and
-# each antenna diode that its reroutes need, takes the place of fill and
-# decap cells of exactly its width, which the stage lists in
-# reset_eco/changed_cells.txt beside the database. In run reset-eco-2 the
-# check counted neither the six displaced fill cells nor the diode, and
-# failed on their names under except as matching no change, so no except
-# list is given.
+# The ECO starts from the release's final database. Each delay cell takes
+# the place of fill and decap cells of exactly its width, which the stage
+# lists in reset_eco/changed_cells.txt beside the database. The frozen check
+# does not count fill and decap cells as start cells: in run reset-eco-2 it
+# failed on their names under except as matching no change, and in run
+# reset-eco-4 it passed placement with them removed and no except list. So
+# the displaced fill cells are listed by the stage, not under except.
 [frozen]
 start = "$build/regent_sova/final/regent_sova.odb"
 keep = ["ports", "pins", "outline", "clock_tree", "placement"]
@@ -100,20 +100,24 @@ workload = "test=workload"
 
 # Clock-domain crossings, as the specification's "Clocks and resets" section
 # describes them
+# After the ECO rst_n clears only the five first stages; each second stage
+# is cleared from its own first stage through the delay cell, inside its
+# domain. A second stage still cleared from rst_n would be a crossing that
+# no entry lists.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_ch*.u_base_reset_sync.sync_stage*", "u_ch*.u_datapath_reset_sync.sync_stage*", "u_core_reset_sync.sync_stage1", "u_core_reset_sync.sync_stage2"]
+to = ["u_ch*.u_base_reset_sync.sync_stage1", "u_ch*.u_datapath_reset_sync.sync_stage1", "u_core_reset_sync.sync_stage1"]
 modes = ["func"]
-reason = "rst_n is asserted asynchronously and released through a two-stage reset synchronizer in each clock domain"
+reason = "rst_n is asserted asynchronously and released through a two-stage reset synchronizer in each clock domain, whose first stage alone it clears"
 
 # In shift mode the same synchronizers run on scan_clk
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_ch*.u_base_reset_sync.sync_stage*", "u_ch*.u_datapath_reset_sync.sync_stage*", "u_core_reset_sync.sync_stage1", "u_core_reset_sync.sync_stage2"]
+to = ["u_ch*.u_base_reset_sync.sync_stage1", "u_ch*.u_datapath_reset_sync.sync_stage1", "u_core_reset_sync.sync_stage1"]
 modes = ["shift"]
-reason = "in shift mode every domain runs on scan_clk, and rst_n is still asserted asynchronously and released through each domain's two-stage reset synchronizer"
+reason = "in shift mode every domain runs on scan_clk, and rst_n is still asserted asynchronously and released through each domain's two-stage reset synchronizer, whose first stage alone it clears"
 
 [[crossing]]
 scheme = "synchroniser"
