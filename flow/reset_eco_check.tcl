@@ -163,6 +163,118 @@ foreach synchronizer $synchronizers {
   }
 }
 
+# Structure, which the sign-off command's reset crossing scheme fails here,
+# since a first stage that also reaches its second stage's clear does not
+# feed "one flip-flop of its own clock and nothing else" by its count: each
+# first stage reaches only its second stage's D and, through the delay
+# cell, its clear, with nothing but one-input cells (buffers, delay cells)
+# between them; the delay cell reaches the second stage's clear alone; and
+# rst_n, through any logic, reaches no register pin but the five first
+# stages' clears.
+proc instance_of {pattern} {
+  set cells [get_cells -quiet $pattern]
+  if {[llength $cells] != 1} {
+    return ""
+  }
+  return [[ord::get_db_block] findInst [get_full_name [lindex $cells 0]]]
+}
+proc output_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    return ""
+  }
+  return [$iterm getNet]
+}
+# The register and macro pins that a net reaches through combinational
+# cells, and those cells; a cell with more than one signal input is listed
+# apart, since only buffers, inverters and delay cells may lie between the
+# stages.
+proc cone_of {start_net} {
+  set reached {}
+  set passed {}
+  set gates {}
+  set seen [dict create]
+  set pending [list $start_net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isSequential] || [$master isBlock]} {
+        lappend reached "[$inst getName]/[[$iterm getMTerm] getName]"
+        continue
+      }
+      lappend passed [$inst getName]
+      set inputs 0
+      foreach other [$inst getITerms] {
+        if {[$other isInputSignal]} {
+          incr inputs
+        }
+        if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+          lappend pending [$other getNet]
+        }
+      }
+      if {$inputs > 1} {
+        lappend gates [$inst getName]
+      }
+    }
+  }
+  return [list [lsort -unique $reached] [lsort -unique $passed] [lsort -unique $gates]]
+}
+foreach synchronizer $synchronizers {
+  set first [instance_of $synchronizer.sync_stage1*]
+  set second [instance_of $synchronizer.sync_stage2*]
+  set delay [instance_of $synchronizer.u_clear_delay.u_delay]
+  if {$first eq "" || $second eq "" || $delay eq ""} {
+    fail "structure $synchronizer: first stage, second stage or delay cell not found once"
+    continue
+  }
+  set first_net [output_net $first Q]
+  set delay_net [output_net $delay X]
+  if {$first_net eq "" || $delay_net eq ""} {
+    fail "structure $synchronizer: the first stage's Q or the delay cell's X is unconnected"
+    continue
+  }
+  lassign [cone_of $first_net] reached passed gates
+  set expected [lsort [list "[$second getName]/D" "[$second getName]/RESET_B"]]
+  if {$reached ne $expected} {
+    fail "structure $synchronizer: the first stage reaches {$reached}, not {$expected}"
+  }
+  if {[llength $gates]} {
+    fail "structure $synchronizer: gates of more than one input between the stages: $gates"
+  }
+  if {[$delay getName] ni $passed} {
+    fail "structure $synchronizer: the first stage does not feed the delay cell"
+  }
+  lassign [cone_of $delay_net] reached passed gates
+  if {$reached ne [list "[$second getName]/RESET_B"]} {
+    fail "structure $synchronizer: the delay cell reaches {$reached}, not the second stage's clear alone"
+  }
+}
+set rst_port [$block findBTerm rst_n]
+if {$rst_port eq "NULL" || [$rst_port getNet] eq "NULL"} {
+  fail "structure: no rst_n net"
+} else {
+  lassign [cone_of [$rst_port getNet]] reached passed gates
+  set stray [lsearch -all -inline -not -glob $reached {*.sync_stage1*/RESET_B}]
+  set first_clears [llength [lsearch -all -glob $reached {*.sync_stage1*/RESET_B}]]
+  if {[llength $stray]} {
+    fail "structure: rst_n reaches [llength $stray] register pins that are not first-stage clears, first [lrange $stray 0 4]"
+  }
+  if {$first_clears != [llength $synchronizers]} {
+    fail "structure: rst_n reaches $first_clears first-stage clears, not [llength $synchronizers]"
+  }
+}
+note "structure: rst_n reaches [llength $reached] register pins; each first stage feeds its second stage's D and its delay cell, the delay cell the second stage's clear ([llength [lsearch -all -glob $failures {structure*}]] failures)"
+
 set handle [open $output_dir/reset_check_$mode.txt w]
 puts $handle [join $lines \n]
 close $handle
