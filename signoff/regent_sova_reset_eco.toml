@@ -44,6 +44,32 @@ max = 0
 figure = "nets_rerouted"
 max = 14
 
+# The figures of release 1.0.1 (run route-9, repeated by route-12): worst
+# setup +0.428813 ns and hold +0.056561 ns, power 128.814 mW, 36,464 cells
+# and 591,347 um2 of cells. The new wires change the coupling capacitance of
+# their neighbours by tenths of a femtofarad, which moved the worst setup
+# path by 0.5 ps in run reset-eco-4, so the slack goals allow 1 ps. The
+# cell goals allow the five delay cells, 10.01 um2 each, and power 0.1%.
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.4278
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0555
+
+[[goal]]
+figure = "power_mw"
+max = 128.94
+
+[[goal]]
+figure = "synth_cells"
+max = 36469
+
+[[goal]]
+figure = "cell_area_um2"
+max = 591400
+
 # SRAM models without the kit model's access messages, and the run-time
 # LEF copies that the layout was made with, whose inputs carry antenna gate
 # area (the kit's LEFs have none)
