@@ -223,7 +223,10 @@ Liberty tables, not by a tool run.
        the floorplan check, and fill cells removed for them change the
        frozen placement.
      - minor
-     - New cells join their region's group, and the removed fill cells are
-       listed under the frozen table's exceptions with the reason.
+     - New cells join their region's group. The removed fill cells are
+       listed by the ECO stage (``reset_eco/changed_cells.txt``); the
+       sign-off command's frozen check does not count fill cells as start
+       cells and refused them under ``except`` as matching no change, so
+       the configuration says so in place of an exception.
      - sign-off ``frozen`` of the release 1.1 configuration, and the
        floorplan and scan check on the release 1.1 database

@@ -213,6 +213,21 @@ each running clock. A channel whose clock is stopped when ``rst_n`` rises
 stays in reset until its clock runs, and that has no effect on the other
 channel or the core.
 
+In release 1.1 each domain's reset synchronizer clears its second stage
+from its first stage through one delay cell instead of from ``rst_n``
+(Regent-SOVA specification, Reset synchronizer of release 1.1). What you
+see at the pins is the same: ``rst_n`` low still resets every domain at
+once without a clock, a domain whose clock is stopped stays in reset until
+its clock runs, and each domain leaves reset on the second edge of its
+clock after ``rst_n`` rises. Inside, the clear of each second stage is now
+launched by the domain clock, so its recovery and removal are timed in
+both modes. On the ECO database of run ``reset-eco-4`` (release 1.1's
+stage on the final database of ``route-12``) the second stages' removal
+slack is +0.884 to +0.988 ns at ss and +0.294 to +0.330 ns at ff, and their
+recovery slack +10.224 to +11.488 ns at ss in ``func``. The four-cycle
+minimum on ``rst_n`` also keeps a short pulse from being swallowed by the
+delay cell, which would leave a domain with a reset of one cycle.
+
 Keep ``rst_n`` low across every change of ``test_mode``. The clock muxes are
 plain muxes, so the change can make a runt pulse, and the flip-flops that
 only ``rst_n`` resets keep scan data after shift.
@@ -259,7 +274,11 @@ Lock and clock stop
 ``chc_lock`` is launched on ``chc_clk`` like the samples, with the same
 4.8 ns budget. It must fall before the channel clock stops or misbehaves,
 and rise only once the clock runs cleanly again. While it is low, the
-channel datapath is held in reset. The sequence count, the branch levels and
+channel datapath is held in reset. In release 1.1 lock low clears the
+datapath reset synchronizer's first stage, which clears the second stage
+through the delay cell, so the datapath still enters reset with its clock
+stopped; the bench's ``reset_lock`` run drops lock once with the clock
+stopped as it falls, on the patched RTL (Regent-SOVA verification). The sequence count, the branch levels and
 the FIFO pointers survive, so a stop never disturbs the other channel or the
 core.
 
@@ -381,6 +400,12 @@ The views of release 1.0.1 are those of run ``route-9``: ``make signoff
 RUN_NAME=route-9`` wrote them from its final database at commit 05b6ced,
 so each names ``route-9`` and ``05b6ced``, and ``make check-views`` read
 all six SDC files back.
+
+``make views-reset-eco`` writes the same views from the release 1.1 ECO
+database under ``build/regent_sova/reset_eco/views`` and reads its SDC
+files back. Run ``reset-eco-4`` wrote them at commit c7c41a7, on the ECO
+built on ``route-12``'s final database, and all six SDC files read back
+alone. Release 1.1 is not made yet, so these are not release views.
 
 .. list-table::
    :header-rows: 1

@@ -121,3 +121,16 @@ function across the stops and not its timing. The clock stops are placed
 by the testbench at random phases of the channel clock, so a stop that
 cuts a pulse short, which only timing simulation of the clock tree would
 show, is not exercised.
+
+Release 1.1 netlist
+-------------------
+
+The sign-off command's gate-level check of the release 1.1 configuration
+(``signoff run signoff/regent_sova_reset_eco.toml --record``, run
+``reset-eco-4``) ran both seeds on the ECO database's netlist, with the
+five reset delay cells, built on the final database of run ``route-12``,
+each seed from the same four start states. All eight runs passed with no
+errors, with the same counts as on the RTL and in the table above
+(``runs/reset-eco-4/gatesim_stop_restart.txt``). These runs are zero-delay
+too, so the delay cells are seen only as buffers here; their timing is in
+the release 1.1 run record.

@@ -201,6 +201,15 @@ second stage, and that is seen by:
 * the project's reset check (``scripts/clock_tree.tcl``), whose removal
   items are unchecked on the three ``rst_n`` second stages in release 1.0
   and must be checked and met on all five second stages in release 1.1,
+* the ECO stage's own check (``flow/reset_eco_check.tcl``), whose structure
+  items fail unless each second stage's clear is reached from its first
+  stage through the delay cell alone and ``rst_n`` reaches nothing but the
+  first stages' clears. It failed on the final database of run
+  ``route-12`` (release 1.0.1, 6 failures) and on a copy of run
+  ``reset-eco-4``'s ECO database whose core second stage had its clear put
+  back on the first stage's clear net, as the wrong patch of the first row
+  would build it (3 structure failures, with its removal check gone), and
+  it passes on ``reset-eco-4``'s database,
 * sign-off's recovery and removal items (``slack``) on the release 1.1
   database at ss and ff in both modes,
 * sign-off's equivalence of the release 1.1 netlist with the patched RTL

@@ -324,3 +324,25 @@ otherwise.
      - 0 (router)
      -
      - Release 1.0.1: repeatable builds and an ECO that closes what it finds
+   * - ``route-12``
+     - 6171844 (clean checkout, ``make signoff``)
+     - whole sign-off run, on a later machine
+     - +0.429 (sign-off, ss); +0.413 / +0.467 / +0.588 (ch0 / ch1 / core,
+       extracted)
+     - 0
+     - +0.057 (sign-off); +0.252 / +0.083 (ss / ff, extracted)
+     - 0
+     - 0 (router), 0 (deck)
+     - 5.9135e+05 (cell area, sign-off)
+     - Release 1.1: reset synchronizer ECO
+   * - ``reset-eco-4``
+     - c7c41a7, check at e726af0, on ``route-12``'s final database
+     - release 1.1 ECO stage, its views, the ECO configuration's sign-off
+       and the project's checks
+     - +0.428 (sign-off, ss); +0.413 / +0.466 / +0.588 (extracted)
+     - 0
+     - +0.057 (sign-off); +0.252 / +0.083 (ss / ff, extracted)
+     - 0
+     - 0 (router), 0 (deck)
+     - 591,397 (cell area, sign-off)
+     - Release 1.1: reset synchronizer ECO

@@ -27,11 +27,14 @@ SIGNOFF FAIL on the record check alone, because the figure
 signoff/regent_sova.toml --record` on the same database gave SIGNOFF PASS
 (29 passed), and `signoff run signoff/regent_sova.toml --release` at
 6171844 gave SIGNOFF PASS, 30 checks passed and none open
-(`runs/route-9/release.txt`). Release 1.0.1 is
-not signed off by the specification's definition: no single clean `make
-signoff` of its commit has given SIGNOFF PASS, and the project's
-clock-tree check still fails on the three `rst_n` second stages, which
-release 1.1 is to close.
+(`runs/route-9/release.txt`).
+
+A clean `make signoff RUN_NAME=route-12` of 6171844 on a later machine
+gave SIGNOFF PASS (30 passed) on the base configuration, with every stage's timing
+summary equal to `route-9`'s (`runs/release_1_1.rst`, Clean make signoff
+of release 1.0.1). Release 1.0.1 is still not signed off by the
+specification's definition, because the project's clock-tree check fails
+on the three `rst_n` second stages, which release 1.1 closes.
 
 Release 1.0 (commit 655fc25, run `route-7`) is not signed off by the
 specification's definition. A clean rebuild of its commit on another
@@ -45,7 +48,11 @@ before it numbers nets, and two clean builds side by side (`twin-1`,
 `twin-2`) wrote byte-identical checkpoints through detailed placement. The
 release run and a second clean build of the same flow (`route-10`) wrote
 byte-identical checkpoints through the antenna stage, after which
-`route-10` was stopped. Stages after the antenna stage were built once.
+`route-10` was stopped. A third clean build, `route-12`, on a later
+machine, wrote the same timing summaries as `route-9` at every stage
+through the final extracted database and gave the same sign-off figures;
+`route-9`'s checkpoints were not kept, so those two were not compared
+byte for byte.
 RTL freeze is declared at commit bb14ef8. The frozen RTL synthesizes to
 36,464 cells by sign-off's count, and the plan's 46% starting utilization
 at 1.2:1 gives a die of 2,441.22 x 2,034.56 um.
@@ -63,13 +70,14 @@ at 1.2:1 gives a die of 2,441.22 x 2,034.56 um.
 | starting utilization | 46% at 1.2:1 | 45.99%, die 2,441.22 x 2,034.56 um | `route-9` |
 | skew and insertion | 0.5 / 3.5 ns channel, 0.7 / 4.0 ns core | ss, extracted: ch0 0.242 / 2.007 ns, ch1 0.190 / 1.956 ns, core 0.550 / 2.999 ns | `route-9` |
 | recovery and removal | every reset endpoint, both corners | met wherever checked; the three `rst_n` second stages have no removal check, so the project's clock-tree check fails | `route-9` |
+| recovery and removal, release 1.1 | every reset endpoint, both corners | met on every reset endpoint but the five first stages, both modes; second stages' removal worst +0.884 ns at ss, +0.294 ns at ff (ch1 base); project's clock-tree check passes | `reset-eco-4` |
 | clock slew | 150 ps at tt at every clock pin | 104.22 ps, no pin over | `route-9` sign-off |
 | electrical | slew 0.75 ns, Liberty capacitance | no pin over at any corner in either mode | `route-9` sign-off |
 | static IR drop | 3% per rail | 0.0455% (0.819 mV) on VSS, 0.0371% (0.668 mV) on VDD, supplies ideal at the met5 pins | `route-9` sign-off |
 | power | estimate | 128.8 mW at tt on the workload, SRAMs from typical views | `route-9` sign-off |
 | routing and decks | clean | router 0 violations, DRC deck clean (density not checked), LVS clean, no antenna net | `route-9` sign-off |
 | port budgets | inputs 4.8 / 6.7 ns, outputs 6.0 / 7.3 ns | in the SDC of both modes | CI early sign-off |
-| CI time | aim of 20 minutes | 765 s | `.ci/run` at 05b6ced |
+| CI time | aim of 20 minutes | 765 s; 1,469 s on a later, slower machine beside two sign-off runs, of which global placement took 1,262 s | `.ci/run` at 05b6ced; at e726af0 |
 
 Runs and their records are in `runs/` (Runs). What is still open stands in
 `signoff/pending`.
@@ -85,30 +93,45 @@ each mode at ss, tt and ff, netlists, SPEF). The ECO stage repeats its
 rounds until its own check on fresh extraction finds no slew,
 capacitance, fanout, setup or hold violation in either mode, and it and
 the finish stage fail the make otherwise (`make eco-fail` shows it on a
-copy with one violation restored). CI (`make ci`) took 765 s on this
-machine at commit 05b6ced, with the source checks beside the flow.
+copy with one violation restored). CI (`make ci`) took 765 s at commit
+05b6ced, with the source checks beside the flow, and 1,469 s at e726af0 on
+a later machine on which every flow stage ran 1.7 to 2.2 times slower,
+with two sign-off runs beside it: over the 20 minutes aimed at.
 
-Still open, as rows in `signoff/pending`: the second stages of the three
-reset synchronizers that `rst_n` clears have no removal check, because
-`rst_n` has no clock (row `rst_n-removal`), and the project's clock-tree
-check fails on those three endpoints alone (row `clock-tree`); its skew and
-insertion items pass. The DRC deck's density rules are not checked by the
-sign-off command. The sign-off command's equivalence of the final netlist
-with the RTL compares with `scan_en` at 0 and leaves the scan outputs out,
-and some of its compare points rest on 20,000 random cycles instead of a
-proof. SRAM timing and power rest on typical-only views and are estimates.
+Still open, as rows in `signoff/pending`: in release 1.0.1 the second
+stages of the three reset synchronizers that `rst_n` clears have no
+removal check, because `rst_n` has no clock (row `rst_n-removal`), and the
+project's clock-tree check fails on those three endpoints alone (row
+`clock-tree`); its skew and insertion items pass. In release 1.1 the
+sign-off command's `crossings` check can't take the new synchronizer (row
+`regent_sova_reset_eco:crossings:reset/rst_n*`, a 'tool:' row), and no
+clean `make signoff` of a release 1.1 commit has run (row
+`release-1.1-clean-run`). The DRC deck's density rules are not checked by
+the sign-off command. The sign-off command's equivalence of the final
+netlist with the RTL compares with `scan_en` at 0 and leaves the scan
+outputs out, and some of its compare points rest on 20,000 random cycles
+instead of a proof. SRAM timing and power rest on typical-only views and
+are estimates.
 
-Release 1.1, the reset synchronizer ECO that gives those three stages a
-removal check, is not made. Its RTL patch, bench cases, four-state check,
-ECO stage and sign-off configuration are in place (`eco/`,
-`flow/reset_eco.tcl`, `signoff/regent_sova_reset_eco.toml`). On a copy of
-`route-7`'s final database the stage ended clean and the project's reset
-check passed every item, but the sign-off goal on rerouted nets failed
-(23 against 14, since the router moved nine neighbouring nets). On
-`route-9`'s final database the stage stopped with one antenna violation
-left on the `rst_n` net after two diode rounds, so `make signoff`, which
-runs the ECO after the release, fails there (rows
-`reset-eco-antenna` and `reset-eco-rerouted`).
+Release 1.1 is the reset synchronizer ECO, which clears each second stage
+from its first stage through a delay cell, so that every reset endpoint
+but the five first stages has its removal check. Its RTL patch, bench
+cases, four-state check, ECO stage, views and sign-off configuration are
+in place (`eco/`, `flow/reset_eco*.tcl`, `flow/reset_eco_splice.py`,
+`signoff/regent_sova_reset_eco.toml`). The stage now routes the changed
+nets in a session of their own with every other net held as special wires.
+Run `reset-eco-4` built it on `route-12`'s final database: 5 delay cells
+in the place of 5 `decap_8`, 14 nets rerouted, no routing, antenna,
+electrical, setup, hold, recovery or removal violation in either mode at
+ss and ff, and every item of the project's reset check, clock-tree check,
+floorplan and scan check, utilization, four-state check and scan shift
+passed on it. The sign-off command on it gave SIGNOFF FAIL on `crossings`
+alone, 29 passed, and recorded its figures: its `crossings` check fails
+each first stage for feeding its own second stage's clear as well as its
+D, which is the structure that the specification asks for, so the row is
+open with a reason that starts with 'tool:', and the ECO check's own
+structure items stand in. No clean `make signoff` of a release 1.1 commit
+has run yet, and release 1.1 is not signed off (`runs/release_1_1.rst`).
 
 ## Documents
 ## Documents
@@ -144,8 +167,9 @@ and its SRAM macros. Only SIGNOFF PASS from `signoff` counts as signed off.
 | `make picture` | a picture of the GDS |
 | `make signoff` | the whole flow to GDS, the views and their check, the sign-off command and the project's own checks, then `make signoff-reset-eco` |
 | `make eco-rtl`, `make eco-synth`, `make four-state-eco` | the release 1.1 RTL patch (`eco/reset_sync.patch`) applied to a copy under `build/regent_sova_reset_eco/rtl`, its synthesis, and the four-state check on it |
-| `make reset-eco` | the release 1.1 reset synchronizer ECO on the final database, its extraction, its check in both modes and its GDS, under `build/regent_sova/reset_eco` |
-| `make signoff-reset-eco` | the ECO and the patched synthesis, `signoff run signoff/regent_sova_reset_eco.toml`, and the project's own checks on the ECO database |
+| `make reset-eco` | the release 1.1 reset synchronizer ECO on the final database (cells placed, changed nets routed with every other net held as special wires, the two spliced), its extraction, its check in both modes with its structure items, and its GDS, under `build/regent_sova/reset_eco` |
+| `make views-reset-eco RUN_NAME=name` | the hand-off views of the ECO database under `build/regent_sova/reset_eco/views`, and their check |
+| `make signoff-reset-eco` | the ECO, the patched synthesis and the ECO's views, `signoff run signoff/regent_sova_reset_eco.toml`, and the project's own checks on the ECO database |
 | `make synth-trials` | synthesis at windows 12, 16 and 24 |
 
 `build/` is not committed. CI runs `.ci/run`, which calls `make ci`.
