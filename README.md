@@ -30,11 +30,11 @@ signoff/regent_sova.toml --record` on the same database gave SIGNOFF PASS
 (`runs/route-9/release.txt`).
 
 A clean `make signoff RUN_NAME=route-12` of 6171844 on a later machine
-gave SIGNOFF PASS (30 passed) on the base configuration, with every stage's timing
-summary equal to `route-9`'s (`runs/release_1_1.rst`, Clean make signoff
-of release 1.0.1). Release 1.0.1 is still not signed off by the
-specification's definition, because the project's clock-tree check fails
-on the three `rst_n` second stages, which release 1.1 closes.
+gave SIGNOFF PASS (30 passed) on the base configuration, with every
+stage's timing summary equal to `route-9`'s (`runs/release_1_1.rst`, Clean
+make signoff of release 1.0.1). Release 1.0.1 is still not signed off by
+the specification's definition, because the project's clock-tree check
+fails on the three `rst_n` second stages, which release 1.1 closes.
 
 Release 1.0 (commit 655fc25, run `route-7`) is not signed off by the
 specification's definition. A clean rebuild of its commit on another
@@ -51,8 +51,9 @@ byte-identical checkpoints through the antenna stage, after which
 `route-10` was stopped. A third clean build, `route-12`, on a later
 machine, wrote the same timing summaries as `route-9` at every stage
 through the final extracted database and gave the same sign-off figures;
-`route-9`'s checkpoints were not kept, so those two were not compared
-byte for byte.
+`route-9`'s checkpoints were not kept, so those two were not compared byte
+for byte.
+
 RTL freeze is declared at commit bb14ef8. The frozen RTL synthesizes to
 36,464 cells by sign-off's count, and the plan's 46% starting utilization
 at 1.2:1 gives a die of 2,441.22 x 2,034.56 um.
@@ -133,7 +134,6 @@ open with a reason that starts with 'tool:', and the ECO check's own
 structure items stand in. No clean `make signoff` of a release 1.1 commit
 has run yet, and release 1.1 is not signed off (`runs/release_1_1.rst`).
 
-## Documents
 ## Documents
 
 | document | contents |
