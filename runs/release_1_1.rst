@@ -104,10 +104,11 @@ database. The session held 42,907 nets as 728,664 special shapes and
 routed the 14 changed nets. Global routing found two antenna violations
 and closed both with jumpers; the detailed route ended with 0 violations,
 no diode was added, and the loaded database had no antenna violation. The
-placing session took 61 s, the routing session about 2 minutes (48 s of
-it detailed routing), the splice 9 s and the load 36 s, with the base
-flow's last stages of ``route-12`` running beside them. The check was then rerun at e726af0 with its new
-structure items (``runs/reset-eco-4/reset_check.txt``).
+placing session took 61 s, the routing session about 2 minutes (48 s of it
+detailed routing), the splice 9 s and the load 36 s, with the base flow's
+last stages of ``route-12`` running beside them. The check was then rerun
+at e726af0 with its new structure items
+(``runs/reset-eco-4/reset_check.txt``).
 
 .. list-table::
    :header-rows: 1
