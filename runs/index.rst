@@ -338,7 +338,8 @@ otherwise.
    * - ``reset-eco-4``
      - c7c41a7, check at e726af0, on ``route-12``'s final database
      - release 1.1 ECO stage, its views, the ECO configuration's sign-off
-       and the project's checks
+       (SIGNOFF OPEN, 30 passed, open ``crossings``) and the project's
+       checks
      - +0.428 (sign-off, ss); +0.413 / +0.466 / +0.588 (extracted)
      - 0
      - +0.057 (sign-off); +0.252 / +0.083 (ss / ff, extracted)

@@ -222,6 +222,12 @@ the same database (``runs/reset-eco-4/signoff_goals.txt``) passed
 ``crossings`` open under its row, and passed every goal but the locked
 bench goals, which had no figure because the bench was not in the run.
 
+The whole configuration, run again at 5d5b8fb (only records changed since)
+on the same database, gave SIGNOFF OPEN, 30 passed, open: ``crossings``,
+with ``rebuilt``, ``levels`` and ``faults`` not applicable: ``goals`` 13
+of 13 and ``record`` 17 of 17 passed, and DRC took 3,444 s
+(``runs/reset-eco-4/signoff_open.txt``).
+
 What was not checked
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -232,9 +238,6 @@ What was not checked
   c7c41a7, with the check at e726af0, on ``route-12``'s database.
 * No ``--release`` run of the ECO configuration, which can't pass while
   its crossings row is open.
-* The whole ECO configuration was not run again after its release 1.0.1
-  goals and the crossings row were added; the ``--only`` run above covers
-  the checks that those touch.
 * The bench cannot tell a second stage cleared from ``clear_n`` from one
   cleared through the delay cell (Regent-SOVA verification); the layout
   checks above tell them apart.

@@ -126,13 +126,15 @@ in the place of 5 `decap_8`, 14 nets rerouted, no routing, antenna,
 electrical, setup, hold, recovery or removal violation in either mode at
 ss and ff, and every item of the project's reset check, clock-tree check,
 floorplan and scan check, utilization, four-state check and scan shift
-passed on it. The sign-off command on it gave SIGNOFF FAIL on `crossings`
-alone, 29 passed, and recorded its figures: its `crossings` check fails
-each first stage for feeding its own second stage's clear as well as its
-D, which is the structure that the specification asks for, so the row is
-open with a reason that starts with 'tool:', and the ECO check's own
-structure items stand in. No clean `make signoff` of a release 1.1 commit
-has run yet, and release 1.1 is not signed off (`runs/release_1_1.rst`).
+passed on it. The sign-off command on it first gave SIGNOFF FAIL on
+`crossings` alone, 29 passed, and recorded its figures; with the row below
+in place it gives SIGNOFF OPEN, 30 passed, open `crossings`. Its
+`crossings` check fails each first stage for feeding its own second
+stage's clear as well as its D, which is the structure that the
+specification asks for, so the row is open with a reason that starts with
+'tool:', and the ECO check's own structure items stand in. No clean `make
+signoff` of a release 1.1 commit has run yet, and release 1.1 is not
+signed off (`runs/release_1_1.rst`).
 
 ## Documents
 
