@@ -127,7 +127,7 @@ electrical, setup, hold, recovery or removal violation in either mode at
 ss and ff, and every item of the project's reset check, clock-tree check,
 floorplan and scan check, utilization, four-state check and scan shift
 passed on it. The sign-off command on it first gave SIGNOFF FAIL on
-`crossings` alone, 29 passed, and recorded its figures; with the row below
+`crossings` alone, 29 passed, and recorded its figures; with its pending row
 in place it gives SIGNOFF OPEN, 30 passed, open `crossings`. Its
 `crossings` check fails each first stage for feeding its own second
 stage's clear as well as its D, which is the structure that the
