@@ -300,17 +300,27 @@ check-clock-tree: $(CTS_DB)
 	CHECK_DB=$(if $(wildcard $(FINAL_DB)),$(FINAL_DB),$(CTS_DB)) $(OPENROAD) -no_init -no_splash -exit scripts/clock_tree.tcl
 
 # The whole flow, the sign-off command and the project's own checks, for
-# the release and then for its reset synchronizer ECO. Every step runs, and
-# the target fails if any of them failed.
+# the release and then for its reset synchronizer ECO. Once the final GDS
+# stands, the ECO part runs beside the release's part, its output in
+# $(BUILD_DIR)/logs/signoff_reset_eco.log, which is printed at the end.
+# Every step runs, and the target fails if any of them failed.
+SIGNOFF_ECO_LOG = $(BUILD_DIR)/logs/signoff_reset_eco.log
+
 signoff: $(FINAL_GDS)
-	@failed=0; \
+	@mkdir -p $(dir $(SIGNOFF_ECO_LOG)); \
+	echo "== reset synchronizer ECO and its sign-off beside the release's, log in $(SIGNOFF_ECO_LOG)"; \
+	$(MAKE) --no-print-directory signoff-reset-eco > $(SIGNOFF_ECO_LOG) 2>&1 & eco=$$!; \
+	failed=0; \
 	$(MAKE) --no-print-directory views check-views picture || failed=1; \
 	$(SIGNOFF) run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) || failed=1; \
 	CHECK_DB=$(FINAL_DB) $(OPENROAD) -no_init -no_splash -exit scripts/clock_tree.tcl || failed=1; \
 	CHECK_DB=$(FINAL_DB) $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl || failed=1; \
 	CHECK_DB=$(FINAL_DB) $(OPENROAD) -no_init -no_splash -exit scripts/utilization.tcl || failed=1; \
 	$(MAKE) --no-print-directory four-state scan-shift CHECK_DB=$(FINAL_DB) || failed=1; \
-	$(MAKE) --no-print-directory signoff-reset-eco || failed=1; \
+	eco_failed=0; wait $$eco || eco_failed=1; \
+	echo "== reset synchronizer ECO part ($(SIGNOFF_ECO_LOG))"; \
+	cat $(SIGNOFF_ECO_LOG); \
+	if [ $$eco_failed -ne 0 ]; then echo "signoff: the reset synchronizer ECO part failed"; failed=1; fi; \
 	exit $$failed
 
 signoff-reset-eco: $(FINAL_GDS)
@@ -321,7 +331,8 @@ signoff-reset-eco: $(FINAL_GDS)
 	CHECK_DB=$(RESET_ECO_DB) $(OPENROAD) -no_init -no_splash -exit scripts/clock_tree.tcl || failed=1; \
 	CHECK_DB=$(RESET_ECO_DB) $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl || failed=1; \
 	CHECK_DB=$(RESET_ECO_DB) $(OPENROAD) -no_init -no_splash -exit scripts/utilization.tcl || failed=1; \
-	$(MAKE) --no-print-directory four-state-eco scan-shift CHECK_DB=$(RESET_ECO_DB) || failed=1; \
+	$(MAKE) --no-print-directory four-state-eco scan-shift CHECK_DB=$(RESET_ECO_DB) \
+	  SCAN_SHIFT_WORK=$(RESET_ECO_DIR)/checks/scan_shift || failed=1; \
 	exit $$failed
 
 # The checks take the latest placed checkpoint.
@@ -362,11 +373,15 @@ four-state-fail:
 	  echo "four-state-fail: the broken copy passed"; exit 1; \
 	else echo "four-state-fail: the broken copy failed as it must"; fi
 
+# The ECO's check runs beside the release's in make signoff, in a folder
+# of its own.
+SCAN_SHIFT_WORK ?= $(BUILD_DIR)/checks/scan_shift
+
 scan-shift: $(STITCH_DB)
-	python3 scripts/scan_shift.py --db $(CHECK_DB) --work $(BUILD_DIR)/checks/scan_shift
+	python3 scripts/scan_shift.py --db $(CHECK_DB) --work $(SCAN_SHIFT_WORK)
 
 scan-shift-fail: $(STITCH_DB)
-	@if python3 scripts/scan_shift.py --db $(CHECK_DB) --broken --work $(BUILD_DIR)/checks/scan_shift; then \
+	@if python3 scripts/scan_shift.py --db $(CHECK_DB) --broken --work $(SCAN_SHIFT_WORK); then \
 	  echo "scan-shift-fail: the broken copy passed"; exit 1; \
 	else echo "scan-shift-fail: the broken copy failed as it must"; fi
 
