@@ -347,3 +347,16 @@ otherwise.
      - 0 (router), 0 (deck)
      - 591,397 (cell area, sign-off)
      - Release 1.1: reset synchronizer ECO
+   * - ``route-13``
+     - 745e562 (clean checkout, ``make signoff``)
+     - whole flow, the ECO stage, both configurations' sign-off and the
+       project's scripts on both databases; base SIGNOFF PASS, ECO
+       configuration SIGNOFF OPEN (30 passed, open ``crossings``);
+       checkpoints byte-identical to ``route-12``'s and ``reset-eco-4``'s
+     - +0.428 (ECO sign-off, ss); +0.413 / +0.466 / +0.588 (extracted)
+     - 0
+     - +0.057 (sign-off)
+     - 0
+     - 0 (router), 0 (deck)
+     - 591,397 (cell area, ECO sign-off)
+     - Release 1.1: reset synchronizer ECO

@@ -228,16 +228,126 @@ with ``rebuilt``, ``levels`` and ``faults`` not applicable: ``goals`` 13
 of 13 and ``record`` 17 of 17 passed, and DRC took 3,444 s
 (``runs/reset-eco-4/signoff_open.txt``).
 
+Clean make signoff of release 1.1: ``route-13``
+-----------------------------------------------
+
+Run ``route-13`` is ``make signoff RUN_NAME=route-13`` from a clean
+checkout of 745e562, with the flow's 6 threads and 7 in detailed routing,
+on the machine of ``route-12``, with ``.ci/run`` beside it for its first
+23 minutes. From 745e562 on, ``make signoff`` runs the reset synchronizer
+ECO part (the ECO stage, its synthesis of the patched RTL, its views, the
+ECO configuration's sign-off and the project's scripts on the ECO
+database) beside the release's sign-off once the final GDS stands.
+
+Every stage's checkpoint, from the floorplan to the final database, and
+the ECO's database have the same md5 as ``route-12``'s and
+``reset-eco-4``'s (``runs/route-13/checkpoints.md5`` against
+``runs/route-12/checkpoints.md5``), and so do the stages' timing files.
+The two final GDS files and the two ECO GDS files differ only in the time
+stamps of their records: ``strmcmp`` reported no difference in either
+pair. Two clean builds of the same flow on this machine thus wrote the
+same databases; no build on another machine was compared.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ``route-13``
+     - ``route-12``
+   * - synthesis
+     - 65 s
+     - 72 s
+   * - floorplan, power, scan
+     - 79 s, 21 s, 4 s
+     - 94 s, 24 s, 6 s
+   * - global placement
+     - 993 s
+     - 1,207 s
+   * - stitch, detailed placement
+     - 8 s, 689 s
+     - 9 s, 801 s
+   * - clock tree, clock delay, scan clock
+     - 554 s, 386 s, 214 s
+     - 601 s, 403 s, 250 s
+   * - global route
+     - 525 s
+     - 614 s
+   * - detailed route
+     - 2,417 s
+     - 2,152 s
+   * - antenna
+     - 1,833 s
+     - 2,077 s
+   * - ECO
+     - 2,004 s, one round
+     - 2,402 s, one round
+   * - reset synchronizer ECO
+     - 59 s placing session, 42 s detailed routing
+     - ``reset-eco-4``: 61 s, 48 s
+   * - from the final GDS to the make's end
+     - 75 minutes, both parts side by side; DRC 3,106 s (base) and
+       2,963 s (ECO)
+     - base part alone over an hour, DRC 3,833 s
+
+The make took 4 h 3 min, from 04:05 to 08:09 UTC. Its verdicts, all in
+``runs/route-13/signoff.txt``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - release 1.0.1, final database
+     - release 1.1, ECO database
+   * - sign-off command
+     - ``signoff/regent_sova.toml``: SIGNOFF PASS, 30 passed
+     - ``signoff/regent_sova_reset_eco.toml``: SIGNOFF OPEN, 30 passed,
+       open ``crossings`` (its 'tool:' row); ``goals`` 13 of 13,
+       ``record`` 17 of 17, ``frozen`` 5 of 5
+   * - project's clock-tree and reset check
+     - fails ss and ff removal on the three ``rst_n`` second stages, as
+       in ``route-9`` and ``route-12``
+     - CLOCK-TREE PASS: every recovery and removal endpoint checked at ss
+       and ff
+   * - the ECO stage's own check, both modes, ss and ff
+     -
+     - passes, with the structure items; the same figures as
+       ``reset-eco-4`` (table above)
+   * - floorplan and scan, utilization
+     - 67 of 67, 45.99%
+     - 67 of 67, 45.99%
+   * - four-state, scan shift
+     - pass, pass
+     - pass (patched RTL), pass
+   * - views, six SDC files read back alone
+     - written, pass
+     - written, pass
+
+The sign-off figures equal ``route-12``'s and ``reset-eco-4``'s: on the
+base configuration setup +0.428813 ns, hold +0.056561 ns, power
+128.814 mW, 36,464 cells, 672 excepted endpoints; on the ECO
+configuration setup +0.428268 ns, hold +0.05668 ns, power 128.813 mW,
+36,469 cells, 591,397 um2 of cells, 652 excepted endpoints, and
+``[frozen]`` cells added 5, removed 0, resized 0, moved 0, nets rerouted
+14. The make exits with an error, since the base part's clock-tree check
+fails; every other step passed.
+
+No ``--release`` run of the ECO configuration was made: the command's
+``--release`` allows nothing open, and ``crossings`` stays open under its
+'tool:' row. The row was tried again in this session with signoff 1.6d on
+``reset-eco-4``'s database, and with the five first stages listed under
+``gated_by`` of both reset entries in a scratch copy of the configuration;
+both gave the same failure.
+
+``runs/reset-eco-4/layout.png`` stands for ``route-13``'s ECO layout too,
+whose GDS has the same content.
+
 What was not checked
 ~~~~~~~~~~~~~~~~~~~~
 
-* No clean ``make signoff`` of a release 1.1 commit has run, so the ECO
-  stage, its views and the ECO configuration's sign-off have not been
-  seen together from a clean checkout (pending row
-  ``release-1.1-clean-run``). ``reset-eco-4`` ran from the checkout at
-  c7c41a7, with the check at e726af0, on ``route-12``'s database.
 * No ``--release`` run of the ECO configuration, which can't pass while
   its crossings row is open.
+* No build of release 1.1 on another machine: ``route-12`` and
+  ``route-13`` ran on the same one.
 * The bench cannot tell a second stage cleared from ``clear_n`` from one
   cleared through the delay cell (Regent-SOVA verification); the layout
   checks above tell them apart.

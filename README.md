@@ -52,7 +52,11 @@ byte-identical checkpoints through the antenna stage, after which
 machine, wrote the same timing summaries as `route-9` at every stage
 through the final extracted database and gave the same sign-off figures;
 `route-9`'s checkpoints were not kept, so those two were not compared byte
-for byte.
+for byte. `route-13`, a clean `make signoff` of 745e562 on
+`route-12`'s machine, wrote checkpoints byte-identical to `route-12`'s at
+every stage and an ECO database byte-identical to `reset-eco-4`'s; the
+GDS files differ only in their records' time stamps (`strmcmp` found no
+difference). No build of these commits on another machine was compared.
 
 RTL freeze is declared at commit bb14ef8. The frozen RTL synthesizes to
 36,464 cells by sign-off's count, and the plan's 46% starting utilization
@@ -71,14 +75,14 @@ at 1.2:1 gives a die of 2,441.22 x 2,034.56 um.
 | starting utilization | 46% at 1.2:1 | 45.99%, die 2,441.22 x 2,034.56 um | `route-9` |
 | skew and insertion | 0.5 / 3.5 ns channel, 0.7 / 4.0 ns core | ss, extracted: ch0 0.242 / 2.007 ns, ch1 0.190 / 1.956 ns, core 0.550 / 2.999 ns | `route-9` |
 | recovery and removal | every reset endpoint, both corners | met wherever checked; the three `rst_n` second stages have no removal check, so the project's clock-tree check fails | `route-9` |
-| recovery and removal, release 1.1 | every reset endpoint, both corners | met on every reset endpoint but the five first stages, both modes; second stages' removal worst +0.884 ns at ss, +0.294 ns at ff (ch1 base); project's clock-tree check passes | `reset-eco-4` |
+| recovery and removal, release 1.1 | every reset endpoint, both corners | met on every reset endpoint but the five first stages, both modes; second stages' removal worst +0.884 ns at ss, +0.294 ns at ff (ch1 base); project's clock-tree check passes | `reset-eco-4`, `route-13` |
 | clock slew | 150 ps at tt at every clock pin | 104.22 ps, no pin over | `route-9` sign-off |
 | electrical | slew 0.75 ns, Liberty capacitance | no pin over at any corner in either mode | `route-9` sign-off |
 | static IR drop | 3% per rail | 0.0455% (0.819 mV) on VSS, 0.0371% (0.668 mV) on VDD, supplies ideal at the met5 pins | `route-9` sign-off |
 | power | estimate | 128.8 mW at tt on the workload, SRAMs from typical views | `route-9` sign-off |
 | routing and decks | clean | router 0 violations, DRC deck clean (density not checked), LVS clean, no antenna net | `route-9` sign-off |
 | port budgets | inputs 4.8 / 6.7 ns, outputs 6.0 / 7.3 ns | in the SDC of both modes | CI early sign-off |
-| CI time | aim of 20 minutes | 765 s; 1,469 s on a later, slower machine beside two sign-off runs, of which global placement took 1,262 s | `.ci/run` at 05b6ced; at e726af0 |
+| CI time | aim of 20 minutes | 765 s; 1,469 s on a later, slower machine beside two sign-off runs, of which global placement took 1,262 s; 1,387 s on that machine beside `route-13`'s flow, global placement 993 s | `.ci/run` at 05b6ced; at e726af0; at 745e562 |
 
 Runs and their records are in `runs/` (Runs). What is still open stands in
 `signoff/pending`.
@@ -97,7 +101,8 @@ the finish stage fail the make otherwise (`make eco-fail` shows it on a
 copy with one violation restored). CI (`make ci`) took 765 s at commit
 05b6ced, with the source checks beside the flow, and 1,469 s at e726af0 on
 a later machine on which every flow stage ran 1.7 to 2.2 times slower,
-with two sign-off runs beside it: over the 20 minutes aimed at.
+with two sign-off runs beside it, and 1,387 s at 745e562 on that machine
+with `route-13`'s flow beside it: over the 20 minutes aimed at.
 
 Still open, as rows in `signoff/pending`: in release 1.0.1 the second
 stages of the three reset synchronizers that `rst_n` clears have no
@@ -105,9 +110,8 @@ removal check, because `rst_n` has no clock (row `rst_n-removal`), and the
 project's clock-tree check fails on those three endpoints alone (row
 `clock-tree`); its skew and insertion items pass. In release 1.1 the
 sign-off command's `crossings` check can't take the new synchronizer (row
-`regent_sova_reset_eco:crossings:reset/rst_n*`, a 'tool:' row), and no
-clean `make signoff` of a release 1.1 commit has run (row
-`release-1.1-clean-run`). The DRC deck's density rules are not checked by
+`regent_sova_reset_eco:crossings:reset/rst_n*`, a 'tool:' row), so the
+ECO configuration gives SIGNOFF OPEN and can't pass `--release`. The DRC deck's density rules are not checked by
 the sign-off command. The sign-off command's equivalence of the final
 netlist with the RTL compares with `scan_en` at 0 and leaves the scan
 outputs out, and some of its compare points rest on 20,000 random cycles
@@ -132,9 +136,26 @@ in place it gives SIGNOFF OPEN, 30 passed, open `crossings`. Its
 `crossings` check fails each first stage for feeding its own second
 stage's clear as well as its D, which is the structure that the
 specification asks for, so the row is open with a reason that starts with
-'tool:', and the ECO check's own structure items stand in. No clean `make
-signoff` of a release 1.1 commit has run yet, and release 1.1 is not
-signed off (`runs/release_1_1.rst`).
+'tool:', and the ECO check's own structure items stand in.
+
+Release 1.1 is commit 745e562. Its release run `route-13` is `make
+signoff RUN_NAME=route-13` from a clean checkout of that commit
+(`runs/release_1_1.rst`, Clean make signoff of release 1.1). It rebuilt
+release 1.0.1's database byte for byte, with SIGNOFF PASS on the base
+configuration, and then the ECO: SIGNOFF OPEN on
+`signoff/regent_sova_reset_eco.toml`, 30 passed, open `crossings` under
+its 'tool:' row, goals 13 of 13, `[frozen]` 5 cells added, none removed,
+resized or moved, 14 nets rerouted; setup +0.428 ns, hold +0.057 ns,
+power 128.81 mW. Every project script passed on the ECO database: the
+clock-tree and reset check (every recovery and removal endpoint checked
+at ss and ff; the five second stages' removal worst +0.884 ns at ss and
++0.294 ns at ff), the ECO stage's own check in both modes, floorplan and
+scan, utilization, four-state and scan shift, and the views read back.
+No `--release` run was made, since `--release` allows nothing open.
+Release 1.1 is therefore not signed off by the specification's
+definition: only the sign-off command's `crossings` check, which can't
+take the synchronizer that the specification gives, stands between it
+and SIGNOFF PASS (`runs/route-13/signoff.txt`).
 
 ## Documents
 
