@@ -111,8 +111,8 @@ project's clock-tree check fails on those three endpoints alone (row
 `clock-tree`); its skew and insertion items pass. In release 1.1 the
 sign-off command's `crossings` check can't take the new synchronizer (row
 `regent_sova_reset_eco:crossings:reset/rst_n*`, a 'tool:' row), so the
-ECO configuration gives SIGNOFF OPEN and can't pass `--release`. The DRC deck's density rules are not checked by
-the sign-off command. The sign-off command's equivalence of the final
+ECO configuration gives SIGNOFF OPEN and can't pass `--release`. The
+DRC deck's density rules are not checked by the sign-off command. The sign-off command's equivalence of the final
 netlist with the RTL compares with `scan_en` at 0 and leaves the scan
 outputs out, and some of its compare points rest on 20,000 random cycles
 instead of a proof. SRAM timing and power rest on typical-only views and
@@ -141,8 +141,8 @@ specification asks for, so the row is open with a reason that starts with
 Release 1.1 is commit 745e562. Its release run `route-13` is `make
 signoff RUN_NAME=route-13` from a clean checkout of that commit
 (`runs/release_1_1.rst`, Clean make signoff of release 1.1). It rebuilt
-release 1.0.1's database byte for byte, with SIGNOFF PASS on the base
-configuration, and then the ECO: SIGNOFF OPEN on
+`route-12`'s database of release 1.0.1 byte for byte, with SIGNOFF PASS on
+the base configuration, and then the ECO: SIGNOFF OPEN on
 `signoff/regent_sova_reset_eco.toml`, 30 passed, open `crossings` under
 its 'tool:' row, goals 13 of 13, `[frozen]` 5 cells added, none removed,
 resized or moved, 14 nets rerouted; setup +0.428 ns, hold +0.057 ns,
