@@ -3,8 +3,9 @@ Design review
 
 The plan was reviewed twice before design work, each time by reviewers who
 had only the requirements and the plan and who worked concrete cases through
-it. The reset synchronizer change of release 1.1 was reviewed the same way
-before it was made. Every finding below held for the plan as it then stood. The fixes are in
+it. The reset synchronizer change of release 1.1 and its revision tried
+for release 1.1.1 were reviewed the same way before they were made. Every
+finding below held for the plan as it then stood. The fixes are in
 the specification and the interface description, and the last column names
 the testbench run or flow run that covers each one (Regent-SOVA
 verification lists the runs).
@@ -230,3 +231,78 @@ Liberty tables, not by a tool run.
        the configuration says so in place of an exception.
      - sign-off ``frozen`` of the release 1.1 configuration, and the
        floorplan and scan check on the release 1.1 database
+
+Review of the release 1.1.1 synchronizer revision
+-------------------------------------------------
+
+The revision was worked through power-up, chip reset in mid-traffic, loss
+of lock with the clock stopped, soft reset, restart at random phase,
+metastability, ``shift``, the four-state check and equivalence. Removal
+and recovery were recomputed by hand from the sky130hd Liberty tables. The
+plan under review tied the second stage's D high and kept its clear on the
+first stage through the delay cell. The revision that the fixes give was
+then built and judged before routing, and the sign-off command's
+``crossings`` check rejected it too, so release 1.1's structure stays
+released (Regent-SOVA specification, Reset synchronizer revision tried for
+release 1.1.1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - The sign-off rule counts what a stage feeds: "the next flip-flop and
+       nothing else". Release 1.1's first stage fed only its second stage,
+       through two paths, and still failed, so the delay cell is the
+       likeliest "something else". A revision that kept the delay cell as
+       the first stage's only load would fail the same check on all five
+       first stages.
+     - serious
+     - The second stage becomes ``dfbbp_1`` with D and SET_B tied high, and
+       its RESET_B is driven straight from the first stage, with no delay
+       cell. Its removal time at ff is far below ``dfrtp_1``'s, so the first
+       stage's clock-to-output covers it.
+     - ``crossings`` of the release 1.1 configuration on the revised
+       structure's database, before routing: run ``single-load-1``, and the
+       ``reset-eco-trial`` part of every ``make signoff``. It still fails
+       each first stage, whose only load is the next flip-flop's clear.
+   * - The fallback declared the crossings miss a fault of the command after
+       one more try, although the check does what its help describes and the
+       plan itself said that a clock-domain crossing review would flag
+       release 1.1's structure.
+     - serious
+     - A reason that starts with 'tool:' stands only if the command rejects
+       a first stage whose single load is the next flip-flop's clear, which
+       meets its documented rule as written, and the reason then names both
+       structures and their runs. The reviewer's further advice that no
+       project check may stand in for a sign-off check was not taken: the
+       project's rules let the smallest own check stand in under a 'tool:'
+       row.
+     - the ``crossings`` row of ``signoff/pending``, which names both
+       structures and runs ``reset-eco-4``, ``route-13`` and
+       ``single-load-1``; the structure items of the ECO stage's check for
+       each structure, each seen failing on the other's database
+       (``make reset-eco-structure-fail``)
+   * - "The same slack as release 1.1" was wrong: with a lighter first-stage
+       load, the ff removal slack of the delay-cell structure fell to about
+       +0.06 ns, a skew of 80 ps between the two flip-flops would fail it,
+       and with D tied high a removal miss releases the domain one edge
+       early.
+     - minor
+     - Superseded by the first row. The specification states that removal
+       is the only guard at release, that the second stage keeps its clock
+       leaf, and that the ss slack depends on the leaf's clock slew and is
+       read from the tool before routing.
+     - the ECO stage's check of run ``single-load-1`` in both modes at ss
+       and ff, with placement estimates: worst removal +0.583 ns at ss and
+       +0.155 ns at ff
+   * - The plan called the assertion window a short-pulse case; a clock
+       edge falls inside it on ordinary resets too.
+     - minor
+     - The specification states the later assertion of the second stage on
+       every reset, about 0.4 ns at ss, which nothing depends on.
+     - the specification's Reset synchronizer revision tried for release
+       1.1.1 section; no run, since the structure is not released

@@ -419,6 +419,99 @@ The change brings these hazards:
   ``k + 1``. The minimum ``rst_n`` width of the integration notes (four cycles
   of each running clock) keeps the pulse well clear of this.
 
+Reset synchronizer revision tried for release 1.1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command's ``crossings`` check fails each of release 1.1's
+five first stages, because a first stage there drives its second stage's
+D and the delay cell in front of its clear: two loads, one of them not a
+flip-flop. A possibly metastable node that reaches two paths is also what
+a clock-domain crossing review flags. The revision below gives each first
+stage one load, the next flip-flop's clear. It was built and judged before
+routing (run ``single-load-1`` and, in every ``make signoff``, the
+``reset-eco-trial`` part), and the ``crossings`` check still fails each
+first stage with the same message. So release 1.1's structure stays
+released, and this section describes a structure that is not in the
+design.
+
+The second stage becomes a flip-flop with asynchronous set and clear
+(``sky130_fd_sc_hd__dfbbp_1``, instantiated in ``sova_reset_sync``, since
+synthesis would map an inferred one to a flip-flop without set). Its D and
+SET_B are tied high, and its RESET_B is driven straight from the first
+stage's output, with no delay cell. The hold buffer that fed the old second
+stage's D goes. The patch is ``eco/reset_sync_single_load.patch``, and the
+ECO stage builds the structure with ``RESET_ECO_STRUCTURE=single_load``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - effect
+   * - ``clear_n`` falls
+     - The first stage clears at once, and its low output clears the second
+       stage directly. No clock edge is needed.
+   * - first rising edge after ``clear_n`` rises (edge ``k``)
+     - The first stage captures 1 and, one clock-to-output later, releases
+       the second stage's clear.
+   * - edge ``k + 1``
+     - The second stage captures its constant 1 and ``reset_n`` rises.
+
+* Removal is the only guard at release. With D tied high, a second stage
+  whose clear is released before edge ``k`` has passed would capture 1 at
+  edge ``k`` and release the domain one edge early. The removal check at
+  edge ``k`` must therefore hold at both corners in both modes. The clear
+  of ``dfbbp_1`` has a much shorter removal time than that of
+  ``dfrtp_1``, so the first stage's clock-to-output covers it without a
+  delay cell. Each second stage keeps its clock leaf, and the skew between
+  the two flip-flops comes off this margin.
+* Recovery is checked at edge ``k + 1``. A metastable first stage holds
+  the second stage's clear low, or releases it late, which moves the
+  release one edge later at most.
+* On every reset the second stage asserts one clear-to-output of the
+  first stage later than in release 1.0, about 0.4 ns at ss, which nothing
+  depends on.
+* A short ``clear_n`` pulse clears the first stage, whose low output lasts
+  until the next rising edge after ``clear_n`` rises, and reaches the
+  second stage with no delay cell that could swallow it.
+* The synchronizer flip-flops are not scan flip-flops and are on no chain,
+  and ``test_mode`` still holds every synchronizer output inactive in
+  ``shift``, where the same clear path is timed on ``scan_clk``.
+
+.. list-table:: Run ``single-load-1`` on the final database of release
+   1.0.1, before routing: the five second stages' worst recovery and
+   removal slack (ns) with placement estimates, and the ``crossings``
+   verdict
+   :header-rows: 1
+
+   * - mode
+     - recovery, ss
+     - removal, ss
+     - recovery, ff
+     - removal, ff
+   * - ``func``
+     - +10.860
+     - +0.583
+     - +11.420
+     - +0.155
+   * - ``shift``
+     - +37.974
+     - +0.583
+     - +38.534
+     - +0.155
+
+Removal is met at both corners in both modes, so timing would not have
+stopped the revision. The ``crossings`` check of the release 1.1
+configuration on the same database fails each first stage in both modes:
+"stage 1 of 2 (u_ch0.u_base_reset_sync.sync_stage1) must feed one flip-flop
+of its own clock and nothing else, and feeds
+u_ch0.u_base_reset_sync.sync_stage2_reg", and likewise for the other four.
+The first stage's only load there is the next flip-flop's clear, which
+meets the command's documented rule for a synchronizer (every stage but
+the last feeds the next flip-flop and nothing else). The rejection is
+therefore the command's, and the ``crossings`` row of the release 1.1
+configuration keeps a reason that starts with 'tool:' and names both
+structures and their runs.
+
 Floorplan
 ---------
 

@@ -1,9 +1,10 @@
-# Reset synchronizer ECO: fill and decap cells that make room for new cells
+# Reset synchronizer ECO: room for new cells among fill and decap cells
 #
 # Sourced by the ECO's placement and routing sessions, with block, dbu,
-# power and ground set. A new cell takes the place of a run
-# of abutting fill and decap cells of exactly its width, so that it leaves
-# no free site, and the cells it displaces are listed in removed.
+# power and ground set. A new cell takes the place of a run of abutting
+# fill and decap cells, and of sites that a removed cell left vacant, of
+# exactly its width or, where vacant sites may be refilled, at least its
+# width. The cells it displaces are listed in removed.
 
 # A new cell may go no further than this (um) from the pins it serves.
 set search_radius 40.0
@@ -20,7 +21,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set box [$inst getBBox]
-  dict lappend fillers_by_row [$box yMin] [list [$box xMin] [$box xMax] $inst]
+  dict lappend fillers_by_row [$box yMin] [list [$box xMin] [$box xMax] $name $inst [$inst getOrient]]
 }
 dict for {y fillers} $fillers_by_row {
   dict set fillers_by_row $y [lsort -integer -index 0 $fillers]
@@ -40,10 +41,13 @@ proc inside_boxes {boxes x0 y0 x1 y1} {
   return 0
 }
 
-# Find the run of abutting fill and decap cells nearest a point whose width
-# equals a new cell's, so that the cell takes their place exactly and
-# leaves no free site. The guards beside padded cells stay (npc.2).
-proc filler_window {x y width region_boxes other_boxes} {
+# Find the run of abutting fill and decap cells, and vacant sites, nearest
+# a point whose width equals a new cell's, so that the cell takes their
+# place exactly and leaves no free site; with at_least set, a run may be
+# wider and its rest is refilled afterwards. With only_key set, the run
+# must hold that entry (a vacant slot: the cell goes in place). The guards
+# beside padded cells stay (npc.2).
+proc filler_window {x y width region_boxes other_boxes {at_least 0} {only_key ""}} {
   set limit [expr {round($::search_radius * $::dbu)}]
   set height [expr {round($::row_height * $::dbu)}]
   set best {}
@@ -58,17 +62,20 @@ proc filler_window {x y width region_boxes other_boxes} {
       set end $start
       set run {}
       for {set index $first} {$index < $count && $end - $start < $width} {incr index} {
-        lassign [lindex $fillers $index] x0 x1 filler
-        if {$x0 != $end || [string match FILL_GUARD_* [$filler getName]] || [dict exists $::used_fillers [$filler getName]]} {
+        lassign [lindex $fillers $index] x0 x1 key filler
+        if {$x0 != $end || [string match FILL_GUARD_* $key] || [dict exists $::used_fillers $key]} {
           break
         }
-        lappend run $filler
+        lappend run [lindex $fillers $index]
         set end $x1
       }
-      if {$end - $start != $width} {
+      if {$end - $start < $width || (!$at_least && $end - $start != $width)} {
         continue
       }
-      set box [list $start $row_y $end [expr {$row_y + $height}]]
+      if {$only_key ne "" && $only_key ni [lmap entry $run {lindex $entry 2}]} {
+        continue
+      }
+      set box [list $start $row_y [expr {$start + $width}] [expr {$row_y + $height}]]
       if {[llength $region_boxes] && ![inside_boxes $region_boxes {*}$box]} {
         continue
       }
@@ -84,13 +91,24 @@ proc filler_window {x y width region_boxes other_boxes} {
           continue
         }
       }
-      set distance [expr {abs(($start + $end) / 2 - $x) + $distance_y}]
+      set distance [expr {abs($start + $width / 2 - $x) + $distance_y}]
       if {$distance <= $limit && ($best eq "" || $distance < [lindex $best 0])} {
         set best [list $distance $start $row_y $run]
       }
     }
   }
   return $best
+}
+
+# Make the sites of a cell about to be removed a vacant entry among the
+# fill cells of its row, which a new cell may take.
+proc vacate {inst} {
+  set box [$inst getBBox]
+  set key "vacant:[$inst getName]"
+  set row [expr {[dict exists $::fillers_by_row [$box yMin]] ? [dict get $::fillers_by_row [$box yMin]] : {}}]
+  lappend row [list [$box xMin] [$box xMax] $key "" [$inst getOrient]]
+  dict set ::fillers_by_row [$box yMin] [lsort -integer -index 0 $row]
+  return $key
 }
 
 set region_boxes_all {}
@@ -102,14 +120,18 @@ foreach group [$block getGroups] {
 
 # Take out the fill cells of a window from filler_window, listing each one
 # against the net or synchronizer that it made room for, and give the
-# orientation of the row.
+# orientation of the row. Vacant entries are marked used.
 proc take_window {fillers owner} {
-  set orient [[lindex $fillers 0] getOrient]
-  foreach filler $fillers {
+  set orient [lindex $fillers 0 4]
+  foreach entry $fillers {
+    lassign $entry x0 x1 key filler
+    dict set ::used_fillers $key 1
+    if {$filler eq ""} {
+      continue
+    }
     lassign [$filler getLocation] filler_x filler_y
     lappend ::removed [list [$filler getName] [[$filler getMaster] getName] \
       [expr {double($filler_x) / $::dbu}] [expr {double($filler_y) / $::dbu}] $owner]
-    dict set ::used_fillers [$filler getName] 1
     odb::dbInst_destroy $filler
   }
   return $orient

@@ -9,22 +9,33 @@
 source [file join [file dirname [info script]] settings.tcl]
 set_thread_count 4
 
-set output_dir $build_dir/reset_eco
+# the stage's folder, as reset_eco.tcl names it
+set eco_stage [expr {[info exists ::env(RESET_ECO_STAGE)] && $::env(RESET_ECO_STAGE) ne "" ? $::env(RESET_ECO_STAGE) : "reset_eco"}]
+set output_dir $build_dir/$eco_stage
 read_lef $tech_lef
 read_lef $cell_lef
 foreach lef $sram_lefs {
   read_lef $lef
 }
-read_def $output_dir/spliced.def
+# The spliced DEF, or for the unrouted trial of the single-load structure
+# the placed DEF (RESET_ECO_DEF=placed.def), whose changed nets have no
+# wires
+set def_name [expr {[info exists ::env(RESET_ECO_DEF)] && $::env(RESET_ECO_DEF) ne "" ? $::env(RESET_ECO_DEF) : "spliced.def"}]
+if {$def_name ni {spliced.def placed.def}} {
+  error "RESET_ECO_DEF is $def_name, not spliced.def or placed.def"
+}
+read_def $output_dir/$def_name
 
 check_placement -verbose
 if {[check_antennas -report_file $output_dir/antennas.txt]} {
   error "antenna violations on the spliced database, see $output_dir/antennas.txt"
 }
 
-# the cells added and the fill cells removed, by both sessions
+# the cells added and removed, by both sessions, or by the placement
+# session alone where nothing was routed
 set lines {}
-foreach file {changed_cells_placed.txt changed_cells_routed.txt} {
+set sessions [expr {$def_name eq "placed.def" ? {changed_cells_placed.txt} : {changed_cells_placed.txt changed_cells_routed.txt}}]
+foreach file $sessions {
   set handle [open $output_dir/$file]
   append lines [read $handle]
   close $handle

@@ -11,7 +11,9 @@
 source [file join [file dirname [info script]] settings.tcl]
 set_thread_count 4
 
-set output_dir $build_dir/reset_eco
+# the stage's folder, as reset_eco.tcl names it
+set eco_stage [expr {[info exists ::env(RESET_ECO_STAGE)] && $::env(RESET_ECO_STAGE) ne "" ? $::env(RESET_ECO_STAGE) : "reset_eco"}]
+set output_dir $build_dir/$eco_stage
 read_lef $tech_lef
 read_lef $cell_lef
 foreach lef $sram_lefs {

@@ -5,14 +5,17 @@ design = "eco/design.json"
 patience = 4
 
 # The build folder, so that a copy of the release can be judged elsewhere
-# (signoff run ... -D build=PATH)
+# (signoff run ... -D build=PATH), and the ECO's folder in it: make's
+# reset-eco-trial target judges the crossings of the single-load structure
+# with -D eco_stage=reset_eco_trial
 [vars]
 build = "build"
+eco_stage = "reset_eco"
 
 [files]
 synth = "$build/regent_sova_reset_eco/synthesis/regent_sova.v"
-odb = "$build/regent_sova/reset_eco/regent_sova.odb"
-gds = "$build/regent_sova/reset_eco/regent_sova.gds"
+odb = "$build/regent_sova/$eco_stage/regent_sova.odb"
+gds = "$build/regent_sova/$eco_stage/regent_sova.gds"
 
 # The ECO starts from the release's final database. Each delay cell takes
 # the place of fill and decap cells of exactly its width, which the stage
