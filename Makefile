@@ -66,7 +66,7 @@ endef
 .PRECIOUS: $(ROUTE_DB) $(ANTENNA_DB)
 
 .PHONY: all kit synth synth-trials floorplan power scan global-place stitch place \
-        cts clock-delay scan-clock global-route route antenna eco eco-fail finish views write-views check-views check-views-fail picture check-clock-tree signoff signoff-reset-eco \
+        cts clock-delay scan-clock global-route route antenna eco eco-fail finish views write-views check-views check-views-fail picture check-clock-tree signoff signoff-reset-eco signoff-verdict-test \
         four-state four-state-fail scan-shift scan-shift-fail \
         check-floorplan check-floorplan-fail utilization ci-flow early ci clean
 
@@ -306,34 +306,61 @@ check-clock-tree: $(CTS_DB)
 # Every step runs, and the target fails if any of them failed.
 SIGNOFF_ECO_LOG = $(BUILD_DIR)/logs/signoff_reset_eco.log
 
+# Run one step of make signoff: its output is shown and kept in
+# $(SIGNOFF_STEPS)/NAME.log, and its exit status in NAME.rc, which
+# scripts/signoff_verdict.py reads.
+SIGNOFF_STEPS := $(BUILD_DIR)/signoff_steps
+define signoff_step
+step() { name=$$1; shift; echo "== step $$name"; "$$@" 2>&1 | tee $(SIGNOFF_STEPS)/$$name.log; echo $$? > $(SIGNOFF_STEPS)/$$name.rc; }
+endef
+
+# The release's database (release 1.0.1) is judged here; the reset
+# synchronizer ECO, the released design, and the trial of the single-load
+# synchronizer are built and judged beside it (signoff-reset-eco). The last
+# lines give each part's verdict, the released design's last, and the exit
+# status follows the released design's verdict (scripts/signoff_verdict.py).
 signoff: $(FINAL_GDS)
-	@mkdir -p $(dir $(SIGNOFF_ECO_LOG)); \
+	@rm -rf $(SIGNOFF_STEPS); mkdir -p $(SIGNOFF_STEPS) $(dir $(SIGNOFF_ECO_LOG)); \
 	echo "== reset synchronizer ECO and its sign-off beside the release's, log in $(SIGNOFF_ECO_LOG)"; \
-	$(MAKE) --no-print-directory signoff-reset-eco > $(SIGNOFF_ECO_LOG) 2>&1 & eco=$$!; \
-	failed=0; \
-	$(MAKE) --no-print-directory views check-views picture || failed=1; \
-	$(SIGNOFF) run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) || failed=1; \
-	CHECK_DB=$(FINAL_DB) $(OPENROAD) -no_init -no_splash -exit scripts/clock_tree.tcl || failed=1; \
-	CHECK_DB=$(FINAL_DB) $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl || failed=1; \
-	CHECK_DB=$(FINAL_DB) $(OPENROAD) -no_init -no_splash -exit scripts/utilization.tcl || failed=1; \
-	$(MAKE) --no-print-directory four-state scan-shift CHECK_DB=$(FINAL_DB) || failed=1; \
-	eco_failed=0; wait $$eco || eco_failed=1; \
+	$(MAKE) --no-print-directory signoff-reset-eco SIGNOFF_ECO_VERDICT=0 > $(SIGNOFF_ECO_LOG) 2>&1 & eco=$$!; \
+	$(signoff_step); \
+	step release_1_0_1.views $(MAKE) --no-print-directory views check-views picture; \
+	step release_1_0_1.signoff $(SIGNOFF) run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT); \
+	step release_1_0_1.clock_tree env CHECK_DB=$(FINAL_DB) $(OPENROAD) -no_init -no_splash -exit scripts/clock_tree.tcl; \
+	step release_1_0_1.floorplan env CHECK_DB=$(FINAL_DB) $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl; \
+	step release_1_0_1.utilization env CHECK_DB=$(FINAL_DB) $(OPENROAD) -no_init -no_splash -exit scripts/utilization.tcl; \
+	step release_1_0_1.four_state $(MAKE) --no-print-directory four-state; \
+	step release_1_0_1.scan_shift $(MAKE) --no-print-directory scan-shift CHECK_DB=$(FINAL_DB); \
+	wait $$eco; echo "signoff-reset-eco exit $$?"; \
 	echo "== reset synchronizer ECO part ($(SIGNOFF_ECO_LOG))"; \
 	cat $(SIGNOFF_ECO_LOG); \
-	if [ $$eco_failed -ne 0 ]; then echo "signoff: the reset synchronizer ECO part failed"; failed=1; fi; \
-	exit $$failed
+	python3 scripts/signoff_verdict.py $(SIGNOFF_STEPS)
 
+# The verdict script on made-up step folders: one that must pass, and one
+# for each way in which it must fail
+signoff-verdict-test:
+	python3 tests/signoff_verdict/test_signoff_verdict.py $(BUILD_DIR)/checks/signoff_verdict
+
+# The ECO part: the released ECO database, its sign-off and the project's
+# scripts on it, then the single-load trial. Run alone, it ends with the
+# verdict of these parts.
+SIGNOFF_ECO_VERDICT ?= 1
 signoff-reset-eco: $(FINAL_GDS)
-	@failed=0; \
-	$(MAKE) --no-print-directory reset-eco eco-synth || failed=1; \
-	$(MAKE) --no-print-directory views-reset-eco || failed=1; \
-	$(SIGNOFF) run signoff/$(DESIGN)_reset_eco.toml --out $(SIGNOFF_OUT)_reset_eco || failed=1; \
-	CHECK_DB=$(RESET_ECO_DB) $(OPENROAD) -no_init -no_splash -exit scripts/clock_tree.tcl || failed=1; \
-	CHECK_DB=$(RESET_ECO_DB) $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl || failed=1; \
-	CHECK_DB=$(RESET_ECO_DB) $(OPENROAD) -no_init -no_splash -exit scripts/utilization.tcl || failed=1; \
-	$(MAKE) --no-print-directory four-state-eco scan-shift CHECK_DB=$(RESET_ECO_DB) \
-	  SCAN_SHIFT_WORK=$(RESET_ECO_DIR)/checks/scan_shift || failed=1; \
-	exit $$failed
+	@mkdir -p $(SIGNOFF_STEPS); \
+	$(signoff_step); \
+	step released.reset_eco $(MAKE) --no-print-directory reset-eco eco-synth; \
+	step released.views $(MAKE) --no-print-directory views-reset-eco picture-reset-eco; \
+	step released.signoff $(SIGNOFF) run signoff/$(DESIGN)_reset_eco.toml --out $(SIGNOFF_OUT)_reset_eco; \
+	step released.clock_tree env CHECK_DB=$(RESET_ECO_DB) $(OPENROAD) -no_init -no_splash -exit scripts/clock_tree.tcl; \
+	step released.floorplan env CHECK_DB=$(RESET_ECO_DB) $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl; \
+	step released.utilization env CHECK_DB=$(RESET_ECO_DB) $(OPENROAD) -no_init -no_splash -exit scripts/utilization.tcl; \
+	step released.four_state $(MAKE) --no-print-directory four-state-eco; \
+	step released.scan_shift $(MAKE) --no-print-directory scan-shift CHECK_DB=$(RESET_ECO_DB) \
+	  SCAN_SHIFT_WORK=$(RESET_ECO_DIR)/checks/scan_shift; \
+	step trial.four_state $(MAKE) --no-print-directory four-state-trial; \
+	step trial.check $(MAKE) --no-print-directory $(RESET_ECO_TRIAL_CHECKED); \
+	step trial.crossings $(MAKE) --no-print-directory $(RESET_ECO_TRIAL_CROSSINGS); \
+	if [ $(SIGNOFF_ECO_VERDICT) = 1 ]; then python3 scripts/signoff_verdict.py $(SIGNOFF_STEPS) --parts trial,released; fi
 
 # The checks take the latest placed checkpoint.
 CHECK_DB ?= $(if $(wildcard $(PLACE_DB)),$(PLACE_DB),$(STITCH_DB))

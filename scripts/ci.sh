@@ -54,8 +54,10 @@ ci_start=$(date +%s)
 start_step "sign-off of the sources (lock, design, bench, coverage, mutants)" \
   signoff_step build/ci/signoff_sources --only lock,design,bench,coverage,mutants
 start_step "four-state reset check" make four-state
+start_step "make signoff's verdict script on made-up step folders" make signoff-verdict-test
 start_step "flow through global placement and the floorplan check" make ci-flow
 finish_step "four-state reset check"
+finish_step "make signoff's verdict script on made-up step folders"
 finish_step "sign-off of the sources (lock, design, bench, coverage, mutants)"
 finish_step "flow through global placement and the floorplan check"
 

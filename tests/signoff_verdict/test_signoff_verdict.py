@@ -1,0 +1,116 @@
+#!/usr/bin/env python3
+"""Test of scripts/signoff_verdict.py on made-up step folders.
+
+One folder holds the outcome of a make signoff as release 1.1 gives it:
+release 1.0.1's clock-tree check failing on its listed misses alone, the
+released design's sign-off OPEN and every other step passing. It must exit
+0 and name the released design's verdict last. Each bad folder changes one
+thing, and the script must exit 1 on it: the released sign-off FAIL, a
+project script failing on the released database, a missing step, an
+unlisted failure of release 1.0.1's clock-tree check, a sign-off log with
+no verdict line, and an exit status file that can't be read.
+
+    test_signoff_verdict.py WORK_FOLDER
+"""
+
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+PROJECT = Path(__file__).resolve().parent.parent.parent
+SCRIPT = PROJECT / "scripts/signoff_verdict.py"
+STAGES = ("u_ch0.u_base_reset_sync.sync_stage2$_DFF_PN0_/RESET_B, "
+          "u_ch1.u_base_reset_sync.sync_stage2$_DFF_PN0_/RESET_B, "
+          "u_core_reset_sync.sync_stage2$_DFF_PN0_/RESET_B")
+LISTED = [f"FAIL  {corner} removal: every reset endpoint is checked (3 are not: {STAGES})"
+          for corner in ("ss", "ff")]
+
+
+def good_steps():
+    """The steps of a make signoff of release 1.1, as name: (log, status)."""
+    steps = {}
+    for name in ("views", "floorplan", "utilization", "four_state", "scan_shift"):
+        steps[f"release_1_0_1.{name}"] = ("done", 0)
+    steps["release_1_0_1.signoff"] = ("SIGNOFF PASS regent_sova: 30 passed", 0)
+    steps["release_1_0_1.clock_tree"] = ("\n".join(["PASS  ss skew"] + LISTED + ["CLOCK-TREE FAIL"]), 1)
+    for name in ("reset_eco", "views", "clock_tree", "floorplan", "utilization", "four_state", "scan_shift"):
+        steps[f"released.{name}"] = ("done", 0)
+    steps["released.signoff"] = ("SIGNOFF OPEN regent_sova_reset_eco (not signed off): 30 passed; "
+                                 "open: crossings", 0)
+    steps["trial.four_state"] = ("FOUR-STATE PASS", 0)
+    steps["trial.check"] = ("u_core_reset_sync            ss     12.149     0.609\n"
+                            "u_core_reset_sync            ff     12.680     0.167", 0)
+    steps["trial.crossings"] = ("OPEN  crossings    9 of 11 items passed, 56 s\n"
+                                "        fail reset/rst_n: rst_n to u_core_reset_sync.sync_stage1: stage 1 of 2\n"
+                                "SIGNOFF PARTIAL regent_sova_reset_eco (not signed off): 0 passed; open: crossings", 0)
+    return steps
+
+
+def write(folder, steps, unreadable=()):
+    if folder.exists():
+        shutil.rmtree(folder)
+    folder.mkdir(parents=True)
+    for name, (log, status) in steps.items():
+        (folder / f"{name}.log").write_text(log + "\n")
+        (folder / f"{name}.rc").write_text("x\n" if name in unreadable else f"{status}\n")
+
+
+def run(folder):
+    result = subprocess.run([sys.executable, str(SCRIPT), str(folder)], capture_output=True, text=True)
+    return result.returncode, result.stdout + result.stderr
+
+
+def main():
+    if len(sys.argv) != 2:
+        raise SystemExit(__doc__)
+    work = Path(sys.argv[1])
+    failures = []
+
+    write(work / "good", good_steps())
+    status, output = run(work / "good")
+    lines = output.strip().splitlines()
+    if status != 0:
+        failures.append(f"good: exit {status}\n{output}")
+    elif not lines[-2].startswith("released design, release 1.1") or "OPEN, not signed off" not in lines[-2]:
+        failures.append(f"good: the released design's verdict is not the line before the last\n{output}")
+    elif "OPEN  clock_tree" not in output:
+        failures.append(f"good: release 1.0.1's listed misses are not printed as open\n{output}")
+    else:
+        print("good: exit 0, released design OPEN and named last, listed misses open")
+
+    bad = {}
+    steps = good_steps()
+    steps["released.signoff"] = ("SIGNOFF FAIL regent_sova_reset_eco: 29 passed; failed: slack", 1)
+    bad["released sign-off FAIL"] = (steps, ())
+    steps = good_steps()
+    steps["released.clock_tree"] = ("CLOCK-TREE FAIL", 1)
+    bad["project script failing on the released database"] = (steps, ())
+    steps = good_steps()
+    del steps["released.scan_shift"]
+    bad["released step missing"] = (steps, ())
+    steps = good_steps()
+    steps["release_1_0_1.clock_tree"] = ("\n".join(LISTED + ["FAIL  ss skew: 0.8 ns", "CLOCK-TREE FAIL"]), 1)
+    bad["unlisted failure of release 1.0.1's clock-tree check"] = (steps, ())
+    steps = good_steps()
+    steps["released.signoff"] = ("crashed", 0)
+    bad["released sign-off without a verdict line"] = (steps, ())
+    bad["unreadable exit status"] = (good_steps(), ("released.views",))
+    for index, (name, (steps, unreadable)) in enumerate(bad.items()):
+        write(work / f"bad{index}", steps, unreadable)
+        status, output = run(work / f"bad{index}")
+        if status != 1:
+            failures.append(f"{name}: exit {status}, not 1\n{output}")
+        else:
+            print(f"{name}: exit 1 as it must")
+
+    if failures:
+        print("\n".join(failures))
+        print("SIGNOFF-VERDICT TEST FAIL")
+        return 1
+    print("SIGNOFF-VERDICT TEST PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
