@@ -358,8 +358,8 @@ signoff-reset-eco: $(FINAL_GDS)
 	step released.scan_shift $(MAKE) --no-print-directory scan-shift CHECK_DB=$(RESET_ECO_DB) \
 	  SCAN_SHIFT_WORK=$(RESET_ECO_DIR)/checks/scan_shift; \
 	step trial.four_state $(MAKE) --no-print-directory four-state-trial; \
-	step trial.check $(MAKE) --no-print-directory $(RESET_ECO_TRIAL_CHECKED); \
-	step trial.crossings $(MAKE) --no-print-directory $(RESET_ECO_TRIAL_CROSSINGS); \
+	step trial.check $(MAKE) --no-print-directory reset-eco-trial-check; \
+	step trial.crossings $(MAKE) --no-print-directory reset-eco-trial-crossings; \
 	if [ $(SIGNOFF_ECO_VERDICT) = 1 ]; then python3 scripts/signoff_verdict.py $(SIGNOFF_STEPS) --parts trial,released; fi
 
 # The checks take the latest placed checkpoint.

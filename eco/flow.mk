@@ -20,7 +20,8 @@ RESET_ECO_TRIAL_CROSSINGS := $(RESET_ECO_TRIAL_DIR)/crossings.txt
 RESET_ECO_SCRIPTS := flow/reset_eco.tcl flow/reset_eco_cells.tcl flow/reset_eco_route.tcl \
   flow/reset_eco_splice.py flow/reset_eco_load.tcl flow/extract.tcl $(FLOW_FILES) $(CONSTRAINTS)
 
-.PHONY: reset-eco reset-eco-check views-reset-eco picture-reset-eco reset-eco-trial reset-eco-structure-fail
+.PHONY: reset-eco reset-eco-check views-reset-eco picture-reset-eco reset-eco-trial reset-eco-trial-check \
+  reset-eco-trial-crossings reset-eco-structure-fail
 # Keep the ECO databases when their extraction or a later step fails.
 .PRECIOUS: $(RESET_ECO_DB) $(RESET_ECO_TRIAL_DB)
 
@@ -90,7 +91,14 @@ $(RESET_ECO_PICTURE): $(RESET_ECO_GDS) scripts/layout_picture.py
 # sign-off command's crossings check on that database, whose verdict line
 # and items crossings.txt keeps. The crossings check's own verdict does not
 # fail the make: its rejection of this structure is the record.
-reset-eco-trial: $(RESET_ECO_TRIAL_CHECKED) $(RESET_ECO_TRIAL_CROSSINGS)
+reset-eco-trial: reset-eco-trial-check reset-eco-trial-crossings
+
+# each part, ending with its report, which make signoff's verdict reads
+reset-eco-trial-check: $(RESET_ECO_TRIAL_CHECKED)
+	cat $<
+
+reset-eco-trial-crossings: $(RESET_ECO_TRIAL_CROSSINGS)
+	grep -E '^(PASS|OPEN|FAIL) +crossings |^ +(fail|pass) |^SIGNOFF ' $<
 
 $(RESET_ECO_TRIAL_DB): export RESET_ECO_STAGE := reset_eco_trial
 $(RESET_ECO_TRIAL_DB): export RESET_ECO_STRUCTURE := single_load
