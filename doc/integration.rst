@@ -228,6 +228,13 @@ recovery slack +10.224 to +11.488 ns at ss in ``func``. The four-cycle
 minimum on ``rst_n`` also keeps a short pulse from being swallowed by the
 delay cell, which would leave a domain with a reset of one cycle.
 
+A revision whose second stage is cleared by its first stage alone, with no
+delay cell, was tried for release 1.1.1 and not adopted, because the
+sign-off command's crossings check rejects it as it rejects release 1.1's
+(Regent-SOVA specification, Reset synchronizer revision tried for release
+1.1.1). The released database holds release 1.1's synchronizer, and
+nothing at the pins differs between the two.
+
 Keep ``rst_n`` low across every change of ``test_mode``. The clock muxes are
 plain muxes, so the change can make a runt pulse, and the flip-flops that
 only ``rst_n`` resets keep scan data after shift.

@@ -221,6 +221,35 @@ matters only when the first stage is slow to settle, which zero-delay
 simulation never shows. The equivalence check compares the next state of
 every register, so it covers that input.
 
+The single-load structure tried for release 1.1.1 (Regent-SOVA
+specification, Reset synchronizer revision tried for release 1.1.1) is not
+released, so only these ran on it, in run ``single-load-1`` and in the
+trial part of every ``make signoff``:
+
+* the four-state check on its patch (``make four-state-trial``), which
+  passed with the kit's model of ``dfbbp_1``,
+* the ECO stage's check before routing, in both modes with placement
+  estimates, whose single-load structure items require each first stage's
+  output to reach one pin, its second stage's clear, and each second
+  stage's D and SET_B to be tied high; it passed on the trial's database,
+* ``make reset-eco-structure-fail``, in which the single-load items fail on
+  release 1.1's ECO database (15 failures) and the delay-cell items on the
+  trial's (5 failures),
+* the sign-off command's ``crossings`` check, which fails each first stage.
+
+The bench, coverage, mutants, equivalence and the gate-level runs were not
+run on that structure.
+
+``make signoff`` ends with the verdict of each part, read from each step's
+log and exit status by ``scripts/signoff_verdict.py``. Its test
+(``make signoff-verdict-test``, in CI) gives it made-up step folders: one
+as release 1.1 leaves them, which must exit 0 with the released design's
+verdict last and release 1.0.1's listed clock-tree misses printed as open,
+and six bad ones (the released sign-off FAIL, a project script failing on
+the released database, a missing step, an unlisted clock-tree failure of
+release 1.0.1, a sign-off log with no verdict line, an unreadable exit
+status), on each of which it must exit 1.
+
 Running the bench
 -----------------
 

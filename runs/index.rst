@@ -2,7 +2,8 @@ Runs
 ====
 
 Each row is a run that decided something. The record beside it gives the
-cause, the fix and the figures. Timing is the worst setup slack (WNS), its
+cause, the fix and the figures. The account of each release that the README
+once carried is in Release history. Timing is the worst setup slack (WNS), its
 total (TNS) and the worst hold slack at ss_100C_1v60, unless the row says
 otherwise.
 
@@ -360,3 +361,29 @@ otherwise.
      - 0 (router), 0 (deck)
      - 591,397 (cell area, ECO sign-off)
      - Release 1.1: reset synchronizer ECO
+   * - ``single-load-1``
+     - f07be71 (check again at a489637), on a copy of ``route-13``'s final
+       database
+     - the single-load synchronizer tried for release 1.1.1, placed and
+       judged before routing; ``crossings`` still fails each first stage
+     - +0.291 (placement estimates, ss)
+     - 0
+     - +0.197 (placement estimates, ff)
+     -
+     - not routed
+     -
+     - Release 1.1.1 trial: one load on each reset synchronizer first stage
+   * - ``route-14``
+     - da2718e (clean checkout, ``make signoff``)
+     - whole flow, the ECO stage and the base configuration's sign-off
+       (SIGNOFF PASS, 30 passed); every checkpoint and the ECO database
+       byte-identical to ``route-13``'s; stopped with the machine while the
+       ECO configuration's sign-off ran, so no verdict of the released
+       design and no trial part
+     -
+     -
+     -
+     - 0
+     - 0 (router), 0 (deck)
+     -
+     - Release 1.1.1 trial: one load on each reset synchronizer first stage
