@@ -412,7 +412,12 @@ all six SDC files back.
 database under ``build/regent_sova/reset_eco/views`` and reads its SDC
 files back. Run ``reset-eco-4`` wrote them at commit c7c41a7, on the ECO
 built on ``route-12``'s final database, and all six SDC files read back
-alone. Release 1.1 is not made yet, so these are not release views.
+alone. Run ``route-15`` (``make signoff`` from a clean checkout of
+da2718e) wrote them again from a database identical byte for byte to
+``reset-eco-4``'s and ``route-13``'s, so each names ``route-15`` and
+``da2718e``, and all six SDC files read back alone. These are the views of
+the released design, release 1.1, which is not signed off (README,
+Release).
 
 .. list-table::
    :header-rows: 1

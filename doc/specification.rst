@@ -429,10 +429,10 @@ flip-flop. A possibly metastable node that reaches two paths is also what
 a clock-domain crossing review flags. The revision below gives each first
 stage one load, the next flip-flop's clear. It was built and judged before
 routing (run ``single-load-1`` and, in every ``make signoff``, the
-``reset-eco-trial`` part), and the ``crossings`` check still fails each
-first stage with the same message. So release 1.1's structure stays
-released, and this section describes a structure that is not in the
-design.
+``reset-eco-trial`` part, last in run ``route-15``), and the ``crossings``
+check still fails each first stage with the same message. So release 1.1's
+structure stays released, and this section describes a structure that is
+not in the design.
 
 The second stage becomes a flip-flop with asynchronous set and clear
 (``sky130_fd_sc_hd__dfbbp_1``, instantiated in ``sova_reset_sync``, since

@@ -133,4 +133,6 @@ each seed from the same four start states. All eight runs passed with no
 errors, with the same counts as on the RTL and in the table above
 (``runs/reset-eco-4/gatesim_stop_restart.txt``). These runs are zero-delay
 too, so the delay cells are seen only as buffers here; their timing is in
-the release 1.1 run record.
+the release 1.1 run record. The same check in run ``route-15``, on a
+database identical byte for byte, passed every bench run on the
+synthesized and the final netlist from each of its four start states.

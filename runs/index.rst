@@ -387,3 +387,18 @@ otherwise.
      - 0 (router), 0 (deck)
      -
      - Release 1.1.1 trial: one load on each reset synchronizer first stage
+   * - ``route-15``
+     - da2718e (clean checkout, ``make signoff``)
+     - whole flow, both ECO structures and both configurations' sign-off;
+       checkpoints and both databases byte-identical to ``route-13``'s;
+       base SIGNOFF PASS (30 passed), ECO configuration SIGNOFF OPEN (30
+       passed, open ``crossings``), every project script passing on the
+       released database; the trial's ``crossings`` still fails each first
+       stage
+     - +0.428 (ECO sign-off, ss); +0.413 / +0.466 / +0.588 (extracted)
+     - 0
+     - +0.057 (sign-off)
+     - 0
+     - 0 (router), 0 (deck)
+     - 591,397 (cell area, ECO sign-off)
+     - Release 1.1.1 trial: one load on each reset synchronizer first stage

@@ -114,6 +114,83 @@ SET_B are not tied (15 failures), and the delay-cell items on the trial's
 database, which has no delay cell (5 failures); both runs failed as they
 must (``structure_fail.txt``).
 
+Clean runs route-14 and route-15
+--------------------------------
+
+Run ``route-14`` was ``make signoff RUN_NAME=route-14`` from a clean
+checkout of da2718e. Every checkpoint from the floorplan to the final
+database, and the ECO database, had the md5 of ``route-13``'s, and the
+base configuration gave SIGNOFF PASS with 30 checks passed. The machine
+stopped while the ECO configuration's sign-off ran, so the run has no
+verdict of the released design and did not reach the trial
+(``runs/route-14/checkpoints.md5``).
+
+Run ``route-15`` is the same command from a clean checkout of the same
+commit, in 3 h 02 min. Its checkpoints and both databases again have
+``route-13``'s md5 (``runs/route-15/checkpoints.md5``). The two GDS files
+differ in md5. A GDS file carries the time that it was written, and
+``route-13``'s GDS files were not kept, so they were not compared further.
+Its last lines, from ``scripts/signoff_verdict.py``, wrapped here
+(``runs/route-15/signoff.txt``):
+
+::
+
+    release 1.0.1 (final database, the ECO's start): OPEN, not signed off:
+      clock_tree open; sign-off of signoff/regent_sova.toml: SIGNOFF PASS
+      regent_sova: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    single-load synchronizer structure tried for release 1.1.1 (not
+      released): four_state pass; check pass; crossings open
+    released design, release 1.1 (reset synchronizer ECO database): OPEN,
+      not signed off: signoff open; sign-off of
+      signoff/regent_sova_reset_eco.toml: SIGNOFF OPEN regent_sova_reset_eco
+      (not signed off): 30 passed; open: crossings; not applicable: rebuilt,
+      levels, faults
+    make signoff: exit 0, following the released design's verdict and
+      release 1.0.1's unlisted failures
+
+The trial part repeated ``single-load-1``'s figures to the picosecond
+(worst second stage removal +0.583 ns at ss and +0.155 ns at ff, before
+routing), and its ``crossings`` check again failed ``reset/rst_n`` and
+``reset/rst_n#2`` with the lines quoted above. On the released database,
+every project script passed, the ECO stage's own check gave the second
+stages' removal below, and the sign-off command's gate-level check passed
+all twelve bench runs on the synthesized and the final netlist from each
+of four start states.
+
+.. list-table::
+   :header-rows: 1
+
+   * - second stage
+     - removal, ss (ns)
+     - removal, ff (ns)
+   * - ``u_core_reset_sync``
+     - +0.972
+     - +0.325
+   * - ``u_ch0.u_base_reset_sync``
+     - +0.934
+     - +0.313
+   * - ``u_ch1.u_base_reset_sync``
+     - +0.884
+     - +0.294
+   * - ``u_ch0.u_datapath_reset_sync``
+     - +0.985
+     - +0.329
+   * - ``u_ch1.u_datapath_reset_sync``
+     - +0.988
+     - +0.330
+
+These are release 1.1's figures in mode ``func`` with extracted
+parasitics. The trial's, before routing, are in Run single-load-1.
+
+What was not done
+-----------------
+
+Since the trial structure is not released, its ECO stage was not routed,
+and the configuration's ``[frozen]`` table and goals, the bench, coverage,
+mutants, equivalence and the gate-level runs were not run on it. No
+``--release`` run was made, because the released design's verdict is
+SIGNOFF OPEN. The DRC deck's density rules are not checked.
+
 Before and after
 ----------------
 

@@ -1,0 +1,139 @@
+#!/usr/bin/env python3
+"""Run record of make signoff
+
+    run_record.py RUN COMMIT BUILD_DIR [--reference RUN]
+
+Writes runs/RUN/checkpoints.md5, runs/RUN/signoff.txt and
+runs/RUN/layout.png from a finished make signoff in BUILD_DIR (the
+folder that build/ links to). The md5 list is compared line by line with
+the reference run's, where one is given.
+"""
+
+import argparse
+import hashlib
+import re
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+STAGES = ["floorplan", "power", "scan", "global_place", "stitch", "place", "cts", "clock_delay",
+          "scan_clock", "groute", "route", "antenna", "eco", "final", "reset_eco"]
+SIGNOFF_PATTERN = re.compile(r"^(PASS|FAIL|OPEN|N/A|ERROR|SKIP) +\S+ |^ +note: |^figures: |^SIGNOFF |^signoff \d")
+CHECK_PATTERN = re.compile(r"^(ok|FAIL) +|^CLOCK-TREE |^clock-tree: |^== \d+ checks|^floorplan check|"
+                           r"^FOUR-STATE |^SCAN-SHIFT ")
+TRIAL_PATTERN = re.compile(r"^(?!make|cat |\s*$)")
+UTILIZATION_PATTERN = re.compile(r"^(synthesized cell area|SRAM area|core area|keep-out in the core|utilization) ")
+CROSSINGS_PATTERN = re.compile(r"^(PASS|OPEN|FAIL) +crossings |^ +(fail|pass) |^SIGNOFF ")
+
+
+def md5(path):
+    digest = hashlib.md5()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def step_lines(steps, name, pattern):
+    log = steps / f"{name}.log"
+    if not log.is_file():
+        sys.exit(f"run_record: {log} is missing")
+    lines = [line.rstrip("\n") for line in log.read_text(errors="replace").splitlines()]
+    # the trial's check ends with its report, printed by cat
+    printed = [index for index, line in enumerate(lines) if line.startswith("cat ")]
+    if name == "trial.check" and printed:
+        lines = lines[printed[-1] + 1:]
+    kept = [line for line in lines if pattern.search(line)]
+    if not kept:
+        sys.exit(f"run_record: no report line in {log}")
+    return kept
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("run")
+    parser.add_argument("commit")
+    parser.add_argument("build_dir", type=Path)
+    parser.add_argument("--reference")
+    args = parser.parse_args()
+    design = args.build_dir / "regent_sova"
+    steps = design / "signoff_steps"
+    out = Path("runs") / args.run
+    out.mkdir(parents=True, exist_ok=True)
+
+    # checkpoints, each beside the reference run's
+    print(f"run_record: checkpoints of {design}")
+    reference = {}
+    if args.reference:
+        for line in (Path("runs") / args.reference / "checkpoints.md5").read_text().splitlines():
+            fields = line.split()
+            if line.startswith("#") or len(fields) < 2 or not re.fullmatch(r"[0-9a-f]{32}", fields[0]):
+                continue
+            reference[fields[1]] = fields[0]
+    names = [f"{stage}/regent_sova.odb" for stage in STAGES] + \
+        ["final/regent_sova.gds", "reset_eco/regent_sova.gds"]
+    header = (f"# run {args.run}: md5 of each stage's checkpoint, of the final GDS and of the reset "
+              f"synchronizer ECO's database and GDS, commit {args.commit} (make signoff from a clean "
+              f"checkout), written by scripts/run_record.py")
+    if args.reference:
+        header += f"; the last column compares with {args.reference}'s record"
+    rows = [header]
+    for name in names:
+        path = design / name
+        if not path.is_file():
+            sys.exit(f"run_record: {path} is missing")
+        digest = md5(path)
+        row = f"{digest}  {name}"
+        if args.reference:
+            if name not in reference:
+                row += f"  not in {args.reference}'s record"
+            elif reference[name] == digest:
+                row += f"  as {args.reference}"
+            else:
+                row += f"  differs from {args.reference}"
+        rows.append(row)
+    (out / "checkpoints.md5").write_text("\n".join(rows) + "\n")
+
+    # sign-off and project check lines of each part, then the verdicts
+    print(f"run_record: report lines from {steps}")
+    text = [f"# run {args.run}: make signoff RUN_NAME={args.run} from a clean checkout of {args.commit}; "
+            f"the report lines of each step's log in build/regent_sova/signoff_steps, and the verdict "
+            f"that scripts/signoff_verdict.py gives on them; written by scripts/run_record.py"]
+    parts = [
+        ("release 1.0.1's final database: signoff run signoff/regent_sova.toml", [
+            ("release_1_0_1.signoff", SIGNOFF_PATTERN), ("release_1_0_1.clock_tree", CHECK_PATTERN),
+            ("release_1_0_1.utilization", UTILIZATION_PATTERN), ("release_1_0_1.floorplan", CHECK_PATTERN),
+            ("release_1_0_1.four_state", CHECK_PATTERN), ("release_1_0_1.scan_shift", CHECK_PATTERN)]),
+        ("released design, release 1.1's ECO database: signoff run signoff/regent_sova_reset_eco.toml", [
+            ("released.signoff", SIGNOFF_PATTERN), ("released.clock_tree", CHECK_PATTERN),
+            ("released.utilization", UTILIZATION_PATTERN), ("released.floorplan", CHECK_PATTERN),
+            ("released.four_state", CHECK_PATTERN), ("released.scan_shift", CHECK_PATTERN)]),
+        ("single-load structure tried for release 1.1.1", [
+            ("trial.four_state", CHECK_PATTERN), ("trial.check", TRIAL_PATTERN),
+            ("trial.crossings", CROSSINGS_PATTERN)]),
+    ]
+    for title, names in parts:
+        text.append(f"## {title}")
+        for name, pattern in names:
+            text.append(f"### {name}")
+            text.extend(step_lines(steps, name, pattern))
+    text.append("## verdict (scripts/signoff_verdict.py)")
+    verdict = subprocess.run([sys.executable, "scripts/signoff_verdict.py", str(steps)],
+                             capture_output=True, text=True)
+    if not verdict.stdout.strip():
+        sys.exit("run_record: the verdict script printed nothing")
+    text.extend(verdict.stdout.rstrip("\n").splitlines())
+    text.append(f"(exit {verdict.returncode})")
+    (out / "signoff.txt").write_text("\n".join(text) + "\n")
+
+    # picture of the released database
+    picture = design / "reset_eco" / "regent_sova.png"
+    if not picture.is_file():
+        sys.exit(f"run_record: {picture} is missing")
+    shutil.copyfile(picture, out / "layout.png")
+    print(f"run_record: wrote {out}/checkpoints.md5, signoff.txt and layout.png")
+
+
+if __name__ == "__main__":
+    main()
