@@ -244,8 +244,10 @@ run on that structure.
 log and exit status by ``scripts/signoff_verdict.py``. Its test
 (``make signoff-verdict-test``, in CI) gives it made-up step folders: one
 as release 1.1 leaves them, which must exit 0 with the released design's
-verdict last and release 1.0.1's listed clock-tree misses printed as open,
-and six bad ones (the released sign-off FAIL, a project script failing on
+verdict last, release 1.0.1's listed clock-tree misses printed as open and
+the trial's ``crossings`` failure printed once although its log holds it
+twice (as in run ``route-15``, whose record shows it twice), and six bad
+ones (the released sign-off FAIL, a project script failing on
 the released database, a missing step, an unlisted clock-tree failure of
 release 1.0.1, a sign-off log with no verdict line, an unreadable exit
 status), on each of which it must exit 1.

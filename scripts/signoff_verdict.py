@@ -125,7 +125,8 @@ def judge(folder, part):
             if not found or not verdicts:
                 outcome, detail = "fail", "not run: no crossings line or no SIGNOFF verdict line"
             else:
-                items = [line.strip() for line in lines if line.strip().startswith("fail reset/")]
+                # the step prints the report twice: the command's lines, then the target's excerpt
+                items = list(dict.fromkeys(line.strip() for line in lines if line.strip().startswith("fail reset/")))
                 outcome = {"PASS": "pass", "OPEN": "open", "FAIL": "fail"}[found[-1].group(1)]
                 detail = f"crossings {found[-1].group(1)}, {found[-1].group(2)}"
                 for item in items:

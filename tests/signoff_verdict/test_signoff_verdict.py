@@ -43,6 +43,9 @@ def good_steps():
                             "u_core_reset_sync            ff     12.680     0.167", 0)
     steps["trial.crossings"] = ("OPEN  crossings    9 of 11 items passed, 56 s\n"
                                 "        fail reset/rst_n: rst_n to u_core_reset_sync.sync_stage1: stage 1 of 2\n"
+                                "SIGNOFF PARTIAL regent_sova_reset_eco (not signed off): 0 passed; open: crossings\n"
+                                "OPEN  crossings    9 of 11 items passed, 56 s\n"
+                                "        fail reset/rst_n: rst_n to u_core_reset_sync.sync_stage1: stage 1 of 2\n"
                                 "SIGNOFF PARTIAL regent_sova_reset_eco (not signed off): 0 passed; open: crossings", 0)
     return steps
 
@@ -76,8 +79,10 @@ def main():
         failures.append(f"good: the released design's verdict is not the line before the last\n{output}")
     elif "OPEN  clock_tree" not in output:
         failures.append(f"good: release 1.0.1's listed misses are not printed as open\n{output}")
+    elif output.count("fail reset/rst_n") != 1:
+        failures.append(f"good: the trial's crossings failure is not printed exactly once\n{output}")
     else:
-        print("good: exit 0, released design OPEN and named last, listed misses open")
+        print("good: exit 0, released design OPEN and named last, listed misses open, trial failure once")
 
     bad = {}
     steps = good_steps()
