@@ -61,7 +61,7 @@ Figures of the released database unless the row says otherwise.
 | power | estimate | 128.8 mW at tt on the workload, SRAMs from typical views | `route-15` sign-off |
 | routing and decks | clean | router 0 violations, DRC deck clean (density not checked), LVS clean, no antenna net | `route-15` sign-off |
 | port budgets | inputs 4.8 / 6.7 ns, outputs 6.0 / 7.3 ns | in the SDC of both modes | CI early sign-off |
-| CI time | aim of 20 minutes | 1,076 s on a clean clone with an empty HOME, beside `route-15`'s flow; 1,668 s at da2718e on the previous machine, beside `route-14`'s | `.ci/run` at f29eed0 |
+| CI time | aim of 20 minutes | 923 s on a clean clone with an empty HOME; 1,076 s at f29eed0 beside `route-15`'s flow; 1,668 s at da2718e on the previous machine, beside `route-14`'s | `.ci/run` at e450fa0 |
 
 ## Closed and open
 
@@ -81,7 +81,7 @@ the DRC deck's density rules. Its equivalence compares with `scan_en` at
 random cycles. SRAM timing and power rest on typical-only views. Runs
 `route-13`, `route-14` and `route-15`, each in a session of its own, wrote
 byte-identical databases, but their hosts were not recorded, so the build
-is not shown to repeat on another machine. CI took 1,076 s at f29eed0,
+is not shown to repeat on another machine. CI took 923 s at e450fa0,
 within the 20 minutes aimed at, and 1,668 s at da2718e.
 
 The release history and every run are in `runs/` (Runs, and Release
