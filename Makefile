@@ -315,8 +315,8 @@ step() { name=$$1; shift; echo "== step $$name"; "$$@" 2>&1 | tee $(SIGNOFF_STEP
 endef
 
 # The release's database (release 1.0.1) is judged here; the reset
-# synchronizer ECO, the released design, and the trial of the single-load
-# synchronizer are built and judged beside it (signoff-reset-eco). The last
+# synchronizer ECO, the released design, is built and judged beside it
+# (signoff-reset-eco). The last
 # lines give each part's verdict, the released design's last, and the exit
 # status follows the released design's verdict (scripts/signoff_verdict.py).
 signoff: $(FINAL_GDS)
@@ -341,14 +341,15 @@ signoff: $(FINAL_GDS)
 signoff-verdict-test:
 	python3 tests/signoff_verdict/test_signoff_verdict.py $(BUILD_DIR)/checks/signoff_verdict
 
-# The ECO part: the released ECO database, its sign-off and the project's
-# scripts on it, then the single-load trial. Run alone, it ends with the
-# verdict of these parts.
+# The ECO part: the released ECO database, its check's run on a broken
+# copy, its sign-off and the project's scripts on it. Run alone, it ends
+# with the verdict of this part.
 SIGNOFF_ECO_VERDICT ?= 1
 signoff-reset-eco: $(FINAL_GDS)
 	@mkdir -p $(SIGNOFF_STEPS); \
 	$(signoff_step); \
 	step released.reset_eco $(MAKE) --no-print-directory reset-eco eco-synth; \
+	step released.structure_fail $(MAKE) --no-print-directory reset-eco-structure-fail; \
 	step released.views $(MAKE) --no-print-directory views-reset-eco picture-reset-eco; \
 	step released.signoff $(SIGNOFF) run signoff/$(DESIGN)_reset_eco.toml --out $(SIGNOFF_OUT)_reset_eco; \
 	step released.clock_tree env CHECK_DB=$(RESET_ECO_DB) $(OPENROAD) -no_init -no_splash -exit scripts/clock_tree.tcl; \
@@ -357,10 +358,7 @@ signoff-reset-eco: $(FINAL_GDS)
 	step released.four_state $(MAKE) --no-print-directory four-state-eco; \
 	step released.scan_shift $(MAKE) --no-print-directory scan-shift CHECK_DB=$(RESET_ECO_DB) \
 	  SCAN_SHIFT_WORK=$(RESET_ECO_DIR)/checks/scan_shift; \
-	step trial.four_state $(MAKE) --no-print-directory four-state-trial; \
-	step trial.check $(MAKE) --no-print-directory reset-eco-trial-check; \
-	step trial.crossings $(MAKE) --no-print-directory reset-eco-trial-crossings; \
-	if [ $(SIGNOFF_ECO_VERDICT) = 1 ]; then python3 scripts/signoff_verdict.py $(SIGNOFF_STEPS) --parts trial,released; fi
+	if [ $(SIGNOFF_ECO_VERDICT) = 1 ]; then python3 scripts/signoff_verdict.py $(SIGNOFF_STEPS) --parts released; fi
 
 # The checks take the latest placed checkpoint.
 CHECK_DB ?= $(if $(wildcard $(PLACE_DB)),$(PLACE_DB),$(STITCH_DB))
@@ -424,6 +422,6 @@ placement-picture: $(PLACE_DB) scripts/placement_picture.py
 	$(OPENROAD) -no_init -no_splash -exit $(BUILD_DIR)/place/write_def.tcl
 	klayout -zz -rd def_file=$(BUILD_DIR)/place/$(DESIGN).def -rd kit=$(KIT_DIR) -rd picture=$(PLACEMENT_PICTURE) -r scripts/placement_picture.py
 
-# release 1.1 reset synchronizer ECO
+# reset synchronizer ECO
 include eco/rtl.mk
 include eco/flow.mk

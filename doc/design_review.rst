@@ -3,8 +3,9 @@ Design review
 
 The plan was reviewed twice before design work, each time by reviewers who
 had only the requirements and the plan and who worked concrete cases through
-it. The reset synchronizer change of release 1.1 and its revision tried
-for release 1.1.1 were reviewed the same way before they were made. Every
+it. The reset synchronizer change of release 1.1 and its revision for
+release 1.1.1 were reviewed the same way before they were made, and the
+trial's outcome was read against the plan's fallback. Every
 finding below held for the plan as it then stood. The fixes are in
 the specification and the interface description, and the last column names
 the testbench run or flow run that covers each one (Regent-SOVA
@@ -242,8 +243,8 @@ and recovery were recomputed by hand from the sky130hd Liberty tables. The
 plan under review tied the second stage's D high and kept its clear on the
 first stage through the delay cell. The revision that the fixes give was
 then built and judged before routing, and the sign-off command's
-``crossings`` check rejected it too, so release 1.1's structure stays
-released (Regent-SOVA specification, Reset synchronizer revision tried for
+``crossings`` check rejected it too. It was released as release 1.1.1 after
+the trial's outcome below (Regent-SOVA specification, Reset synchronizer of
 release 1.1.1).
 
 .. list-table::
@@ -267,8 +268,10 @@ release 1.1.1).
        stage's clock-to-output covers it.
      - ``crossings`` of the release 1.1 configuration on the revised
        structure's database, before routing: run ``single-load-1``, and the
-       ``reset-eco-trial`` part of every ``make signoff``. It still fails
-       each first stage, whose only load is the next flip-flop's clear.
+       trial part of ``make signoff`` in run ``route-15``. It still failed
+       each first stage, whose only load is the next flip-flop's clear, and
+       it fails it on the routed database of release 1.1.1 (run
+       ``route-16``).
    * - The fallback declared the crossings miss a fault of the command after
        one more try, although the check does what its help describes and the
        plan itself said that a clock-domain crossing review would flag
@@ -281,11 +284,11 @@ release 1.1.1).
        project check may stand in for a sign-off check was not taken: the
        project's rules let the smallest own check stand in under a 'tool:'
        row.
-     - the ``crossings`` row of ``signoff/pending``, which names both
-       structures and runs ``reset-eco-4``, ``route-13`` and
-       ``single-load-1``; the structure items of the ECO stage's check for
-       each structure, each seen failing on the other's database
-       (``make reset-eco-structure-fail``)
+     - the ``crossings`` row of ``signoff/pending``, now written of release
+       1.1.1's database (runs ``single-load-1``, ``route-15``,
+       ``single-load-2`` and ``route-16``), and the structure items of the
+       ECO stage's check, seen failing on a copy with one clear put back on
+       ``rst_n`` (``make reset-eco-structure-fail``)
    * - "The same slack as release 1.1" was wrong: with a lighter first-stage
        load, the ff removal slack of the delay-cell structure fell to about
        +0.06 ns, a skew of 80 ps between the two flip-flops would fail it,
@@ -304,5 +307,55 @@ release 1.1.1).
      - minor
      - The specification states the later assertion of the second stage on
        every reset, about 0.4 ns at ss, which nothing depends on.
-     - the specification's Reset synchronizer revision tried for release
-       1.1.1 section; no run, since the structure is not released
+     - the specification's Reset synchronizer of release 1.1.1 section
+       (a timing figure, not checked by a run)
+
+Release 1.1.1: the trial's outcome
+----------------------------------
+
+The trial's records (runs ``single-load-1`` and ``route-15`` and the pending
+list of that time) were read against the plan's fallback, which kept
+release 1.1's structure if the command rejected the single-load first
+stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - The command rejects the single-load first stage, and the fallback
+       then keeps release 1.1's structure. Its first stage drives a hold
+       buffer on the second stage's D and the delay cell on its clear,
+       which the documented rule forbids, so the released database kept a
+       ``crossings`` failure of its own while the 'tool:' reason rested on
+       a structure that was not released.
+     - serious
+     - The single-load structure is released as release 1.1.1, routed and
+       checked in full, and the ``crossings`` row's reason is written of
+       the released database. Release 1.1's structure would have stayed
+       only if the routed single-load structure missed removal.
+     - the ECO stage's check on the routed database at ss and ff in both
+       modes, sign-off of the ECO configuration with ``crossings`` on the
+       released database, and the clean ``make signoff`` of run
+       ``route-16``
+   * - The ff removal of the single-load structure was +0.155 ns before
+       routing, half of release 1.1's +0.294 ns, and routing the first
+       stage's output and the clock leaf can move the skew between the two
+       flip-flops.
+     - minor
+     - The routed figure at ff in both modes is read before the clean run.
+       A second stage below +0.05 ns is placed closer to its first stage on
+       the same leaf, never given a delay cell. None was: the worst routed
+       removal is +0.152 ns at ff and +0.574 ns at ss.
+     - the ECO stage's check in runs ``single-load-2`` and ``route-16``
+   * - The records did not say on which hosts the byte-identical clean runs
+       were made, so repeatability across machines is not shown.
+     - minor
+     - Each run record gives the host's processor model, core count and
+       memory and the thread counts used, written by
+       ``scripts/run_record.py``.
+     - ``runs/route-16/signoff.txt`` and the run index
+

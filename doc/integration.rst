@@ -213,27 +213,20 @@ each running clock. A channel whose clock is stopped when ``rst_n`` rises
 stays in reset until its clock runs, and that has no effect on the other
 channel or the core.
 
-In release 1.1 each domain's reset synchronizer clears its second stage
-from its first stage through one delay cell instead of from ``rst_n``
-(Regent-SOVA specification, Reset synchronizer of release 1.1). What you
-see at the pins is the same: ``rst_n`` low still resets every domain at
-once without a clock, a domain whose clock is stopped stays in reset until
-its clock runs, and each domain leaves reset on the second edge of its
-clock after ``rst_n`` rises. Inside, the clear of each second stage is now
-launched by the domain clock, so its recovery and removal are timed in
-both modes. On the ECO database of run ``reset-eco-4`` (release 1.1's
-stage on the final database of ``route-12``) the second stages' removal
-slack is +0.884 to +0.988 ns at ss and +0.294 to +0.330 ns at ff, and their
-recovery slack +10.224 to +11.488 ns at ss in ``func``. The four-cycle
-minimum on ``rst_n`` also keeps a short pulse from being swallowed by the
-delay cell, which would leave a domain with a reset of one cycle.
+In release 1.1.1 each domain's reset synchronizer clears its second stage
+from its first stage alone instead of from ``rst_n`` (Regent-SOVA
+specification, Reset synchronizer of release 1.1.1). What you see at the
+pins is the same as in release 1.0: ``rst_n`` low still resets every domain
+at once without a clock, a domain whose clock is stopped stays in reset
+until its clock runs, and each domain leaves reset on the second edge of
+its clock after ``rst_n`` rises. Inside, the clear of each second stage is
+launched by the domain clock, so its recovery and removal are timed in both
+modes. On the released database (run ``route-16``) the second stages'
+removal slack is +0.574 to +0.647 ns at ss and +0.152 to +0.178 ns at ff,
+and their recovery slack +10.860 to +12.152 ns at ss in ``func``.
 
-A revision whose second stage is cleared by its first stage alone, with no
-delay cell, was tried for release 1.1.1 and not adopted, because the
-sign-off command's crossings check rejects it as it rejects release 1.1's
-(Regent-SOVA specification, Reset synchronizer revision tried for release
-1.1.1). The released database holds release 1.1's synchronizer, and
-nothing at the pins differs between the two.
+Release 1.1 cleared the second stage through a delay cell, and nothing at
+the pins differs between the two releases.
 
 Keep ``rst_n`` low across every change of ``test_mode``. The clock muxes are
 plain muxes, so the change can make a runt pulse, and the flip-flops that
@@ -281,10 +274,9 @@ Lock and clock stop
 ``chc_lock`` is launched on ``chc_clk`` like the samples, with the same
 4.8 ns budget. It must fall before the channel clock stops or misbehaves,
 and rise only once the clock runs cleanly again. While it is low, the
-channel datapath is held in reset. In release 1.1 lock low clears the
+channel datapath is held in reset. In release 1.1.1 lock low clears the
 datapath reset synchronizer's first stage, which clears the second stage
-through the delay cell, so the datapath still enters reset with its clock
-stopped; the bench's ``reset_lock`` run drops lock once with the clock
+directly, so the datapath still enters reset with its clock stopped; the bench's ``reset_lock`` run drops lock once with the clock
 stopped as it falls, on the patched RTL (Regent-SOVA verification). The sequence count, the branch levels and
 the FIFO pointers survive, so a stop never disturbs the other channel or the
 core.
@@ -408,16 +400,14 @@ RUN_NAME=route-9`` wrote them from its final database at commit 05b6ced,
 so each names ``route-9`` and ``05b6ced``, and ``make check-views`` read
 all six SDC files back.
 
-``make views-reset-eco`` writes the same views from the release 1.1 ECO
-database under ``build/regent_sova/reset_eco/views`` and reads its SDC
-files back. Run ``reset-eco-4`` wrote them at commit c7c41a7, on the ECO
-built on ``route-12``'s final database, and all six SDC files read back
-alone. Run ``route-15`` (``make signoff`` from a clean checkout of
-da2718e) wrote them again from a database identical byte for byte to
-``reset-eco-4``'s and ``route-13``'s, so each names ``route-15`` and
-``da2718e``, and all six SDC files read back alone. These are the views of
-the released design, release 1.1, which is not signed off (README,
-Release).
+``make views-reset-eco`` writes the same views from the reset
+synchronizer ECO's database under ``build/regent_sova/reset_eco/views``
+and reads its SDC files back. Run ``route-16`` (``make signoff`` from a
+clean checkout of COMMIT16) wrote them from release 1.1.1's database, so
+each names ``route-16`` and ``COMMIT16``, and all six SDC files read back
+alone. These are the views of the released design, release 1.1.1, which
+is not signed off (README, Release). Release 1.1's views were those of
+run ``route-15``.
 
 .. list-table::
    :header-rows: 1

@@ -357,90 +357,21 @@ at ss. The three trees then clock the shift mode's paths between domains
 nearly together, and what is left of their hold is repaired with the
 ``shift`` constraints before global routing.
 
-Reset synchronizer of release 1.1
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Reset synchronizer of release 1.1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-In release 1.1 the second stage of ``sova_reset_sync`` is cleared by the
-first stage instead of by ``clear_n``. The first stage's output reaches the
-second stage's asynchronous clear through one delay cell
-(``sky130_fd_sc_hd__dlygate4sd3_1``, the cell that the layout uses, in the
-wrapper ``sova_reset_delay``), and the second stage's D input stays on the
-first stage's output. The change reaches all five synchronizers, because
-they share the module. In release 1.0 the second stages of the three
-synchronizers that ``rst_n`` alone clears had no removal check, because
-``rst_n`` has no clock. Their clear is now
-launched by the domain clock and is timed like any other reset path. The
-release 1.0 RTL is kept unchanged, and release 1.1 is built from a copy that
-``make eco-rtl`` patches with ``eco/reset_sync.patch``.
-
-.. list-table::
-   :header-rows: 1
-
-   * - event
-     - effect
-   * - ``clear_n`` falls
-     - The first stage clears at once, and its low output clears the second
-       stage through the delay cell. No clock edge is needed.
-   * - first rising edge after ``clear_n`` rises (edge ``k``)
-     - The first stage captures 1, which releases the second stage's clear.
-   * - edge ``k + 1``
-     - The second stage captures 1 and ``reset_n`` rises.
-
-The release latency is two edges, as in release 1.0, so the input stage's
-delay of samples and starts still matches it. The path from the first stage
-through the delay cell to the second stage's clear is launched at edge
-``k``, and it has its recovery check at edge ``k + 1`` and its removal check
-at edge ``k``. Removal is the check that needs the delay cell. The first
-stage's clock-to-output alone is shorter than the second stage's removal
-time plus the 0.05 ns hold uncertainty at both corners, even when the two
-flip-flops share a clock leaf. The delay cell makes up the difference, and
-the clock skew between the two flip-flops must stay inside what it adds.
-The check is made in both modes, because in ``shift`` the same path runs on
-``scan_clk``. The recovery and removal slack reached at ss and ff is given
-in the run record of the release 1.1 ECO.
-
-The change brings these hazards:
-
-* A metastable first stage now drives a clear. While that clear is low the
-  second stage is held at 0, and a first stage that settles late only moves
-  the release one edge later, as in release 1.0. The first stage has the
-  clock period less the delay cell's delay and the second stage's recovery
-  time to settle, which is nearly the whole period.
-* Assertion still needs no clock, so a channel whose clock has stopped is
-  reset by ``rst_n`` or by ``chc_lock`` low. Release needs two edges, so a
-  domain whose clock stays stopped stays in reset until it runs.
-* ``reset_n`` is still the second stage ORed with ``test_mode``, so every
-  synchronizer output is inactive in ``shift`` whatever the stages hold.
-  The synchronizer flip-flops and the delay cell are not on any scan chain.
-* A short ``rst_n`` pulse clears the second stage only through the first
-  stage and the delay cell. A pulse that the delay cell swallows leaves the
-  second stage set, and the domain then gets a reset of one cycle, from
-  edge ``k``, at which the second stage takes the first stage's 0, to edge
-  ``k + 1``. The minimum ``rst_n`` width of the integration notes (four cycles
-  of each running clock) keeps the pulse well clear of this.
-
-Reset synchronizer revision tried for release 1.1.1
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The sign-off command's ``crossings`` check fails each of release 1.1's
-five first stages, because a first stage there drives its second stage's
-D and the delay cell in front of its clear: two loads, one of them not a
-flip-flop. A possibly metastable node that reaches two paths is also what
-a clock-domain crossing review flags. The revision below gives each first
-stage one load, the next flip-flop's clear. It was built and judged before
-routing (run ``single-load-1`` and, in every ``make signoff``, the
-``reset-eco-trial`` part, last in run ``route-15``), and the ``crossings``
-check still fails each first stage with the same message. So release 1.1's
-structure stays released, and this section describes a structure that is
-not in the design.
-
-The second stage becomes a flip-flop with asynchronous set and clear
-(``sky130_fd_sc_hd__dfbbp_1``, instantiated in ``sova_reset_sync``, since
-synthesis would map an inferred one to a flip-flop without set). Its D and
-SET_B are tied high, and its RESET_B is driven straight from the first
-stage's output, with no delay cell. The hold buffer that fed the old second
-stage's D goes. The patch is ``eco/reset_sync_single_load.patch``, and the
-ECO stage builds the structure with ``RESET_ECO_STRUCTURE=single_load``.
+In release 1.1.1 the second stage of ``sova_reset_sync`` is a flip-flop
+with asynchronous set and clear (``sky130_fd_sc_hd__dfbbp_1``, instantiated
+as ``sync_stage2_reg``, since synthesis would map an inferred one to a
+flip-flop without set). Its D and SET_B are tied high, and its RESET_B is
+driven straight from the first stage's output, which feeds no other pin.
+The change reaches all five synchronizers, because they share the module.
+In release 1.0 the second stages of the three synchronizers that ``rst_n``
+alone clears had no removal check, because ``rst_n`` has no clock. Their
+clear is now launched by the domain clock and is timed like any other
+reset path. The release 1.0 RTL is kept unchanged, and release 1.1.1 is
+built from a copy that ``make eco-rtl`` patches with
+``eco/reset_sync.patch``.
 
 .. list-table::
    :header-rows: 1
@@ -456,31 +387,38 @@ ECO stage builds the structure with ``RESET_ECO_STRUCTURE=single_load``.
    * - edge ``k + 1``
      - The second stage captures its constant 1 and ``reset_n`` rises.
 
+The release latency is two edges, as in release 1.0, so the input stage's
+delay of samples and starts still matches it. The path from the first stage
+to the second stage's clear is launched at edge ``k``, with its recovery
+check at edge ``k + 1`` and its removal check at edge ``k``.
+
 * Removal is the only guard at release. With D tied high, a second stage
   whose clear is released before edge ``k`` has passed would capture 1 at
-  edge ``k`` and release the domain one edge early. The removal check at
-  edge ``k`` must therefore hold at both corners in both modes. The clear
-  of ``dfbbp_1`` has a much shorter removal time than that of
-  ``dfrtp_1``, so the first stage's clock-to-output covers it without a
-  delay cell. Each second stage keeps its clock leaf, and the skew between
-  the two flip-flops comes off this margin.
-* Recovery is checked at edge ``k + 1``. A metastable first stage holds
-  the second stage's clear low, or releases it late, which moves the
-  release one edge later at most.
-* On every reset the second stage asserts one clear-to-output of the
-  first stage later than in release 1.0, about 0.4 ns at ss, which nothing
+  edge ``k`` and release the domain one edge early, so the removal check
+  must hold at both corners in both modes. The clear of ``dfbbp_1`` has a
+  much shorter removal time than that of ``dfrtp_1``, so the first stage's
+  clock-to-output covers it without a delay cell. Each second stage stays
+  on its first stage's clock leaf, and the skew between the two flip-flops
+  comes off this margin.
+* A metastable first stage holds the second stage's clear low, or releases
+  it late, which moves the release one edge later at most. Recovery at
+  edge ``k + 1`` leaves nearly the whole period for it to settle.
+* On every reset the second stage asserts one clear-to-output of the first
+  stage later than in release 1.0, about 0.4 ns at ss, which nothing
   depends on.
 * A short ``clear_n`` pulse clears the first stage, whose low output lasts
   until the next rising edge after ``clear_n`` rises, and reaches the
-  second stage with no delay cell that could swallow it.
+  second stage with no cell that could swallow it.
+* Assertion needs no clock, so a channel whose clock has stopped is reset
+  by ``rst_n`` or by ``chc_lock`` low. Release needs two edges, so a domain
+  whose clock stays stopped stays in reset until it runs.
 * The synchronizer flip-flops are not scan flip-flops and are on no chain,
-  and ``test_mode`` still holds every synchronizer output inactive in
-  ``shift``, where the same clear path is timed on ``scan_clk``.
+  and ``reset_n`` is still the second stage ORed with ``test_mode``, so
+  every synchronizer output is inactive in ``shift``, where the same clear
+  path is timed on ``scan_clk``.
 
-.. list-table:: Run ``single-load-1`` on the final database of release
-   1.0.1, before routing: the five second stages' worst recovery and
-   removal slack (ns) with placement estimates, and the ``crossings``
-   verdict
+.. list-table:: Run ``route-16``, release 1.1.1's routed and extracted
+   database: the five second stages' worst recovery and removal slack (ns)
    :header-rows: 1
 
    * - mode
@@ -490,27 +428,34 @@ ECO stage builds the structure with ``RESET_ECO_STRUCTURE=single_load``.
      - removal, ff
    * - ``func``
      - +10.860
-     - +0.583
+     - +0.574
      - +11.420
-     - +0.155
+     - +0.152
    * - ``shift``
      - +37.974
-     - +0.583
+     - +0.574
      - +38.534
-     - +0.155
+     - +0.152
 
-Removal is met at both corners in both modes, so timing would not have
-stopped the revision. The ``crossings`` check of the release 1.1
-configuration on the same database fails each first stage in both modes:
-"stage 1 of 2 (u_ch0.u_base_reset_sync.sync_stage1) must feed one flip-flop
-of its own clock and nothing else, and feeds
-u_ch0.u_base_reset_sync.sync_stage2_reg", and likewise for the other four.
-The first stage's only load there is the next flip-flop's clear, which
-meets the command's documented rule for a synchronizer (every stage but
-the last feeds the next flip-flop and nothing else). The rejection is
-therefore the command's, and the ``crossings`` row of the release 1.1
-configuration keeps a reason that starts with 'tool:' and names both
-structures and their runs.
+The sign-off command's ``crossings`` check fails each first stage of this
+structure in both modes with "stage 1 of 2
+(u_ch0.u_base_reset_sync.sync_stage1) must feed one flip-flop of its own
+clock and nothing else, and feeds u_ch0.u_base_reset_sync.sync_stage2_reg",
+and likewise for the other four. The first stage's only load is the next
+flip-flop's clear, which meets the command's documented rule for a
+synchronizer (every stage but the last feeds the next flip-flop and nothing
+else), so the ``crossings`` row keeps a reason that starts with 'tool:',
+and the structure items of the ECO stage's own check stand in.
+
+Release 1.1's synchronizer
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 (commit 745e562) cleared the second stage from the first stage
+through one delay cell (``sky130_fd_sc_hd__dlygate4sd3_1``), with the
+second stage's D left on the first stage's output. Its first stage drove
+two loads, one of them not a flip-flop, so the ``crossings`` check's
+failure was the design's own, and release 1.1.1 replaces it. Release 1.1
+is built from its own commit, and its runs are in the run records.
 
 Floorplan
 ---------

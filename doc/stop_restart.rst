@@ -122,17 +122,19 @@ by the testbench at random phases of the channel clock, so a stop that
 cuts a pulse short, which only timing simulation of the clock tree would
 show, is not exercised.
 
-Release 1.1 netlist
--------------------
+Release 1.1.1 netlist
+---------------------
 
-The sign-off command's gate-level check of the release 1.1 configuration
-(``signoff run signoff/regent_sova_reset_eco.toml --record``, run
-``reset-eco-4``) ran both seeds on the ECO database's netlist, with the
-five reset delay cells, built on the final database of run ``route-12``,
-each seed from the same four start states. All eight runs passed with no
-errors, with the same counts as on the RTL and in the table above
-(``runs/reset-eco-4/gatesim_stop_restart.txt``). These runs are zero-delay
-too, so the delay cells are seen only as buffers here; their timing is in
-the release 1.1 run record. The same check in run ``route-15``, on a
-database identical byte for byte, passed every bench run on the
-synthesized and the final netlist from each of its four start states.
+The sign-off command's gate-level check of the ECO configuration ran both
+seeds on release 1.1.1's netlist, whose five second stages are
+``dfbbp_1`` cleared by their first stages, each seed from the same four
+start states, in run ``route-16`` (``make signoff`` from a clean
+checkout). Every run passed with no errors, with the same counts as on the
+RTL and in the table above (``runs/route-16/gatesim_stop_restart.txt``).
+These runs are zero-delay too, with cell models made from the Liberty
+view, so the second stages' removal is not seen here; it is in the run
+record of release 1.1.1.
+
+Release 1.1's netlist, with the five reset delay cells, passed the same
+runs in runs ``reset-eco-4`` and ``route-15``
+(``runs/reset-eco-4/gatesim_stop_restart.txt``).

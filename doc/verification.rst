@@ -162,95 +162,77 @@ only at the ports, in these cases.
        and a start on its first edge is graded.
 
 These checks fail on copies of the patched RTL altered as the next table
-gives. Each row is the twelve runs of the bench built by hand with
-Verilator 5.046, as Running the bench shows, on such a copy.
+gives. Each row is the twelve runs of the bench, built with Verilator 5.046
+from the cell models that the sign-off command writes from the Liberty
+view (``bench/models.sv`` in its out folder) and with its flags, on such a
+copy of release 1.1.1's RTL. A failing run prints ``BENCH FAIL`` and
+still exits with status 0, so read its last line.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 50 50
 
    * - altered copy
      - runs that fail
-   * - second stage cleared by ``clear_n``, delay cell unused
+   * - none
      - none
+   * - second stage cleared by ``clear_n`` (release 1.0's clear)
+     - ``reset_chip``, ``reset_lock``, both ``stop_restart`` runs, because
+       the second stage, whose D is tied high, then releases at edge ``k``
    * - second stage with no asynchronous clear, in all five synchronizers
-     - ``reset_chip``, ``reset_lock``
-   * - the same in the two base synchronizers only
-     - ``reset_chip`` (requests of numbers never counted)
-   * - the same in the two datapath synchronizers only
-     - ``reset_lock``
-   * - the same in the core synchronizer only
-     - ``reset_chip``
-   * - second stage's D input tied to 1
-     - none, because the clear from the first stage still holds the second
-       stage through edge ``k``
+     - all twelve, at the first reset
+   * - second stage's D on the first stage's output in place of 1
+     - none
    * - ``reset_n`` taken from the first stage (release one edge early)
      - ``reset_chip``, ``reset_lock``, both ``stop_restart`` runs
    * - a third stage (release one edge late)
      - ``reset_chip``, ``reset_lock``, both ``stop_restart`` runs
 
-The first row is the difference between release 1.0 and release 1.1, and
-the bench cannot see it. In this zero-delay simulation a second stage
-cleared straight from ``clear_n`` and one cleared from the first stage
-through the delay cell both assert with no clock and both release at the
-second edge, so they behave alike at every port. The bench passes on the
-release 1.0 RTL, on the patched copy, and on the wrong patch of the first
-row. What release 1.1 changes is the timing of the path that releases the
-second stage, and that is seen by:
+The copy with D on the first stage's output passes, because the second
+stage is released only while the first stage holds 1, so in zero-delay
+simulation it captures the same 1. The two differ only when removal is
+missed, which this simulation never shows. What release 1.1.1 changes in
+timing is seen by:
 
 * the project's reset check (``scripts/clock_tree.tcl``), whose removal
   items are unchecked on the three ``rst_n`` second stages in release 1.0
-  and must be checked and met on all five second stages in release 1.1,
-* the ECO stage's own check (``flow/reset_eco_check.tcl``), whose structure
-  items fail unless each second stage's clear is reached from its first
-  stage through the delay cell alone and ``rst_n`` reaches nothing but the
-  first stages' clears. It failed on the final database of run
-  ``route-12`` (release 1.0.1, 6 failures) and on a copy of run
-  ``reset-eco-4``'s ECO database whose core second stage had its clear put
-  back on the first stage's clear net, as the wrong patch of the first row
-  would build it (3 structure failures, with its removal check gone), and
-  it passes on ``reset-eco-4``'s database,
-* sign-off's recovery and removal items (``slack``) on the release 1.1
+  and must be checked and met on all five second stages in release 1.1.1,
+* the ECO stage's own check (``flow/reset_eco_check.tcl``), whose
+  structure items fail unless each first stage's output reaches exactly
+  one pin, its second stage's clear, each second stage's D and SET_B are
+  tied high by a tie cell, and ``rst_n`` reaches nothing but the first
+  stages' clears. ``make reset-eco-structure-fail``, a step of every
+  ``make signoff``, runs it on a copy of the ECO database whose core
+  second stage has its clear put back on the net that clears its first
+  stage, where it fails on two structure items and on the lost removal
+  check (run ``route-16``: 6 failures), and it passes on the ECO database,
+* sign-off's recovery and removal items (``slack``) on the release 1.1.1
   database at ss and ff in both modes,
-* sign-off's equivalence of the release 1.1 netlist with the patched RTL
-  (``equiv`` and ``rtl`` of the release 1.1 configuration), which compares
-  the reset of every register.
+* sign-off's equivalence of the release 1.1.1 netlist with the patched RTL
+  (``equiv`` and ``rtl`` of the ECO configuration), which compares the
+  next state and the reset of every register.
 
-The copy with the D input tied to 1 passes for a similar reason. That input
-matters only when the first stage is slow to settle, which zero-delay
-simulation never shows. The equivalence check compares the next state of
-every register, so it covers that input.
-
-The single-load structure tried for release 1.1.1 (Regent-SOVA
-specification, Reset synchronizer revision tried for release 1.1.1) is not
-released, so only these ran on it, in run ``single-load-1`` and in the
-trial part of every ``make signoff``:
-
-* the four-state check on its patch (``make four-state-trial``), which
-  passed with the kit's model of ``dfbbp_1``,
-* the ECO stage's check before routing, in both modes with placement
-  estimates, whose single-load structure items require each first stage's
-  output to reach one pin, its second stage's clear, and each second
-  stage's D and SET_B to be tied high; it passed on the trial's database,
-* ``make reset-eco-structure-fail``, in which the single-load items fail on
-  release 1.1's ECO database (15 failures) and the delay-cell items on the
-  trial's (5 failures),
-* the sign-off command's ``crossings`` check, which fails each first stage.
-
-The bench, coverage, mutants, equivalence and the gate-level runs were not
-run on that structure.
+Under Verilator the kit's own Verilog model of ``dfbbp_1`` (the
+table-defined primitive of ``sky130_fd_sc_hd.v`` with ``FUNCTIONAL``)
+changes its output at once at the clock edge, so a second stage built
+from it releases its domain one edge early, and the unaltered copy then
+fails the four runs of the second row. The bench and the gate-level runs
+of sign-off use models made from the Liberty view and are not affected,
+and the four-state check runs the kit's model under Icarus, where it
+behaves as a flip-flop. Use sign-off's models when you build the bench by
+hand for release 1.1.1 (Running the bench).
 
 ``make signoff`` ends with the verdict of each part, read from each step's
 log and exit status by ``scripts/signoff_verdict.py``. Its test
 (``make signoff-verdict-test``, in CI) gives it made-up step folders: one
-as release 1.1 leaves them, which must exit 0 with the released design's
+as release 1.1.1 leaves them, which must exit 0 with the released design's
 verdict last, release 1.0.1's listed clock-tree misses printed as open and
-the trial's ``crossings`` failure printed once although its log holds it
-twice (as in run ``route-15``, whose record shows it twice), and six bad
-ones (the released sign-off FAIL, a project script failing on
+the open ``crossings`` item printed once although the log holds it twice,
+and six bad ones (the released sign-off FAIL, a project script failing on
 the released database, a missing step, an unlisted clock-tree failure of
 release 1.0.1, a sign-off log with no verdict line, an unreadable exit
-status), on each of which it must exit 1.
+status), on each of which it must exit 1. The test fails on the script as
+it stood for release 1.1, whose released part had another title.
 
 Running the bench
 -----------------
@@ -271,11 +253,17 @@ plusargs::
       tb/sova_reference_model.sv tb/regent_sova_tb.sv
     build/tb/obj/bench +test=stop_restart +seed=2
 
-For release 1.1, run ``make eco-rtl`` first and give the files of
-``eco/design.json`` instead, which name the patched copy.
+For release 1.1.1, run ``make eco-rtl`` first and give the files of
+``eco/design.json`` instead, which name the patched copy. Its second
+stages are the kit's ``dfbbp_1``, whose Verilog model releases one edge
+early under Verilator (Reset synchronizers), so put the cell models of a
+sign-off run (``bench/models.sv`` in its out folder, from ``signoff run
+signoff/regent_sova_reset_eco.toml --only design,bench``) in place of the
+kit's two Verilog files.
 
 The kit's Verilog models serve the RTL, whose only kit cells are clock muxes,
-inverters and, in the patched copy of release 1.1, the reset delay cells.
+inverters and, in the patched copy of release 1.1.1, the reset synchronizer
+second stages (``dfbbp_1``).
 For a netlist, use cell models made from the Liberty view, as sign-off
 does, because the kit's models of sequential cells did not simulate
 correctly under Verilator.
@@ -437,7 +425,12 @@ signoff/regent_sova.toml --only design,bench,coverage,mutants``, and on the
 patched copy of release 1.1 through the same four checks of a configuration
 that reads ``eco/design.json`` with the same limits and SRAM models. The
 processor times below are those of these two runs of the present bench, on
-a shared machine (6.6 s and 6.0 s for the twelve runs). Every test also
+a shared machine (6.6 s and 6.0 s for the twelve runs). On release 1.1.1's
+patched copy the same four checks of the ECO configuration passed in run
+``single-load-2`` (bench 18 of 18 items, 7.0 s for the twelve runs, line
+coverage 100%, branch coverage 99.6%, mutants 28 of 30 and control
+mutants 19 of 20 caught, with the same three survivors), and again in the
+sign-off of run ``route-16``. Every test also
 passes on both with seeds 1 to 12 and from random starting states
 (``+verilator+rand+reset+2``), 132 runs each, with the bench built by hand
 as Running the bench shows. An earlier version of the bench, before
@@ -553,7 +546,8 @@ Not covered
   The bench holds ``test_mode``, ``scan_en`` and ``scan_clk`` low, so the
   hold of every synchronizer output by ``test_mode`` is not checked here.
 * The bench cannot tell the release 1.0 synchronizer from that of release
-  1.1, as Reset synchronizers explains.
+  1.1, and cannot see release 1.1.1's second stage D taken from the first
+  stage in place of 1, as Reset synchronizers explains.
 * Sequence numbers never wrap, which would take 65,536 codewords.
 * The fixed priority of the three writers of the rewrite queue is not
   visible at the ports and is not checked.

@@ -2,7 +2,6 @@
   "top": "regent_sova",
   "files": [
     "build/regent_sova_reset_eco/rtl/sova_sync.sv",
-    "build/regent_sova_reset_eco/rtl/sova_reset_delay.sv",
     "build/regent_sova_reset_eco/rtl/sova_reset_sync.sv",
     "build/regent_sova_reset_eco/rtl/sova_clock_mux.sv",
     "build/regent_sova_reset_eco/rtl/sova_sram_rel.sv",

@@ -1,12 +1,10 @@
-Reset synchronizer: clear the second stage from the first stage through a delay cell
+Reset synchronizer: clear the second stage, a kit flip-flop that captures a constant 1, from the first stage alone
 
 --- a/rtl/sova_reset_sync.sv
 +++ b/rtl/sova_reset_sync.sv
-@@ -9,14 +9,30 @@
- 
+@@ -10,17 +10,31 @@
    logic sync_stage1;
    logic sync_stage2;
-+  logic stage2_clear_n;
  
 -  // assert asynchronously, release on the second rising edge
 +  // clear at once, capture 1 on the first rising edge
@@ -16,39 +14,26 @@ Reset synchronizer: clear the second stage from the first stage through a delay 
 -      sync_stage2 <= 1'b0;
      end else begin
        sync_stage1 <= 1'b1;
-+    end
-+  end
-+
-+  // The second stage is cleared by the first stage through a delay cell, not
-+  // by clear_n, so that its clear is launched by clk and has a removal check.
-+  // The first stage's clock-to-output alone is shorter than that removal time.
-+  sova_reset_delay u_clear_delay (
-+    .a(sync_stage1),
-+    .x(stage2_clear_n)
-+  );
-+
-+  // follow the first stage one rising edge later
-+  always_ff @(posedge clk or negedge stage2_clear_n) begin
-+    if (!stage2_clear_n) begin
-+      sync_stage2 <= 1'b0;
-+    end else begin
-       sync_stage2 <= sync_stage1;
+-      sync_stage2 <= sync_stage1;
      end
    end
---- /dev/null
-+++ b/rtl/sova_reset_delay.sv
-@@ -0,0 +1,14 @@
-+// Reset clear delay
-+
-+module sova_reset_delay (
-+  input  logic a,
-+  output logic x
-+);
-+
-+  // a kit cell, so that synthesis keeps the delay and the layout can size it
-+  sky130_fd_sc_hd__dlygate4sd3_1 u_delay (
-+    .A(a),
-+    .X(x)
+ 
++  // The second stage is cleared by the first stage alone, which feeds no
++  // other pin, and captures a constant 1 one rising edge after the first
++  // stage. Its clear is launched by clk, so it has a removal check at the
++  // edge that releases it and a recovery check at the next. This kit
++  // flip-flop's clear has a small enough removal time for the first
++  // stage's clock-to-output; synthesis would map an inferred one to a
++  // flip-flop whose removal time is longer.
++  sky130_fd_sc_hd__dfbbp_1 sync_stage2_reg (
++    .CLK(clk),
++    .D(1'b1),
++    .SET_B(1'b1),
++    .RESET_B(sync_stage1),
++    .Q(sync_stage2),
++    .Q_N()
 +  );
 +
-+endmodule
+   // scan shift must not be disturbed by resets
+   assign reset_n = sync_stage2 | test_mode;
+ 

@@ -12,7 +12,7 @@ ECO_RTL_FILES := $(addprefix $(ECO_RTL_DIR)/,$(notdir $(shell python3 -c 'import
 ECO_KIT := $(foreach sram,$(SRAMS),$(ECO_BUILD_DIR)/kit/$(sram)_TT_1p8V_25C.lib $(ECO_BUILD_DIR)/kit/$(sram).lef)
 ECO_SYNTH_NETLIST := $(ECO_BUILD_DIR)/synthesis/$(DESIGN).v
 
-.PHONY: eco-rtl eco-synth four-state-eco four-state-trial
+.PHONY: eco-rtl eco-synth four-state-eco
 
 eco-rtl: $(ECO_RTL_STAMP)
 
@@ -52,8 +52,3 @@ $(ECO_SYNTH_NETLIST): $(ECO_RTL_STAMP) flow/synth.tcl flow/settings.tcl | $(ECO_
 four-state-eco: $(ECO_RTL_STAMP)
 	python3 scripts/four_state.py --design $(ECO_DESIGN) --rtl $(ECO_RTL_DIR) --work $(ECO_BUILD_DIR)/checks/four_state
 
-# The four-state check on the RTL of the single-load structure tried for
-# release 1.1.1, patched in a folder of its own
-four-state-trial:
-	$(MAKE) --no-print-directory four-state-eco ECO_PATCH=eco/reset_sync_single_load.patch \
-	  ECO_DESIGN=eco/design_single_load.json ECO_BUILD_DIR=build/$(DESIGN)_reset_eco_trial

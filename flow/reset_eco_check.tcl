@@ -5,13 +5,6 @@ set_thread_count 4
 
 set mode [expr {[info exists ::env(CHECK_MODE)] && $::env(CHECK_MODE) ne "" ? $::env(CHECK_MODE) : "func"}]
 set stage [expr {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) ne "" ? $::env(CHECK_STAGE) : "reset_eco"}]
-# the structure whose items are checked: delay_cell (release 1.1) or
-# single_load (the revision tried for release 1.1.1), as reset_eco.tcl
-# builds them
-set structure [expr {[info exists ::env(RESET_ECO_STRUCTURE)] && $::env(RESET_ECO_STRUCTURE) ne "" ? $::env(RESET_ECO_STRUCTURE) : "delay_cell"}]
-if {$structure ni {delay_cell single_load}} {
-  error "RESET_ECO_STRUCTURE is $structure, not delay_cell or single_load"
-}
 set output_dir $build_dir/$stage
 # where the reports go: the stage's folder unless named
 set report_dir [expr {[info exists ::env(CHECK_REPORT_DIR)] && $::env(CHECK_REPORT_DIR) ne "" ? $::env(CHECK_REPORT_DIR) : $output_dir}]
@@ -34,69 +27,52 @@ proc fail {message} {
   note "FAIL  $message"
 }
 
-# Parasitics from the stage's extraction, or for the unrouted trial of the
-# single-load structure (CHECK_PARASITICS=placement) estimated from
-# placement, in which case the routing and antenna items are not checked
-# and the report says so.
-set parasitics [expr {[info exists ::env(CHECK_PARASITICS)] && $::env(CHECK_PARASITICS) ne "" ? $::env(CHECK_PARASITICS) : "extracted"}]
-if {$parasitics ni {extracted placement}} {
-  error "CHECK_PARASITICS is $parasitics, not extracted or placement"
-}
-
 read_checkpoint $stage
 set ::clock_tree_built 1
 read_constraints $mode
-if {$parasitics eq "extracted"} {
-  foreach corner $corners {
-    set spef $output_dir/$corner.spef
-    if {![file exists $spef]} {
-      fail "no extracted parasitics at $spef"
-      continue
-    }
-    read_spef -corner $corner $spef
+foreach corner $corners {
+  set spef $output_dir/$corner.spef
+  if {![file exists $spef]} {
+    fail "no extracted parasitics at $spef"
+    continue
   }
-} else {
-  estimate_parasitics -placement
+  read_spef -corner $corner $spef
 }
 set block [ord::get_db_block]
-note "== $stage in mode $mode, $structure structure items, $parasitics parasitics"
+note "== $stage in mode $mode"
 
-if {$parasitics eq "placement"} {
-  note "routing and antennas: not checked, since the changed nets are not routed; timing from placement estimates"
+# routing: the router's markers and every signal net wired
+set drc_file $output_dir/drc.rpt
+if {![file exists $drc_file]} {
+  fail "no router violation report at $drc_file"
 } else {
-  # routing: the router's markers and every signal net wired
-  set drc_file $output_dir/drc.rpt
-  if {![file exists $drc_file]} {
-    fail "no router violation report at $drc_file"
-  } else {
-    set handle [open $drc_file]
-    set markers [regexp -all -line {^\s*violation type} [read $handle]]
-    close $handle
-    note "routing: $markers violations in [file tail $drc_file]"
-    if {$markers > 0} {
-      fail "routing: $markers router violations"
-    }
+  set handle [open $drc_file]
+  set markers [regexp -all -line {^\s*violation type} [read $handle]]
+  close $handle
+  note "routing: $markers violations in [file tail $drc_file]"
+  if {$markers > 0} {
+    fail "routing: $markers router violations"
   }
-  set unrouted {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
-      lappend unrouted [$net getName]
-    }
+}
+set unrouted {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
   }
-  note "routing: [llength $unrouted] signal nets without wires"
-  if {[llength $unrouted]} {
-    fail "routing: unrouted nets [lrange $unrouted 0 4]"
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
+    lappend unrouted [$net getName]
   }
+}
+note "routing: [llength $unrouted] signal nets without wires"
+if {[llength $unrouted]} {
+  fail "routing: unrouted nets [lrange $unrouted 0 4]"
+}
 
-  # antennas
-  set antenna_nets [check_antennas -report_file $report_dir/check_antennas_$mode.txt]
-  note "antennas: $antenna_nets nets over the ratio"
-  if {$antenna_nets > 0} {
-    fail "antennas: $antenna_nets nets, see $report_dir/check_antennas_$mode.txt"
-  }
+# antennas
+set antenna_nets [check_antennas -report_file $report_dir/check_antennas_$mode.txt]
+note "antennas: $antenna_nets nets over the ratio"
+if {$antenna_nets > 0} {
+  fail "antennas: $antenna_nets nets, see $report_dir/check_antennas_$mode.txt"
 }
 
 # slew, capacitance and fanout
@@ -189,16 +165,10 @@ foreach synchronizer $synchronizers {
   }
 }
 
-# Structure. For the delay_cell structure: each first stage reaches only
-# its second stage's D and, through the delay cell, its clear, with
-# nothing but one-input cells (buffers, delay cells) between them, and the
-# delay cell reaches the second stage's clear alone. For the single_load
-# structure: each first stage's output reaches exactly one pin, its second
+# Structure. Each first stage's output reaches exactly one pin, its second
 # stage's clear, with no cell between them, and the second stage's D and
-# set are tied high by a tie cell. For both, rst_n, through any logic,
-# reaches no register pin but the five first stages' clears. The sign-off
-# command's reset crossing scheme fails the first stages of both
-# structures.
+# set are tied high by a tie cell. rst_n, through any logic, reaches no
+# register pin but the five first stages' clears.
 proc instance_of {pattern} {
   set cells [get_cells -quiet $pattern]
   if {[llength $cells] != 1} {
@@ -284,63 +254,30 @@ proc tied_high {net} {
   }
   return [expr {$drivers eq [list "$::tie_cell/HI"] && [llength [$net getBTerms]] == 0}]
 }
-if {$structure eq "delay_cell"} {
-  foreach synchronizer $synchronizers {
-    set first [instance_of $synchronizer.sync_stage1*]
-    set second [instance_of $synchronizer.sync_stage2*]
-    set delay [instance_of $synchronizer.u_clear_delay.u_delay]
-    if {$first eq "" || $second eq "" || $delay eq ""} {
-      fail "structure $synchronizer: first stage, second stage or delay cell not found once"
-      continue
-    }
-    set first_net [output_net $first Q]
-    set delay_net [output_net $delay X]
-    if {$first_net eq "" || $delay_net eq ""} {
-      fail "structure $synchronizer: the first stage's Q or the delay cell's X is unconnected"
-      continue
-    }
-    lassign [cone_of $first_net] reached passed gates
-    set expected [lsort [list "[$second getName]/D" "[$second getName]/RESET_B"]]
-    if {$reached ne $expected} {
-      fail "structure $synchronizer: the first stage reaches {$reached}, not {$expected}"
-    }
-    if {[llength $gates]} {
-      fail "structure $synchronizer: gates of more than one input between the stages: $gates"
-    }
-    if {[$delay getName] ni $passed} {
-      fail "structure $synchronizer: the first stage does not feed the delay cell"
-    }
-    lassign [cone_of $delay_net] reached passed gates
-    if {$reached ne [list "[$second getName]/RESET_B"]} {
-      fail "structure $synchronizer: the delay cell reaches {$reached}, not the second stage's clear alone"
-    }
+foreach synchronizer $synchronizers {
+  set first [instance_of $synchronizer.sync_stage1*]
+  set second [instance_of $synchronizer.sync_stage2*]
+  if {$first eq "" || $second eq ""} {
+    fail "structure $synchronizer: first or second stage not found once"
+    continue
   }
-} else {
-  foreach synchronizer $synchronizers {
-    set first [instance_of $synchronizer.sync_stage1*]
-    set second [instance_of $synchronizer.sync_stage2*]
-    if {$first eq "" || $second eq ""} {
-      fail "structure $synchronizer: first or second stage not found once"
-      continue
-    }
-    set first_net [output_net $first Q]
-    if {$first_net eq ""} {
-      fail "structure $synchronizer: the first stage's Q is unconnected"
-      continue
-    }
-    lassign [pins_of $first_net] pins diodes
-    set expected [list "[$second getName]/RESET_B"]
-    if {$pins ne $expected} {
-      fail "structure $synchronizer: the first stage's output reaches {[join $pins]}, not [join $expected] alone"
-    }
-    if {[llength $diodes]} {
-      note "structure $synchronizer: antenna diodes on the first stage's output: $diodes"
-    }
-    foreach pin {D SET_B} {
-      set net [output_net $second $pin]
-      if {$net eq "" || ![tied_high $net]} {
-        fail "structure $synchronizer: the second stage's $pin is not tied high by a tie cell"
-      }
+  set first_net [output_net $first Q]
+  if {$first_net eq ""} {
+    fail "structure $synchronizer: the first stage's Q is unconnected"
+    continue
+  }
+  lassign [pins_of $first_net] pins diodes
+  set expected [list "[$second getName]/RESET_B"]
+  if {$pins ne $expected} {
+    fail "structure $synchronizer: the first stage's output reaches {[join $pins]}, not [join $expected] alone"
+  }
+  if {[llength $diodes]} {
+    note "structure $synchronizer: antenna diodes on the first stage's output: $diodes"
+  }
+  foreach pin {D SET_B} {
+    set net [output_net $second $pin]
+    if {$net eq "" || ![tied_high $net]} {
+      fail "structure $synchronizer: the second stage's $pin is not tied high by a tie cell"
     }
   }
 }
@@ -358,11 +295,7 @@ if {$rst_port eq "NULL" || [$rst_port getNet] eq "NULL"} {
     fail "structure: rst_n reaches $first_clears first-stage clears, not [llength $synchronizers]"
   }
 }
-if {$structure eq "delay_cell"} {
-  note "structure: rst_n reaches [llength $reached] register pins; each first stage feeds its second stage's D and its delay cell, the delay cell the second stage's clear ([llength [lsearch -all -glob $failures {structure*}]] failures)"
-} else {
-  note "structure: rst_n reaches [llength $reached] register pins; each first stage's output reaches its second stage's clear alone, and each second stage's D and set are tied high ([llength [lsearch -all -glob $failures {structure*}]] failures)"
-}
+note "structure: rst_n reaches [llength $reached] register pins; each first stage's output reaches its second stage's clear alone, and each second stage's D and set are tied high ([llength [lsearch -all -glob $failures {structure*}]] failures)"
 
 set handle [open $report_dir/reset_check_$mode.txt w]
 puts $handle [join $lines \n]

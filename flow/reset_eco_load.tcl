@@ -17,25 +17,16 @@ read_lef $cell_lef
 foreach lef $sram_lefs {
   read_lef $lef
 }
-# The spliced DEF, or for the unrouted trial of the single-load structure
-# the placed DEF (RESET_ECO_DEF=placed.def), whose changed nets have no
-# wires
-set def_name [expr {[info exists ::env(RESET_ECO_DEF)] && $::env(RESET_ECO_DEF) ne "" ? $::env(RESET_ECO_DEF) : "spliced.def"}]
-if {$def_name ni {spliced.def placed.def}} {
-  error "RESET_ECO_DEF is $def_name, not spliced.def or placed.def"
-}
-read_def $output_dir/$def_name
+read_def $output_dir/spliced.def
 
 check_placement -verbose
 if {[check_antennas -report_file $output_dir/antennas.txt]} {
   error "antenna violations on the spliced database, see $output_dir/antennas.txt"
 }
 
-# the cells added and removed, by both sessions, or by the placement
-# session alone where nothing was routed
+# the cells added and removed by both sessions
 set lines {}
-set sessions [expr {$def_name eq "placed.def" ? {changed_cells_placed.txt} : {changed_cells_placed.txt changed_cells_routed.txt}}]
-foreach file $sessions {
+foreach file {changed_cells_placed.txt changed_cells_routed.txt} {
   set handle [open $output_dir/$file]
   append lines [read $handle]
   close $handle

@@ -4,9 +4,14 @@
 # ones is made special, with its wires as special wires, so that the
 # routers treat them as fixed shapes and move none of them; the changed
 # nets are then routed, their antennas checked and repaired, and the
-# result written as a DEF whose changed nets reset_eco_splice.py puts into
+# result written as a DEF whose routed nets reset_eco_splice.py puts into
 # the placed DEF. Routed on the release database in the same session, the
 # detailed router also moved nine neighbouring nets (run reset-eco-3).
+#
+# A held wire can block a new pin, since fill cells have no pins and wires
+# cross them. Where the router leaves a violation against a held net, the
+# session names that net in blocking_nets.txt and exits with status 3;
+# the next attempt strips it and routes it with the changed nets.
 
 source [file join [file dirname [info script]] settings.tcl]
 set_thread_count 4
@@ -36,6 +41,24 @@ foreach name [split [string trim [read $handle]] \n] {
   dict set changed $name $net
 }
 close $handle
+
+# strip the nets that blocked an earlier attempt
+set blocking_file $output_dir/blocking_nets.txt
+if {[file exists $blocking_file]} {
+  set handle [open $blocking_file]
+  foreach name [split [string trim [read $handle]] \n] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "blocking net $name is not in the placed DEF"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    dict set changed $name $net
+  }
+  close $handle
+  puts "routing [dict size $changed] nets, the blocking nets of earlier attempts among them"
+}
 
 # Hold every other signal net: its wire becomes special wires of the same
 # shapes and vias, and the net special.
@@ -78,6 +101,32 @@ foreach net [$block getNets] {
 }
 puts "held $held nets as $held_shapes special shapes; routing [dict size $changed] nets"
 
+# Name the held nets that the router's violations touch and stop, so that
+# the next attempt routes them too.
+proc free_blocking_nets {} {
+  set handle [open $::output_dir/drc.rpt]
+  set report [read $handle]
+  close $handle
+  set blocking {}
+  foreach {line names} [regexp -all -inline -line {^\s*srcs:(.*)$} $report] {
+    foreach source [regexp -all -inline {net:\S+} $names] {
+      set name [string range $source 4 end]
+      if {![dict exists $::changed $name]} {
+        lappend blocking $name
+      }
+    }
+  }
+  if {[llength $blocking] == 0} {
+    return
+  }
+  set blocking [lsort -unique $blocking]
+  set handle [open $::blocking_file a]
+  puts $handle [join $blocking \n]
+  close $handle
+  puts "routing: violations against held nets [join $blocking {, }]; route again with them free"
+  exit 3
+}
+
 # route the changed nets
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $layer_adjustments {
@@ -94,6 +143,7 @@ foreach {layer adjustment} $layer_adjustments {
 global_route -allow_congestion -congestion_report_file $output_dir/congestion.rpt -verbose
 repair_antennas $antenna_diode_cell -jumper_only -iterations 3 -ratio_margin $antenna_ratio_margin
 detailed_route -output_drc $output_dir/drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+free_blocking_nets
 
 source [file join [file dirname [info script]] reset_eco_cells.tcl]
 set power [$block findNet $power_net]
@@ -150,8 +200,12 @@ while {[check_antennas -report_file $output_dir/antennas_$round.txt]} {
   }
   global_route -end_incremental -allow_congestion
   detailed_route -output_drc $output_dir/drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+  free_blocking_nets
   incr round
 }
 write_changed_cells $output_dir/changed_cells_routed.txt
+set handle [open $output_dir/routed_nets.txt w]
+puts $handle [join [lsort [dict keys $changed]] \n]
+close $handle
 puts "$diodes antenna diodes added"
 write_def $output_dir/routed.def

@@ -179,6 +179,28 @@ set reset_pins [get_pins -quiet {*/RESET_B */SET_B}]
 if {[llength $reset_pins] == 0} {
   give_up "no reset pins found"
 }
+
+# A clear or preset that a tie cell holds never switches, so it has no
+# check and is no reset endpoint.
+proc tied_off {pin} {
+  set net [get_nets -quiet -of_objects $pin]
+  if {[llength $net] != 1 || [llength [get_ports -quiet -of_objects $net]]} {
+    return 0
+  }
+  set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+  return [expr {[llength $drivers] == 1 && [get_property [get_cells -of_objects $drivers] ref_name] eq $::tie_cell}]
+}
+set tied {}
+set active {}
+foreach pin $reset_pins {
+  if {[tied_off $pin]} {
+    lappend tied [get_full_name $pin]
+  } else {
+    lappend active $pin
+  }
+}
+set reset_pins $active
+puts "[llength $tied] clears and presets tied off by a tie cell, not reset endpoints[expr {[llength $tied] ? ": [join $tied {, }]" : ""}]"
 set excepted [dict create]
 foreach pin $reset_pins {
   foreach pattern $excepted_patterns {

@@ -6,7 +6,9 @@
 Writes runs/RUN/checkpoints.md5, runs/RUN/signoff.txt and
 runs/RUN/layout.png from a finished make signoff in BUILD_DIR (the
 folder that build/ links to). The md5 list is compared line by line with
-the reference run's, where one is given.
+the reference run's, where one is given. signoff.txt begins with the
+host that the script runs on, which must be the run's, and the thread
+counts that flow/settings.tcl and the ECO scripts pin.
 """
 
 import argparse
@@ -22,9 +24,33 @@ STAGES = ["floorplan", "power", "scan", "global_place", "stitch", "place", "cts"
 SIGNOFF_PATTERN = re.compile(r"^(PASS|FAIL|OPEN|N/A|ERROR|SKIP) +\S+ |^ +note: |^figures: |^SIGNOFF |^signoff \d")
 CHECK_PATTERN = re.compile(r"^(ok|FAIL) +|^CLOCK-TREE |^clock-tree: |^== \d+ checks|^floorplan check|"
                            r"^FOUR-STATE |^SCAN-SHIFT ")
-TRIAL_PATTERN = re.compile(r"^(?!make|cat |\s*$)")
+ECO_PATTERN = re.compile(r"^(== reset_eco|routing: |antennas: |electrical: |(ss|ff) (max|min) checks|"
+                         r"(ss|ff) +(ch0_clk|ch1_clk|core_clk|scan_clk) |corner +clock|second stage +corner|"
+                         r"u_\S+_reset_sync +(ss|ff) |structure|FAIL  |RESET ECO CHECK |moving |"
+                         r"reset-eco-structure-fail: )")
 UTILIZATION_PATTERN = re.compile(r"^(synthesized cell area|SRAM area|core area|keep-out in the core|utilization) ")
-CROSSINGS_PATTERN = re.compile(r"^(PASS|OPEN|FAIL) +crossings |^ +(fail|pass) |^SIGNOFF ")
+
+
+def host_lines():
+    """The processor, cores, memory and pinned thread counts."""
+    model = "unknown"
+    for line in Path("/proc/cpuinfo").read_text().splitlines():
+        if line.startswith("model name"):
+            model = line.split(":", 1)[1].strip()
+            break
+    memory = "unknown"
+    for line in Path("/proc/meminfo").read_text().splitlines():
+        if line.startswith("MemTotal:"):
+            memory = f"{int(line.split()[1]) / 1024 / 1024:.1f} GiB"
+    cores = subprocess.run(["nproc"], capture_output=True, text=True).stdout.strip() or "unknown"
+    settings = Path("flow/settings.tcl").read_text()
+    threads = dict(re.findall(r"^set (thread_count|route_thread_count) (\d+)", settings, re.M))
+    if len(threads) != 2:
+        sys.exit("run_record: flow/settings.tcl does not set thread_count and route_thread_count")
+    return [f"host: {model}, {cores} cores, {memory} of memory",
+            f"threads: {threads['thread_count']} in the placement and tree stages, "
+            f"{threads['route_thread_count']} in routing, antenna and ECO rounds, 4 in the reset "
+            f"synchronizer ECO, 3 in the clock-tree check"]
 
 
 def md5(path):
@@ -40,10 +66,6 @@ def step_lines(steps, name, pattern):
     if not log.is_file():
         sys.exit(f"run_record: {log} is missing")
     lines = [line.rstrip("\n") for line in log.read_text(errors="replace").splitlines()]
-    # the trial's check ends with its report, printed by cat
-    printed = [index for index, line in enumerate(lines) if line.startswith("cat ")]
-    if name == "trial.check" and printed:
-        lines = lines[printed[-1] + 1:]
     kept = [line for line in lines if pattern.search(line)]
     if not kept:
         sys.exit(f"run_record: no report line in {log}")
@@ -100,18 +122,17 @@ def main():
     text = [f"# run {args.run}: make signoff RUN_NAME={args.run} from a clean checkout of {args.commit}; "
             f"the report lines of each step's log in build/regent_sova/signoff_steps, and the verdict "
             f"that scripts/signoff_verdict.py gives on them; written by scripts/run_record.py"]
+    text.extend(host_lines())
     parts = [
         ("release 1.0.1's final database: signoff run signoff/regent_sova.toml", [
             ("release_1_0_1.signoff", SIGNOFF_PATTERN), ("release_1_0_1.clock_tree", CHECK_PATTERN),
             ("release_1_0_1.utilization", UTILIZATION_PATTERN), ("release_1_0_1.floorplan", CHECK_PATTERN),
             ("release_1_0_1.four_state", CHECK_PATTERN), ("release_1_0_1.scan_shift", CHECK_PATTERN)]),
-        ("released design, release 1.1's ECO database: signoff run signoff/regent_sova_reset_eco.toml", [
+        ("released design, release 1.1.1's ECO database: signoff run signoff/regent_sova_reset_eco.toml", [
+            ("released.reset_eco", ECO_PATTERN), ("released.structure_fail", ECO_PATTERN),
             ("released.signoff", SIGNOFF_PATTERN), ("released.clock_tree", CHECK_PATTERN),
             ("released.utilization", UTILIZATION_PATTERN), ("released.floorplan", CHECK_PATTERN),
             ("released.four_state", CHECK_PATTERN), ("released.scan_shift", CHECK_PATTERN)]),
-        ("single-load structure tried for release 1.1.1", [
-            ("trial.four_state", CHECK_PATTERN), ("trial.check", TRIAL_PATTERN),
-            ("trial.crossings", CROSSINGS_PATTERN)]),
     ]
     for title, names in parts:
         text.append(f"## {title}")

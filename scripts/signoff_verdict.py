@@ -7,13 +7,11 @@ make signoff runs each step through a shell function that writes NAME.log
 and NAME.rc (the exit status) into STEPS_DIR. A step's part is its name
 before the first dot:
 
-- released: the released design, release 1.1's reset synchronizer ECO
-  database, with the ECO configuration's sign-off and the project's
-  scripts on that database;
+- released: the released design, release 1.1.1's reset synchronizer ECO
+  database, with the ECO configuration's sign-off, the project's scripts
+  on that database and the ECO check's run on a broken copy of it;
 - release_1_0_1: release 1.0.1's final database, from which the ECO
-  starts, with the base configuration's sign-off and the same scripts;
-- trial: the single-load synchronizer structure tried for release 1.1.1,
-  which is built and judged for the record and not released.
+  starts, with the base configuration's sign-off and the same scripts.
 
 The script prints each step's outcome and then the verdicts, the released
 design's last. The exit status follows the released design: 1 if its
@@ -21,9 +19,7 @@ sign-off gives SIGNOFF FAIL or ERROR or no verdict, or if any step of its
 part fails or is missing; 1 also if a step of release 1.0.1's part fails
 other than by its listed misses, since the ECO starts from its database;
 else 0. SIGNOFF OPEN is not a failure, as for the sign-off command, but it
-is not signed off, and the last line says so. The trial's outcomes are
-printed and set no exit status, but a trial step that is missing or gave
-no verdict line is printed as a failure to run.
+is not signed off, and the last line says so.
 """
 
 import argparse
@@ -32,16 +28,14 @@ import sys
 from pathlib import Path
 
 PARTS = {
-    "released": ["reset_eco", "views", "signoff", "clock_tree", "floorplan", "utilization",
-                 "four_state", "scan_shift"],
+    "released": ["reset_eco", "structure_fail", "views", "signoff", "clock_tree", "floorplan",
+                 "utilization", "four_state", "scan_shift"],
     "release_1_0_1": ["views", "signoff", "clock_tree", "floorplan", "utilization",
                       "four_state", "scan_shift"],
-    "trial": ["four_state", "check", "crossings"],
 }
 TITLES = {
-    "released": "released design, release 1.1 (reset synchronizer ECO database)",
+    "released": "released design, release 1.1.1 (reset synchronizer ECO database)",
     "release_1_0_1": "release 1.0.1 (final database, the ECO's start)",
-    "trial": "single-load synchronizer structure tried for release 1.1.1 (not released)",
 }
 CONFIGURATIONS = {
     "released": "signoff/regent_sova_reset_eco.toml",
@@ -58,8 +52,7 @@ LISTED_CLOCK_TREE_LINE = re.compile(
     r"^FAIL  (ss|ff) removal: every reset endpoint is checked \(3 are not: "
     + re.escape(RST_N_SECOND_STAGES) + r"\)$")
 SIGNOFF_LINE = re.compile(r"^SIGNOFF (PASS|OPEN|FAIL|ERROR|PARTIAL)\b(.*)$")
-CROSSINGS_LINE = re.compile(r"^(PASS|OPEN|FAIL) +crossings +(.*)$")
-SECOND_STAGE_LINE = re.compile(r"^(u_\S+_reset_sync)\s+(ss|ff)\s+(-?[0-9.]+|unchecked)\s+(-?[0-9.]+|unchecked)$")
+CHECK_LINE = re.compile(r"^(OPEN|FAIL) +(\S+) +(.*)$")
 
 
 def read_step(folder, name):
@@ -112,40 +105,21 @@ def judge(folder, part):
             continue
         if step == "signoff":
             outcome, detail = signoff_outcome(lines, status)
+            # the checks that are not passed, each failing item once
+            for line in lines:
+                if CHECK_LINE.match(line):
+                    detail += "\n      " + line.strip()
+            for item in dict.fromkeys(line.strip() for line in lines if line.strip().startswith("fail ")):
+                detail += "\n        " + (item if len(item) <= 400 else item[:400] + " ...")
         elif part == "release_1_0_1" and step == "clock_tree" and status != 0:
             if listed_clock_tree_miss(lines, status):
                 outcome, detail = "open", ("listed misses: removal unchecked on the three rst_n second stages "
                                            "at ss and ff (pending rows rst_n-removal, clock-tree)")
             else:
                 outcome, detail = "fail", f"exit {status}, with failures other than the listed misses"
-        elif part == "trial" and step == "crossings":
-            found = [CROSSINGS_LINE.match(line) for line in lines]
-            found = [match for match in found if match]
-            verdicts = [SIGNOFF_LINE.match(line) for line in lines if SIGNOFF_LINE.match(line)]
-            if not found or not verdicts:
-                outcome, detail = "fail", "not run: no crossings line or no SIGNOFF verdict line"
-            else:
-                # the step prints the report twice: the command's lines, then the target's excerpt
-                items = list(dict.fromkeys(line.strip() for line in lines if line.strip().startswith("fail reset/")))
-                outcome = {"PASS": "pass", "OPEN": "open", "FAIL": "fail"}[found[-1].group(1)]
-                detail = f"crossings {found[-1].group(1)}, {found[-1].group(2)}"
-                for item in items:
-                    detail += "\n      " + (item if len(item) <= 400 else item[:400] + " ...")
         else:
             outcome = "pass" if status == 0 else "fail"
             detail = f"exit {status}"
-        if part == "trial" and step == "check":
-            removal = {}
-            for line in lines:
-                match = SECOND_STAGE_LINE.match(line.strip())
-                if match and match.group(4) != "unchecked":
-                    corner = match.group(2)
-                    removal[corner] = min(removal.get(corner, 1e9), float(match.group(4)))
-            if removal:
-                detail += ", worst second stage removal " + ", ".join(
-                    f"{corner} {removal[corner]:+.3f} ns" for corner in ("ss", "ff") if corner in removal)
-            else:
-                detail += ", no second stage removal line found"
         results.append((step, outcome, detail))
     return results
 
@@ -153,7 +127,7 @@ def judge(folder, part):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("steps_dir", type=Path)
-    parser.add_argument("--parts", default="release_1_0_1,trial,released",
+    parser.add_argument("--parts", default="release_1_0_1,released",
                         help="the parts to judge, the released design last")
     arguments = parser.parse_args()
     parts = arguments.parts.split(",")
@@ -173,10 +147,7 @@ def main():
             print(f"  {outcome.upper():5s} {step:12s} {detail}")
         failures = [step for step, outcome, _ in results if outcome == "fail"]
         opens = [step for step, outcome, _ in results if outcome == "open"]
-        if part == "trial":
-            summaries[part] = "; ".join(f"{step} {outcome}" for step, outcome, _ in results)
-            continue
-        verdict = next((detail for step, outcome, detail in results if step == "signoff"), "")
+        verdict = next((detail.splitlines()[0] for step, outcome, detail in results if step == "signoff"), "")
         if failures:
             failed = True
             summaries[part] = f"FAIL: {', '.join(failures)} failed; sign-off of {CONFIGURATIONS[part]}: {verdict}"

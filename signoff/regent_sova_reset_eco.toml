@@ -1,13 +1,11 @@
-# Regent-SOVA release 1.1 sign-off configuration, reset synchronizer ECO
+# Regent-SOVA release 1.1.1 sign-off configuration, reset synchronizer ECO
 
 include = "signoff/regent_sova.limits.toml"
 design = "eco/design.json"
 patience = 4
 
 # The build folder, so that a copy of the release can be judged elsewhere
-# (signoff run ... -D build=PATH), and the ECO's folder in it: make's
-# reset-eco-trial target judges the crossings of the single-load structure
-# with -D eco_stage=reset_eco_trial
+# (signoff run ... -D build=PATH), and the ECO's folder in it
 [vars]
 build = "build"
 eco_stage = "reset_eco"
@@ -17,23 +15,50 @@ synth = "$build/regent_sova_reset_eco/synthesis/regent_sova.v"
 odb = "$build/regent_sova/$eco_stage/regent_sova.odb"
 gds = "$build/regent_sova/$eco_stage/regent_sova.gds"
 
-# The ECO starts from the release's final database. Each delay cell takes
-# the place of fill and decap cells of exactly its width, which the stage
-# lists in reset_eco/changed_cells.txt beside the database. The frozen check
-# does not count fill and decap cells as start cells: in run reset-eco-2 it
-# failed on their names under except as matching no change, and in run
-# reset-eco-4 it passed placement with them removed and no except list. So
-# the displaced fill cells are listed by the stage, not under except.
+# The ECO starts from the release's final database. It replaces each
+# second stage, a dfrtp_1, by a dfbbp_1 named sync_stage2_reg, in the old
+# one's place or beside the first stage, and removes the hold buffer that
+# fed the old second stage's D. The fill and decap cells that the new
+# cells displace, and the refill of the vacant sites, are listed by the
+# stage in reset_eco/changed_cells.txt; the frozen check does not count
+# fill and decap cells as start cells.
 [frozen]
 start = "$build/regent_sova/final/regent_sova.odb"
 keep = ["ports", "pins", "outline", "clock_tree", "placement"]
+except = [
+  # the five old second stages, removed
+  "u_core_reset_sync.sync_stage2$_DFF_PN0_",
+  "u_ch0.u_base_reset_sync.sync_stage2$_DFF_PN0_",
+  "u_ch1.u_base_reset_sync.sync_stage2$_DFF_PN0_",
+  "u_ch0.u_datapath_reset_sync.sync_stage2$_DFF_PN0_",
+  "u_ch1.u_datapath_reset_sync.sync_stage2$_DFF_PN0_",
+  # the five new second stages, added on the same clock nets
+  "u_core_reset_sync.sync_stage2_reg",
+  "u_ch0.u_base_reset_sync.sync_stage2_reg",
+  "u_ch1.u_base_reset_sync.sync_stage2_reg",
+  "u_ch0.u_datapath_reset_sync.sync_stage2_reg",
+  "u_ch1.u_datapath_reset_sync.sync_stage2_reg",
+  # the hold buffers on the old second stages' D, removed with the D path
+  "hold19365",
+  "hold19420",
+  "hold19455",
+  "hold19467",
+  "hold19476",
+]
+reason = "each reset synchronizer's second stage is replaced by a flip-flop with set and clear whose clear is the first stage's only load; the old flip-flops and the hold buffers on their D inputs are removed"
 
-# Five delay cells, and the nets that they touch: each first stage's
-# output, each new second stage clear and the four nets that fed the old
-# clears, one of them shared by the core and channel 0 base synchronizers
+# Five flip-flops added and ten cells removed. The 32 nets that the stage
+# routes again are each first stage's output, each second stage's clock,
+# tie, output and old clear nets, the nets whose wires crossed a new
+# flip-flop and those that blocked the first routing attempts (run
+# single-load-2); the frozen check counts 37.
 [[goal]]
 figure = "cells_added"
 max = 5
+
+[[goal]]
+figure = "cells_removed"
+max = 10
 
 [[goal]]
 figure = "cells_resized"
@@ -45,14 +70,15 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 14
+max = 37
 
 # The figures of release 1.0.1 (run route-9, repeated by route-12): worst
-# setup +0.428813 ns and hold +0.056561 ns, power 128.814 mW, 36,464 cells
-# and 591,347 um2 of cells. The new wires change the coupling capacitance of
-# their neighbours by tenths of a femtofarad, which moved the worst setup
-# path by 0.5 ps in run reset-eco-4, so the slack goals allow 1 ps. The
-# cell goals allow the five delay cells, 10.01 um2 each, and power 0.1%.
+# setup +0.428813 ns and hold +0.056561 ns, power 128.814 mW and 591,347 um2
+# of cells. The rerouted wires change their neighbours' coupling by tenths
+# of a femtofarad, so the slack goals allow 1 ps, and power 0.1%. Synthesis
+# of the patched RTL gives each new flip-flop two tie cells, 36,474 cells
+# against the frozen RTL's 36,464; the layout ties them to the first
+# stage's tie cell.
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.4278
@@ -67,7 +93,7 @@ max = 128.94
 
 [[goal]]
 figure = "synth_cells"
-max = 36469
+max = 36474
 
 [[goal]]
 figure = "cell_area_um2"
@@ -130,9 +156,8 @@ workload = "test=workload"
 # Clock-domain crossings, as the specification's "Clocks and resets" section
 # describes them
 # After the ECO rst_n clears only the five first stages; each second stage
-# is cleared from its own first stage through the delay cell, inside its
-# domain. A second stage still cleared from rst_n would be a crossing that
-# no entry lists.
+# is cleared by its own first stage alone, inside its domain. A second
+# stage still cleared from rst_n would be a crossing that no entry lists.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]

@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
 """Test of scripts/signoff_verdict.py on made-up step folders.
 
-One folder holds the outcome of a make signoff as release 1.1 gives it:
+One folder holds the outcome of a make signoff as release 1.1.1 gives it:
 release 1.0.1's clock-tree check failing on its listed misses alone, the
-released design's sign-off OPEN and every other step passing. It must exit
-0 and name the released design's verdict last. Each bad folder changes one
+released design's sign-off OPEN on crossings and every other step passing.
+It must exit 0, name the released design's verdict last and print the
+open crossings item once. Each bad folder changes one
 thing, and the script must exit 1 on it: the released sign-off FAIL, a
 project script failing on the released database, a missing step, an
 unlisted failure of release 1.0.1's clock-tree check, a sign-off log with
@@ -28,25 +29,21 @@ LISTED = [f"FAIL  {corner} removal: every reset endpoint is checked (3 are not: 
 
 
 def good_steps():
-    """The steps of a make signoff of release 1.1, as name: (log, status)."""
+    """The steps of a make signoff of release 1.1.1, as name: (log, status)."""
     steps = {}
     for name in ("views", "floorplan", "utilization", "four_state", "scan_shift"):
         steps[f"release_1_0_1.{name}"] = ("done", 0)
     steps["release_1_0_1.signoff"] = ("SIGNOFF PASS regent_sova: 30 passed", 0)
     steps["release_1_0_1.clock_tree"] = ("\n".join(["PASS  ss skew"] + LISTED + ["CLOCK-TREE FAIL"]), 1)
-    for name in ("reset_eco", "views", "clock_tree", "floorplan", "utilization", "four_state", "scan_shift"):
+    for name in ("reset_eco", "structure_fail", "views", "clock_tree", "floorplan", "utilization",
+                 "four_state", "scan_shift"):
         steps[f"released.{name}"] = ("done", 0)
-    steps["released.signoff"] = ("SIGNOFF OPEN regent_sova_reset_eco (not signed off): 30 passed; "
+    steps["released.signoff"] = ("PASS  slack        48 of 48 items passed, 183 s\n"
+                                 "OPEN  crossings    9 of 11 items passed, 198 s\n"
+                                 "        fail reset/rst_n: rst_n to u_core_reset_sync.sync_stage1: stage 1 of 2\n"
+                                 "        fail reset/rst_n: rst_n to u_core_reset_sync.sync_stage1: stage 1 of 2\n"
+                                 "SIGNOFF OPEN regent_sova_reset_eco (not signed off): 30 passed; "
                                  "open: crossings", 0)
-    steps["trial.four_state"] = ("FOUR-STATE PASS", 0)
-    steps["trial.check"] = ("u_core_reset_sync            ss     12.149     0.609\n"
-                            "u_core_reset_sync            ff     12.680     0.167", 0)
-    steps["trial.crossings"] = ("OPEN  crossings    9 of 11 items passed, 56 s\n"
-                                "        fail reset/rst_n: rst_n to u_core_reset_sync.sync_stage1: stage 1 of 2\n"
-                                "SIGNOFF PARTIAL regent_sova_reset_eco (not signed off): 0 passed; open: crossings\n"
-                                "OPEN  crossings    9 of 11 items passed, 56 s\n"
-                                "        fail reset/rst_n: rst_n to u_core_reset_sync.sync_stage1: stage 1 of 2\n"
-                                "SIGNOFF PARTIAL regent_sova_reset_eco (not signed off): 0 passed; open: crossings", 0)
     return steps
 
 
@@ -75,14 +72,14 @@ def main():
     lines = output.strip().splitlines()
     if status != 0:
         failures.append(f"good: exit {status}\n{output}")
-    elif not lines[-2].startswith("released design, release 1.1") or "OPEN, not signed off" not in lines[-2]:
+    elif not lines[-2].startswith("released design, release 1.1.1") or "OPEN, not signed off" not in lines[-2]:
         failures.append(f"good: the released design's verdict is not the line before the last\n{output}")
     elif "OPEN  clock_tree" not in output:
         failures.append(f"good: release 1.0.1's listed misses are not printed as open\n{output}")
     elif output.count("fail reset/rst_n") != 1:
-        failures.append(f"good: the trial's crossings failure is not printed exactly once\n{output}")
+        failures.append(f"good: the open crossings item is not printed exactly once\n{output}")
     else:
-        print("good: exit 0, released design OPEN and named last, listed misses open, trial failure once")
+        print("good: exit 0, released design OPEN and named last, listed misses open, crossings item once")
 
     bad = {}
     steps = good_steps()

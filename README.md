@@ -101,10 +101,9 @@ and its SRAM macros. Only SIGNOFF PASS from `signoff` counts as signed off.
 | `make ci` | the test command: sign-off of the sources (lock, design, bench, coverage, mutants), the four-state reset check, the verdict script's test, the flow through global placement with the floorplan and scan check, the scan shift check and the early sign-off |
 | `make place`, `make route`, `make finish` | the flow to detailed placement, to detailed route, and to the GDS, one checkpoint per stage under `build/regent_sova` |
 | `make views RUN_NAME=name`, `make check-views`, `make picture` | the hand-off views of the final database, each naming the run and commit, read back; a picture of the GDS |
-| `make reset-eco` | release 1.1's reset synchronizer ECO on the final database, its extraction, its check in both modes and its GDS, under `build/regent_sova/reset_eco` |
+| `make reset-eco` | release 1.1.1's reset synchronizer ECO on the final database, its extraction, its check in both modes and its GDS, under `build/regent_sova/reset_eco` |
 | `make views-reset-eco RUN_NAME=name` | the hand-off views of the released database, read back |
-| `make reset-eco-trial` | the single-load synchronizer tried for release 1.1.1, placed on the final database and judged before routing, with the sign-off command's `crossings` check |
-| `make signoff RUN_NAME=name` | all of the above from a clean checkout: both databases, their views, both configurations' sign-off, the project's scripts on both databases, the trial, and the verdicts |
+| `make signoff RUN_NAME=name` | all of the above from a clean checkout: both databases, their views, both configurations' sign-off, the project's scripts on both databases, the ECO check on a broken copy, and the verdicts |
 | `make eco-fail`, `make reset-eco-structure-fail`, `make check-views-fail`, `make four-state-fail`, `make scan-shift-fail`, `make check-floorplan-fail` | each project check shown failing on a bad input |
 
 `build/` is not committed. CI runs `.ci/run`, which calls `make ci`.
