@@ -1,6 +1,11 @@
 Release 1.1.1 trial: one load on each reset synchronizer first stage
 ======================================================================
 
+Release 1.1.1 later released this structure, routed (Release 1.1.1: one
+load on each reset synchronizer first stage). The patch name, the
+structure switch and the make target named below are those of commit
+ef5ac94, and they left the flow with that release.
+
 Release 1.1 (commit 745e562, run ``route-13``) meets recovery and removal
 on every reset endpoint but the five first stages, and every project
 script passes on its database, but the sign-off command's ``crossings``
