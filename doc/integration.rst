@@ -403,8 +403,8 @@ all six SDC files back.
 ``make views-reset-eco`` writes the same views from the reset
 synchronizer ECO's database under ``build/regent_sova/reset_eco/views``
 and reads its SDC files back. Run ``route-16`` (``make signoff`` from a
-clean checkout of COMMIT16) wrote them from release 1.1.1's database, so
-each names ``route-16`` and ``COMMIT16``, and all six SDC files read back
+clean checkout of 8b68cf3) wrote them from release 1.1.1's database, so
+each names ``route-16`` and ``8b68cf3``, and all six SDC files read back
 alone. These are the views of the released design, release 1.1.1, which
 is not signed off (README, Release). Release 1.1's views were those of
 run ``route-15``.

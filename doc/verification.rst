@@ -204,8 +204,8 @@ timing is seen by:
   stages' clears. ``make reset-eco-structure-fail``, a step of every
   ``make signoff``, runs it on a copy of the ECO database whose core
   second stage has its clear put back on the net that clears its first
-  stage, where it fails on two structure items and on the lost removal
-  check (run ``route-16``: 6 failures), and it passes on the ECO database,
+  stage, where it fails on two structure items and on that second
+  stage's recovery and removal items (run ``route-16``: 6 failures), and it passes on the ECO database,
 * sign-off's recovery and removal items (``slack``) on the release 1.1.1
   database at ss and ff in both modes,
 * sign-off's equivalence of the release 1.1.1 netlist with the patched RTL

@@ -402,3 +402,31 @@ otherwise.
      - 0 (router), 0 (deck)
      - 591,397 (cell area, ECO sign-off)
      - Release 1.1.1 trial: one load on each reset synchronizer first stage
+   * - ``single-load-2``
+     - 8b68cf3's working tree, on a copy of ``route-15``'s build folder
+     - release 1.1.1's ECO routed, its check, the ECO configuration's
+       sign-off and the project's scripts; fixes for routing against held
+       wires, met1 shorts under the new flip-flops and tied presets in the
+       clock-tree check
+     - +0.428 (ECO sign-off, ss); +0.413 / +0.465 / +0.588 (extracted)
+     - 0
+     - +0.057 (sign-off)
+     - 0
+     - 0 (router), 0 (deck)
+     - 591,337 (cell area, ECO sign-off)
+     - Release 1.1.1: one load on each reset synchronizer first stage
+   * - ``route-16``
+     - 8b68cf3 (clean checkout, ``make signoff``)
+     - whole flow, release 1.1.1's ECO, both configurations' sign-off and
+       the project's scripts on both databases; checkpoints byte-identical
+       to ``route-15``'s, the ECO database to ``single-load-2``'s; base
+       SIGNOFF PASS (29 passed), ECO configuration SIGNOFF OPEN (29 passed,
+       open ``crossings``); ``lock`` not applicable in the clean checkout's
+       folder, passed from the project's checkout
+     - +0.428 (ECO sign-off, ss); +0.413 / +0.465 / +0.588 (extracted)
+     - 0
+     - +0.057 (sign-off)
+     - 0
+     - 0 (router), 0 (deck)
+     - 591,337 (cell area, ECO sign-off)
+     - Release 1.1.1: one load on each reset synchronizer first stage

@@ -3,9 +3,24 @@ Release history
 
 This record holds the account of releases 1.0, 1.0.1 and 1.1 that the README
 carried until the README was cut down to the released design, its figures
-and its build commands. It is kept as it stood at commit ae66ab4, with the
-runs that each figure names; later releases are in the run records that
-Runs lists.
+and its build commands, kept as it stood at commit ae66ab4 with the runs
+that each figure names, and a short entry for each later release, whose
+run record Runs lists.
+
+Release 1.1.1
+-------------
+
+Release 1.1.1 is commit 8b68cf3. Its ECO gives each reset synchronizer
+a second stage cleared by its first stage alone (Release 1.1.1: one load
+on each reset synchronizer first stage), and its run is ``route-16``,
+``make signoff`` from a clean checkout of that commit. It is not signed
+off by the specification's definition, because the ECO configuration
+gives SIGNOFF OPEN with ``crossings`` open under a 'tool:' reason.
+
+Release 1.1's delay-cell synchronizer left the flow with release 1.1.1.
+Its design is that of commit 745e562, and ``make signoff`` at commit
+da2718e builds it, byte for byte as run ``route-13`` did (run
+``route-15``).
 
 Release 1.0.1 and release 1.1
 ------------------------------

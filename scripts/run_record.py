@@ -67,6 +67,10 @@ def step_lines(steps, name, pattern):
         sys.exit(f"run_record: {log} is missing")
     lines = [line.rstrip("\n") for line in log.read_text(errors="replace").splitlines()]
     kept = [line for line in lines if pattern.search(line)]
+    # the lock check names the folder of the locked limits, which the
+    # records leave out
+    kept = [re.sub(r"there is no \S*lock, so", "there are no locked limits beside the checkout (path left out), so",
+                   line) for line in kept]
     if not kept:
         sys.exit(f"run_record: no report line in {log}")
     return kept
