@@ -196,7 +196,10 @@ timing is seen by:
 
 * the project's reset check (``scripts/clock_tree.tcl``), whose removal
   items are unchecked on the three ``rst_n`` second stages in release 1.0
-  and must be checked and met on all five second stages in release 1.1.1,
+  and must be checked and met on all five second stages in release
+  1.1.1; a clear or preset that a tie cell holds, such as each second
+  stage's SET_B, never switches and is listed apart instead of counted as
+  an unchecked endpoint,
 * the ECO stage's own check (``flow/reset_eco_check.tcl``), whose
   structure items fail unless each first stage's output reaches exactly
   one pin, its second stage's clear, each second stage's D and SET_B are
