@@ -126,6 +126,10 @@ with status 0, and its report lines and verdict are in
   (``gatesim_stop_restart.txt``).
 * ``make signoff``'s last lines give both verdicts, release 1.1.1's last,
   and its exit status 0 follows release 1.1.1's verdict.
+* The ECO configuration's ``record`` check passed against release 1.1's
+  figures, which lie within 2%. ``signoff run --record`` of the checks
+  whose figures moved then renewed them in ``runs/signoff.csv``
+  (``runs/route-16/record.txt``).
 
 The clean checkout lay outside the folder beside which the
 specification's locked limits are kept, so ``lock`` was not applicable in
