@@ -63,7 +63,7 @@ says otherwise.
 | power | estimate | 128.8 mW at tt on the workload, SRAMs from typical views | `route-16` sign-off |
 | routing and decks | clean | router 0 violations, DRC deck clean (density not checked), LVS clean, no antenna net | `route-16` sign-off |
 | port budgets | inputs 4.8 / 6.7 ns, outputs 6.0 / 7.3 ns | in the SDC of both modes | CI early sign-off |
-| CI time | aim of 20 minutes | 715 s on a clean clone with an empty HOME, beside `route-16`'s flow; 923 s at e450fa0 alone | `.ci/run` at 8b68cf3 |
+| CI time | aim of 20 minutes | 778 s on a clean clone with an empty HOME at eed4284; 715 s at 8b68cf3 beside `route-16`'s flow | `.ci/run` |
 
 ## Closed and open
 
