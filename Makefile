@@ -66,7 +66,7 @@ endef
 .PRECIOUS: $(ROUTE_DB) $(ANTENNA_DB)
 
 .PHONY: all kit synth synth-trials floorplan power scan global-place stitch place \
-        cts clock-delay scan-clock global-route route antenna eco eco-fail finish views write-views check-views check-views-fail picture check-clock-tree signoff signoff-reset-eco signoff-verdict-test \
+        cts clock-delay scan-clock global-route route antenna eco eco-fail finish views write-views check-views check-views-fail picture check-clock-tree signoff signoff-verdict-test \
         four-state four-state-fail scan-shift scan-shift-fail \
         check-floorplan check-floorplan-fail utilization ci-flow early ci clean
 
@@ -241,8 +241,7 @@ RUN_NAME ?= unnamed
 VIEW_COMMIT := $(shell git rev-parse --short HEAD 2>/dev/null || echo unknown)$(shell git status --porcelain 2>/dev/null | grep -q . && echo -dirty)
 VIEW_MODES := func shift
 VIEW_CORNERS := ss tt ff
-# the stage whose database the views are written from; make
-# views-reset-eco writes the ECO's into a folder of its own
+# the stage whose database the views are written from
 VIEW_STAGE ?= final
 VIEW_ENV = RUN_NAME='$(RUN_NAME)' VIEW_COMMIT='$(VIEW_COMMIT)' VIEW_STAGE='$(VIEW_STAGE)'
 
@@ -299,13 +298,6 @@ $(PICTURE): $(FINAL_GDS) scripts/layout_picture.py
 check-clock-tree: $(CTS_DB)
 	CHECK_DB=$(if $(wildcard $(FINAL_DB)),$(FINAL_DB),$(CTS_DB)) $(OPENROAD) -no_init -no_splash -exit scripts/clock_tree.tcl
 
-# The whole flow, the sign-off command and the project's own checks, for
-# the release and then for its reset synchronizer ECO. Once the final GDS
-# stands, the ECO part runs beside the release's part, its output in
-# $(BUILD_DIR)/logs/signoff_reset_eco.log, which is printed at the end.
-# Every step runs, and the target fails if any of them failed.
-SIGNOFF_ECO_LOG = $(BUILD_DIR)/logs/signoff_reset_eco.log
-
 # Run one step of make signoff: its output is shown and kept in
 # $(SIGNOFF_STEPS)/NAME.log, and its exit status in NAME.rc, which
 # scripts/signoff_verdict.py reads.
@@ -314,51 +306,25 @@ define signoff_step
 step() { name=$$1; shift; echo "== step $$name"; "$$@" 2>&1 | tee $(SIGNOFF_STEPS)/$$name.log; echo $$? > $(SIGNOFF_STEPS)/$$name.rc; }
 endef
 
-# The release's database (release 1.0.1) is judged here; the reset
-# synchronizer ECO, the released design, is built and judged beside it
-# (signoff-reset-eco). The last
-# lines give each part's verdict, the released design's last, and the exit
-# status follows the released design's verdict (scripts/signoff_verdict.py).
+# The whole flow, the sign-off command and the project's own checks on the
+# final database. Every step runs, the last lines give the verdict, and the
+# exit status follows it (scripts/signoff_verdict.py).
 signoff: $(FINAL_GDS)
-	@rm -rf $(SIGNOFF_STEPS); mkdir -p $(SIGNOFF_STEPS) $(dir $(SIGNOFF_ECO_LOG)); \
-	echo "== reset synchronizer ECO and its sign-off beside the release's, log in $(SIGNOFF_ECO_LOG)"; \
-	$(MAKE) --no-print-directory signoff-reset-eco SIGNOFF_ECO_VERDICT=0 > $(SIGNOFF_ECO_LOG) 2>&1 & eco=$$!; \
+	@rm -rf $(SIGNOFF_STEPS); mkdir -p $(SIGNOFF_STEPS); \
 	$(signoff_step); \
-	step release_1_0_1.views $(MAKE) --no-print-directory views check-views picture; \
-	step release_1_0_1.signoff $(SIGNOFF) run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT); \
-	step release_1_0_1.clock_tree env CHECK_DB=$(FINAL_DB) $(OPENROAD) -no_init -no_splash -exit scripts/clock_tree.tcl; \
-	step release_1_0_1.floorplan env CHECK_DB=$(FINAL_DB) $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl; \
-	step release_1_0_1.utilization env CHECK_DB=$(FINAL_DB) $(OPENROAD) -no_init -no_splash -exit scripts/utilization.tcl; \
-	step release_1_0_1.four_state $(MAKE) --no-print-directory four-state; \
-	step release_1_0_1.scan_shift $(MAKE) --no-print-directory scan-shift CHECK_DB=$(FINAL_DB); \
-	wait $$eco; echo "signoff-reset-eco exit $$?"; \
-	echo "== reset synchronizer ECO part ($(SIGNOFF_ECO_LOG))"; \
-	cat $(SIGNOFF_ECO_LOG); \
+	step release.views $(MAKE) --no-print-directory views check-views picture; \
+	step release.signoff $(SIGNOFF) run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT); \
+	step release.clock_tree env CHECK_DB=$(FINAL_DB) $(OPENROAD) -no_init -no_splash -exit scripts/clock_tree.tcl; \
+	step release.floorplan env CHECK_DB=$(FINAL_DB) $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl; \
+	step release.utilization env CHECK_DB=$(FINAL_DB) $(OPENROAD) -no_init -no_splash -exit scripts/utilization.tcl; \
+	step release.four_state $(MAKE) --no-print-directory four-state; \
+	step release.scan_shift $(MAKE) --no-print-directory scan-shift CHECK_DB=$(FINAL_DB); \
 	python3 scripts/signoff_verdict.py $(SIGNOFF_STEPS)
 
 # The verdict script on made-up step folders: one that must pass, and one
 # for each way in which it must fail
 signoff-verdict-test:
 	python3 tests/signoff_verdict/test_signoff_verdict.py $(BUILD_DIR)/checks/signoff_verdict
-
-# The ECO part: the released ECO database, its check's run on a broken
-# copy, its sign-off and the project's scripts on it. Run alone, it ends
-# with the verdict of this part.
-SIGNOFF_ECO_VERDICT ?= 1
-signoff-reset-eco: $(FINAL_GDS)
-	@mkdir -p $(SIGNOFF_STEPS); \
-	$(signoff_step); \
-	step released.reset_eco $(MAKE) --no-print-directory reset-eco eco-synth; \
-	step released.structure_fail $(MAKE) --no-print-directory reset-eco-structure-fail; \
-	step released.views $(MAKE) --no-print-directory views-reset-eco picture-reset-eco; \
-	step released.signoff $(SIGNOFF) run signoff/$(DESIGN)_reset_eco.toml --out $(SIGNOFF_OUT)_reset_eco; \
-	step released.clock_tree env CHECK_DB=$(RESET_ECO_DB) $(OPENROAD) -no_init -no_splash -exit scripts/clock_tree.tcl; \
-	step released.floorplan env CHECK_DB=$(RESET_ECO_DB) $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl; \
-	step released.utilization env CHECK_DB=$(RESET_ECO_DB) $(OPENROAD) -no_init -no_splash -exit scripts/utilization.tcl; \
-	step released.four_state $(MAKE) --no-print-directory four-state-eco; \
-	step released.scan_shift $(MAKE) --no-print-directory scan-shift CHECK_DB=$(RESET_ECO_DB) \
-	  SCAN_SHIFT_WORK=$(RESET_ECO_DIR)/checks/scan_shift; \
-	if [ $(SIGNOFF_ECO_VERDICT) = 1 ]; then python3 scripts/signoff_verdict.py $(SIGNOFF_STEPS) --parts released; fi
 
 # The checks take the latest placed checkpoint.
 CHECK_DB ?= $(if $(wildcard $(PLACE_DB)),$(PLACE_DB),$(STITCH_DB))
@@ -398,8 +364,6 @@ four-state-fail:
 	  echo "four-state-fail: the broken copy passed"; exit 1; \
 	else echo "four-state-fail: the broken copy failed as it must"; fi
 
-# The ECO's check runs beside the release's in make signoff, in a folder
-# of its own.
 SCAN_SHIFT_WORK ?= $(BUILD_DIR)/checks/scan_shift
 
 scan-shift: $(STITCH_DB)
@@ -421,7 +385,3 @@ placement-picture: $(PLACE_DB) scripts/placement_picture.py
 	echo "write_def $(BUILD_DIR)/place/$(DESIGN).def" >> $(BUILD_DIR)/place/write_def.tcl
 	$(OPENROAD) -no_init -no_splash -exit $(BUILD_DIR)/place/write_def.tcl
 	klayout -zz -rd def_file=$(BUILD_DIR)/place/$(DESIGN).def -rd kit=$(KIT_DIR) -rd picture=$(PLACEMENT_PICTURE) -r scripts/placement_picture.py
-
-# reset synchronizer ECO
-include eco/rtl.mk
-include eco/flow.mk

@@ -2,7 +2,7 @@
 
 kind = "block"
 kit = "sky130hd"
-cells = 72000                  # ceiling: twice the planned 36,000
+cells = 36000                  # planned size: about 36,000 cells
 
 [limits]
 ir_drop_pct = 3                # static drop per rail, 5 mW per SRAM

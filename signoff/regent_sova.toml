@@ -64,21 +64,23 @@ reason = "scan flip-flops and chains are added after synthesis and stitched afte
 workload = "test=workload"
 
 # Clock-domain crossings, as the specification's "Clocks and resets" section
-# describes them
+# describes them. rst_n clears only the five first stages; each second stage
+# is cleared by its own first stage alone, inside its domain, so a second
+# stage still cleared from rst_n would be a crossing that no entry lists.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_ch*.u_base_reset_sync.sync_stage*", "u_ch*.u_datapath_reset_sync.sync_stage*", "u_core_reset_sync.sync_stage1", "u_core_reset_sync.sync_stage2"]
+to = ["u_ch*.u_base_reset_sync.sync_stage1", "u_ch*.u_datapath_reset_sync.sync_stage1", "u_core_reset_sync.sync_stage1"]
 modes = ["func"]
-reason = "rst_n is asserted asynchronously and released through a two-stage reset synchronizer in each clock domain"
+reason = "rst_n is asserted asynchronously and released through a two-stage reset synchronizer in each clock domain, whose first stage alone it clears"
 
 # In shift mode the same synchronizers run on scan_clk
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_ch*.u_base_reset_sync.sync_stage*", "u_ch*.u_datapath_reset_sync.sync_stage*", "u_core_reset_sync.sync_stage1", "u_core_reset_sync.sync_stage2"]
+to = ["u_ch*.u_base_reset_sync.sync_stage1", "u_ch*.u_datapath_reset_sync.sync_stage1", "u_core_reset_sync.sync_stage1"]
 modes = ["shift"]
-reason = "in shift mode every domain runs on scan_clk, and rst_n is still asserted asynchronously and released through each domain's two-stage reset synchronizer"
+reason = "in shift mode every domain runs on scan_clk, and rst_n is still asserted asynchronously and released through each domain's two-stage reset synchronizer, whose first stage alone it clears"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -1,15 +1,13 @@
 #!/usr/bin/env python3
 """Test of scripts/signoff_verdict.py on made-up step folders.
 
-One folder holds the outcome of a make signoff as release 1.1.1 gives it:
-release 1.0.1's clock-tree check failing on its listed misses alone, the
-released design's sign-off OPEN on crossings and every other step passing.
-It must exit 0, name the released design's verdict last and print the
-open crossings item once. Each bad folder changes one
-thing, and the script must exit 1 on it: the released sign-off FAIL, a
-project script failing on the released database, a missing step, an
-unlisted failure of release 1.0.1's clock-tree check, a sign-off log with
-no verdict line, and an exit status file that can't be read.
+One folder holds the outcome of a make signoff with the sign-off OPEN on
+crossings and every other step passing. It must exit 0, give the OPEN
+verdict on the line before the last and print the open crossings item
+once. Each bad folder changes one thing, and the script must exit 1 on
+it: the sign-off FAIL, a project script failing, a missing step, a
+sign-off log with no verdict line, and an exit status file that can't be
+read.
 
     test_signoff_verdict.py WORK_FOLDER
 """
@@ -21,29 +19,19 @@ from pathlib import Path
 
 PROJECT = Path(__file__).resolve().parent.parent.parent
 SCRIPT = PROJECT / "scripts/signoff_verdict.py"
-STAGES = ("u_ch0.u_base_reset_sync.sync_stage2$_DFF_PN0_/RESET_B, "
-          "u_ch1.u_base_reset_sync.sync_stage2$_DFF_PN0_/RESET_B, "
-          "u_core_reset_sync.sync_stage2$_DFF_PN0_/RESET_B")
-LISTED = [f"FAIL  {corner} removal: every reset endpoint is checked (3 are not: {STAGES})"
-          for corner in ("ss", "ff")]
 
 
 def good_steps():
-    """The steps of a make signoff of release 1.1.1, as name: (log, status)."""
+    """The steps of a make signoff, as name: (log, status)."""
     steps = {}
-    for name in ("views", "floorplan", "utilization", "four_state", "scan_shift"):
-        steps[f"release_1_0_1.{name}"] = ("done", 0)
-    steps["release_1_0_1.signoff"] = ("SIGNOFF PASS regent_sova: 30 passed", 0)
-    steps["release_1_0_1.clock_tree"] = ("\n".join(["PASS  ss skew"] + LISTED + ["CLOCK-TREE FAIL"]), 1)
-    for name in ("reset_eco", "structure_fail", "views", "clock_tree", "floorplan", "utilization",
-                 "four_state", "scan_shift"):
-        steps[f"released.{name}"] = ("done", 0)
-    steps["released.signoff"] = ("PASS  slack        48 of 48 items passed, 183 s\n"
-                                 "OPEN  crossings    9 of 11 items passed, 198 s\n"
-                                 "        fail reset/rst_n: rst_n to u_core_reset_sync.sync_stage1: stage 1 of 2\n"
-                                 "        fail reset/rst_n: rst_n to u_core_reset_sync.sync_stage1: stage 1 of 2\n"
-                                 "SIGNOFF OPEN regent_sova_reset_eco (not signed off): 30 passed; "
-                                 "open: crossings", 0)
+    for name in ("views", "clock_tree", "floorplan", "utilization", "four_state", "scan_shift"):
+        steps[f"release.{name}"] = ("done", 0)
+    steps["release.signoff"] = ("PASS  slack        48 of 48 items passed, 183 s\n"
+                                "OPEN  crossings    9 of 11 items passed, 198 s\n"
+                                "        fail reset/rst_n: rst_n to u_core_reset_sync.sync_stage1: stage 1 of 2\n"
+                                "        fail reset/rst_n: rst_n to u_core_reset_sync.sync_stage1: stage 1 of 2\n"
+                                "SIGNOFF OPEN regent_sova (not signed off): 30 passed; "
+                                "open: crossings", 0)
     return steps
 
 
@@ -72,32 +60,27 @@ def main():
     lines = output.strip().splitlines()
     if status != 0:
         failures.append(f"good: exit {status}\n{output}")
-    elif not lines[-2].startswith("released design, release 1.1.1") or "OPEN, not signed off" not in lines[-2]:
-        failures.append(f"good: the released design's verdict is not the line before the last\n{output}")
-    elif "OPEN  clock_tree" not in output:
-        failures.append(f"good: release 1.0.1's listed misses are not printed as open\n{output}")
+    elif not lines[-2].startswith("OPEN, not signed off"):
+        failures.append(f"good: the OPEN verdict is not the line before the last\n{output}")
     elif output.count("fail reset/rst_n") != 1:
         failures.append(f"good: the open crossings item is not printed exactly once\n{output}")
     else:
-        print("good: exit 0, released design OPEN and named last, listed misses open, crossings item once")
+        print("good: exit 0, OPEN verdict before the last line, crossings item once")
 
     bad = {}
     steps = good_steps()
-    steps["released.signoff"] = ("SIGNOFF FAIL regent_sova_reset_eco: 29 passed; failed: slack", 1)
-    bad["released sign-off FAIL"] = (steps, ())
+    steps["release.signoff"] = ("SIGNOFF FAIL regent_sova: 29 passed; failed: slack", 1)
+    bad["sign-off FAIL"] = (steps, ())
     steps = good_steps()
-    steps["released.clock_tree"] = ("CLOCK-TREE FAIL", 1)
-    bad["project script failing on the released database"] = (steps, ())
+    steps["release.clock_tree"] = ("CLOCK-TREE FAIL", 1)
+    bad["project script failing"] = (steps, ())
     steps = good_steps()
-    del steps["released.scan_shift"]
-    bad["released step missing"] = (steps, ())
+    del steps["release.scan_shift"]
+    bad["step missing"] = (steps, ())
     steps = good_steps()
-    steps["release_1_0_1.clock_tree"] = ("\n".join(LISTED + ["FAIL  ss skew: 0.8 ns", "CLOCK-TREE FAIL"]), 1)
-    bad["unlisted failure of release 1.0.1's clock-tree check"] = (steps, ())
-    steps = good_steps()
-    steps["released.signoff"] = ("crashed", 0)
-    bad["released sign-off without a verdict line"] = (steps, ())
-    bad["unreadable exit status"] = (good_steps(), ("released.views",))
+    steps["release.signoff"] = ("crashed", 0)
+    bad["sign-off without a verdict line"] = (steps, ())
+    bad["unreadable exit status"] = (good_steps(), ("release.views",))
     for index, (name, (steps, unreadable)) in enumerate(bad.items()):
         write(work / f"bad{index}", steps, unreadable)
         status, output = run(work / f"bad{index}")
