@@ -61,11 +61,12 @@ module sova_buffer_manager #(
 
   logic [15:0]      count_gray;
   logic [15:0]      count_binary;
-  logic [15:0]      count_stage1;
-  logic [15:0]      count_stage2;
-  logic [15:0]      count_delayed;
-  logic [15:0]      count_distance;
-  logic             count_ahead;
+  logic [2:0]       high_cycles;
+  logic             stop_window;
+  logic             stop_pending;
+  logic [15:0]      stop_count;
+  logic [15:0]      stop_distance;
+  logic             stop_ahead;
   logic [1:0]       empty_cycles;
   logic             closing;
 
@@ -162,19 +163,6 @@ module sova_buffer_manager #(
     end
   end
 
-  // delay the count so that a count read with the status low never holds a start of the next lock
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      count_stage1 <= '0;
-      count_stage2 <= '0;
-      count_delayed <= '0;
-    end else begin
-      count_stage1 <= count_binary;
-      count_stage2 <= count_stage1;
-      count_delayed <= count_stage2;
-    end
-  end
-
   // drain the FIFO every cycle and register the entry
   assign fifo_read = fifo_valid;
 
@@ -192,31 +180,61 @@ module sova_buffer_manager #(
     entry_data <= fifo_data[31:0];
   end
 
-  // count cycles with the channel in reset and the FIFO empty
+  // open the stop window while the status is low and for six cycles after
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      high_cycles <= '0;
+    end else if (!status_synchronized) begin
+      high_cycles <= '0;
+    end else if (stop_window) begin
+      high_cycles <= high_cycles + 3'd1;
+    end
+  end
+
+  assign stop_window = high_cycles != 3'd6;
+
+  // The count of a stop is taken through the window. The channel holds
+  // back the count of a start of the next lock until 16 of its cycles after
+  // its status rises, so the window never takes one, and the window lasts
+  // long enough after a stop of one channel cycle to take the last start
+  // before it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stop_count <= '0;
+    end else if (stop_window || !status_synchronized) begin
+      stop_count <= count_binary;
+    end
+  end
+
+  // latch every stop until it is closed
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stop_pending <= 1'b0;
+    end else if (!status_synchronized) begin
+      stop_pending <= 1'b1;
+    end else if (closing && !stop_window) begin
+      stop_pending <= 1'b0;
+    end
+  end
+
+  // count cycles with a stop pending and the FIFO empty
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       empty_cycles <= '0;
-    end else if (status_synchronized || fifo_valid) begin
+    end else if (!stop_pending || fifo_valid) begin
       empty_cycles <= '0;
     end else if (empty_cycles != 2'd3) begin
       empty_cycles <= empty_cycles + 2'd1;
     end
   end
 
-  // A closing cycle never holds an entry, because the FIFO read empty at the edge before it.
-  assign closing = empty_cycles == 2'd3;
+  // A closing cycle never holds an entry, because the FIFO read empty at
+  // the edge before it. Three empty cycles also let every entry written
+  // before the stop cross.
+  assign closing = stop_pending && empty_cycles == 2'd3;
 
-  // Compare the count with next_expected a cycle early. Only a closure uses the result, and no
-  // header, the other event that moves next_expected, comes within three cycles before a closure.
-  assign count_distance = count_stage2 - next_expected;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      count_ahead <= 1'b0;
-    end else begin
-      count_ahead <= !count_distance[15] && count_distance != 16'd0;
-    end
-  end
+  assign stop_distance = stop_count - next_expected;
+  assign stop_ahead = !stop_distance[15] && stop_distance != 16'd0;
 
   // header and stop closure
   assign header = entry_valid && entry_kind == KIND_HEADER;
@@ -291,8 +309,8 @@ module sova_buffer_manager #(
     end else begin
       if (placing) begin
         next_expected <= header_sequence + 16'd1;
-      end else if (closing && count_ahead) begin
-        next_expected <= count_delayed;
+      end else if (closing && stop_ahead) begin
+        next_expected <= stop_count;
       end
 
       if (take) begin

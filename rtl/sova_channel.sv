@@ -26,6 +26,8 @@ module sova_channel #(
   logic             datapath_clear_n;
   logic             datapath_rst_n;
   logic             soft_reset_synchronized;
+  logic [3:0]       status_age;
+  logic             count_hold;
 
   logic [5:0]       delayed_sample;
   logic             input_start;
@@ -69,6 +71,7 @@ module sova_channel #(
     .sample          (sample),
     .cw_start        (cw_start),
     .lock            (lock),
+    .count_hold      (count_hold),
     .delayed_sample  (delayed_sample),
     .delayed_start   (input_start),
     .sequence_number (sequence_number),
@@ -146,13 +149,24 @@ module sova_channel #(
     .read        (fifo_read)
   );
 
-  // flag the datapath out of reset
+  // flag the datapath out of reset and count its first cycles
   always_ff @(posedge clk or negedge datapath_rst_n) begin
     if (!datapath_rst_n) begin
       status <= 1'b0;
+      status_age <= '0;
     end else begin
       status <= 1'b1;
+      if (status && status_age != 4'd15) begin
+        status_age <= status_age + 4'd1;
+      end
     end
   end
+
+  // Hold back the core's count of a start that the datapath will take
+  // until the status has been high for 16 cycles. The core takes the count
+  // of a stop for a few core cycles after it sees the status rise, and
+  // must not take a start of the next lock. A start with lock low or in a
+  // soft reset is never taken, so its count goes out at once.
+  assign count_hold = lock & ~soft_reset_synchronized & (status_age != 4'd15);
 
 endmodule

@@ -6,6 +6,7 @@ module sova_input_stage (
   input  logic [5:0]  sample,
   input  logic        cw_start,
   input  logic        lock,
+  input  logic        count_hold,
   output logic [5:0]  delayed_sample,
   output logic        delayed_start,
   output logic [15:0] sequence_number,
@@ -17,10 +18,12 @@ module sova_input_stage (
   logic        start_stage1;
   logic [15:0] start_count;
   logic [15:0] next_count;
+  logic [15:0] count_now;
 
   // count only starts taken with lock high
   assign start_seen = cw_start & lock;
   assign next_count = start_count + 16'd1;
+  assign count_now = start_seen ? next_count : start_count;
 
   // The two stages match the release latency of the datapath reset, so the
   // first sample captured with lock high still reaches the detector.
@@ -38,16 +41,26 @@ module sova_input_stage (
     end
   end
 
-  // keep the count, its Gray copy for the core and the last sequence number
+  // keep the count and the last sequence number
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       start_count <= '0;
-      start_count_gray <= '0;
       sequence_number <= '0;
     end else if (start_seen) begin
       start_count <= next_count;
-      start_count_gray <= next_count ^ (next_count >> 1);
       sequence_number <= start_count;
+    end
+  end
+
+  // The core's copy leaves out the starts that the datapath will take
+  // after it leaves reset until the status has been high for a while, so
+  // that the core sees the status rise before their count. Starts are at
+  // least 40 cycles apart, so the Gray copy steps by one at a time.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_count_gray <= '0;
+    end else if (!count_hold) begin
+      start_count_gray <= count_now ^ (count_now >> 1);
     end
   end
 
