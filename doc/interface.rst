@@ -23,7 +23,8 @@ Every port is a plain wire, active high unless its name ends in ``_n``.
      - 1
      - in
      -
-     - channel clocks from the read channel's timing recovery, 12.048 ns
+     - channel clocks from the read channel's timing recovery, 12.048 ns at
+       the fastest, slower as the tape slows
    * - ``chc_sample``
      - 6
      - in
@@ -293,11 +294,13 @@ an index above 239 is ignored, and a correction or last beat outside a report
 is ignored. A header that comes before the last beat of the report before it
 abandons that report, and its codeword goes on waiting.
 
-``rpt_ready`` is low during ``rst_n``, for one cycle after every header
-(for 16 cycles after a matched one, while the grader sums the histogram),
-for a cycle when the grader loads its request register, and while that
-register waits for the rewrite queue. Beats are taken in order and none is
-dropped.
+``rpt_ready`` is low during ``rst_n``, for one cycle after an unmatched
+header and for 17 after a matched one (while the grader sums the
+histogram), for two cycles when the grader loads its request register, and
+longer while the rewrite queue is full. A header accepted ``g`` cycles
+after the last beat of a matched report, with ``g`` from 1 to 5, is also
+held until the grader has finished that report, which adds ``6 - g``
+cycles. Beats are taken in order and none is dropped.
 
 Rewrite requests
 ----------------
@@ -347,9 +350,10 @@ the following, in this order.
    consecutive numbers. A header that closes a filling codeword therefore
    always costs two codewords.
 4. Otherwise, a waiting codeword with the same low three bits is given up
-   and requested, and ``S`` takes its slot. If the buffer manager's
-   single register for such requests is still full, ``S`` is discarded and
-   requested instead.
+   and requested, and ``S`` takes its slot. The request waits in the buffer
+   manager's given-up register and moves on to its writer register of the
+   rewrite queue as soon as that is free. ``S`` is discarded and requested
+   instead only while both registers hold a request.
 5. Otherwise, if a complete codeword whose words are not yet all sent has
    the same low three bits, ``S`` is discarded and requested, because both
    would later wait for a report under one tag.
@@ -373,30 +377,31 @@ way with lock high. The core holds the soft reset until it sees the channel
 in reset, then releases it. The datapath reset clears a status bit, which
 the core samples through a synchronizer.
 
-While the status is low and the FIFO has read empty for three core cycles,
-the buffer manager closes the filling codeword, if any, as interrupted, and
-requests every number that the channel counted and that never arrived, up
-to the count as it stood before the status fell. Requests of one stop are
-queued in order of sequence number, and none is delayed until the channel
-locks again. A codeword that is complete when lock falls is sent and graded
-as usual.
+The buffer manager latches every stop that the status shows, however
+short. Once the FIFO has read empty for three core cycles, it closes the
+filling codeword, if any, as interrupted, and requests every number that the
+channel counted and that never arrived, up to the count as it stood when
+lock fell. Requests of one stop are queued in order of sequence number and
+come while the channel clock is still stopped. A codeword that is complete
+when lock falls is sent and graded as usual.
 
-The core sees a stop that lasts 30 core cycles or more, and its requests
-enter the rewrite queue within 100 core cycles of lock falling when the queue
-has room. A soft reset holds the datapath from about 3 to about 10 channel
-cycles after the beat is accepted, depending on the phase of the two clocks.
-A codeword that starts more than 40 channel cycles after the beat is graded
-as usual.
+A stop's requests enter the rewrite queue within 100 core cycles of lock
+falling when the queue has room. A soft reset holds the datapath from about
+3 to about 10 channel cycles after the beat is accepted, depending on the
+phase of the two clocks. A codeword that starts more than 40 channel cycles
+after the beat is graded as usual.
 
 After lock rises, the detector starts from its reset state on the first
 sample, and the channel grades again from the first codeword that starts
-after lock. If a stop is shorter than about 10 core cycles, the core may not
-see the status fall. The header of the next codeword then closes the
-interrupted one (step 1 above), and that next codeword is also requested
-(step 3).
+after lock, including one that starts with the first locked sample, at
+every channel period. The core's copy of the count takes such a start only
+once the status has been high for 16 channel cycles. If lock falls again
+before that and the clock stops at once, the start is requested at the
+first edge with lock low after the clock runs again.
 
-Branch levels from opcode 1 are kept in a staging copy in the core. A beat
-with the commit bit set sends the staging copy to the channel. The channel
+Branch levels from opcode 1 are kept in a staging copy for each channel,
+which the beat's channel bit selects. A beat with the commit bit set writes
+its group and then sends the staging copy to the channel. The channel
 applies it at the first codeword start that it sees after the copy arrives,
 from that start's own sample on. The copy arrives at most 8 channel cycles
 after the commit beat is accepted, unless the previous commit has not been
@@ -496,3 +501,9 @@ Requests that meet
    * - two headers in a row
      - grader
      - the first report is abandoned, its codeword keeps waiting
+   * - header giving up a codeword whose report is in progress
+     - buffer manager, grader
+     - the codeword is given up and its report dropped if the buffer
+       manager places the header no later than 5 cycles after the edge that
+       takes the report's last beat, and graded if later; exactly one
+       outcome
