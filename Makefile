@@ -66,7 +66,7 @@ endef
 .PRECIOUS: $(ROUTE_DB) $(ANTENNA_DB)
 
 .PHONY: all kit synth synth-trials floorplan power scan global-place stitch place \
-        cts clock-delay scan-clock global-route route antenna eco eco-fail finish views write-views check-views check-views-fail picture check-clock-tree signoff signoff-verdict-test \
+        cts clock-delay scan-clock global-route route antenna eco eco-fail finish views write-views check-views check-views-fail picture check-clock-tree clock-tree-fail signoff signoff-verdict-test \
         four-state four-state-fail scan-shift scan-shift-fail \
         check-floorplan check-floorplan-fail utilization ci-flow early ci clean
 
@@ -298,6 +298,21 @@ $(PICTURE): $(FINAL_GDS) scripts/layout_picture.py
 check-clock-tree: $(CTS_DB)
 	CHECK_DB=$(if $(wildcard $(FINAL_DB)),$(FINAL_DB),$(CTS_DB)) $(OPENROAD) -no_init -no_splash -exit scripts/clock_tree.tcl
 
+# Run the clock-tree check on a copy of the final database whose core
+# synchronizer's second stage is cleared from rst_n again; it must fail.
+CLOCK_TREE_FAIL_DIR := $(BUILD_DIR)/checks/clock_tree_fail
+
+clock-tree-fail: $(FINAL_DB)
+	@mkdir -p $(CLOCK_TREE_FAIL_DIR)
+	BREAK_SOURCE=$(FINAL_DB) BREAK_TARGET=$(CLOCK_TREE_FAIL_DIR)/$(DESIGN).odb \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/break_reset_sync.tcl
+	@if CHECK_DB=$(CLOCK_TREE_FAIL_DIR)/$(DESIGN).odb \
+	    $(OPENROAD) -no_init -no_splash -exit scripts/clock_tree.tcl; then \
+	  echo "clock-tree-fail: the altered copy passed"; exit 1; \
+	else \
+	  echo "clock-tree-fail: the altered copy failed as it must"; \
+	fi
+
 # Run one step of make signoff: its output is shown and kept in
 # $(SIGNOFF_STEPS)/NAME.log, and its exit status in NAME.rc, which
 # scripts/signoff_verdict.py reads.
@@ -315,6 +330,7 @@ signoff: $(FINAL_GDS)
 	step release.views $(MAKE) --no-print-directory views check-views picture; \
 	step release.signoff $(SIGNOFF) run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT); \
 	step release.clock_tree env CHECK_DB=$(FINAL_DB) $(OPENROAD) -no_init -no_splash -exit scripts/clock_tree.tcl; \
+	step release.clock_tree_fail $(MAKE) --no-print-directory clock-tree-fail; \
 	step release.floorplan env CHECK_DB=$(FINAL_DB) $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl; \
 	step release.utilization env CHECK_DB=$(FINAL_DB) $(OPENROAD) -no_init -no_splash -exit scripts/utilization.tcl; \
 	step release.four_state $(MAKE) --no-print-directory four-state; \

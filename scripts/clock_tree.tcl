@@ -275,6 +275,126 @@ foreach line $excepted_slacks {
   puts "      $line"
 }
 
+# Each first stage's output reaches one pin, its second stage's clear, with
+# no cell between them, and the second stage's D and set are tied high by
+# a tie cell. rst_n, through any logic, reaches no register pin but the
+# five first stages' clears. The sign-off command's crossings check does
+# not accept this synchronizer, so these items stand in for it.
+puts "== reset synchronizer structure"
+set synchronizers {
+  u_core_reset_sync
+  u_ch0.u_base_reset_sync
+  u_ch1.u_base_reset_sync
+  u_ch0.u_datapath_reset_sync
+  u_ch1.u_datapath_reset_sync
+}
+proc instance_of {pattern} {
+  set cells [get_cells -quiet $pattern]
+  if {[llength $cells] != 1} {
+    return ""
+  }
+  return [$::block findInst [get_full_name [lindex $cells 0]]]
+}
+proc pin_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    return ""
+  }
+  return [$iterm getNet]
+}
+
+# list the pins that a net reaches, antenna diodes apart
+proc loads_of {net} {
+  set pins {}
+  set diodes {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    if {[[[$iterm getInst] getMaster] getName] eq $::antenna_diode_cell} {
+      lappend diodes $name
+    } else {
+      lappend pins $name
+    }
+  }
+  return [list [lsort $pins] [lsort $diodes]]
+}
+
+proc tied_high {net} {
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers "[[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  return [expr {$drivers eq [list "$::tie_cell/HI"] && [llength [$net getBTerms]] == 0}]
+}
+
+# collect the register and macro pins behind a net, through any cells
+proc register_loads {start_net} {
+  set reached {}
+  set seen [dict create]
+  set pending [list $start_net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isSequential] || [$master isBlock]} {
+        lappend reached "[$inst getName]/[[$iterm getMTerm] getName]"
+        continue
+      }
+      foreach other [$inst getITerms] {
+        if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+          lappend pending [$other getNet]
+        }
+      }
+    }
+  }
+  return [lsort -unique $reached]
+}
+
+foreach synchronizer $synchronizers {
+  set first [instance_of $synchronizer.sync_stage1*]
+  set second [instance_of $synchronizer.sync_stage2*]
+  if {$first eq "" || $second eq ""} {
+    verdict 0 "$synchronizer: first or second stage not found once"
+    continue
+  }
+  set first_net [pin_net $first Q]
+  if {$first_net eq ""} {
+    verdict 0 "$synchronizer: the first stage's Q is unconnected"
+    continue
+  }
+  lassign [loads_of $first_net] pins diodes
+  set expected [list "[$second getName]/RESET_B"]
+  verdict [expr {$pins eq $expected}] \
+    "$synchronizer: the first stage's output reaches [join $pins {, }][expr {[llength $diodes] ? " and [llength $diodes] antenna diodes" : ""}], and must reach $expected alone"
+  foreach pin {D SET_B} {
+    set net [pin_net $second $pin]
+    verdict [expr {$net ne "" && [tied_high $net]}] "$synchronizer: the second stage's $pin is tied high by a tie cell"
+  }
+}
+set rst_port [$block findBTerm rst_n]
+if {$rst_port eq "NULL" || [$rst_port getNet] eq "NULL"} {
+  verdict 0 "no rst_n net"
+} else {
+  set reached [register_loads [$rst_port getNet]]
+  set stray [lsearch -all -inline -not -glob $reached {*.sync_stage1*/RESET_B}]
+  set first_clears [llength [lsearch -all -glob $reached {*.sync_stage1*/RESET_B}]]
+  verdict [expr {[llength $stray] == 0 && $first_clears == [llength $synchronizers]}] \
+    "rst_n reaches $first_clears first-stage clears and [llength $stray] other register pins[expr {[llength $stray] ? ", such as [join [lrange $stray 0 2] {, }]" : ""}]"
+}
+
 if {$failures} {
   puts "clock-tree: $failures checks failed"
   puts "CLOCK-TREE FAIL"

@@ -6,7 +6,8 @@
 make signoff runs each step through a shell function that writes NAME.log
 and NAME.rc (the exit status) into STEPS_DIR: the hand-off views, the
 sign-off command on signoff/regent_sova.toml, and the project's scripts on
-the final database. The script prints each step's outcome and then the
+the final database, with the clock-tree check's run on an altered copy.
+The script prints each step's outcome and then the
 verdict. It exits 1 if the sign-off gives SIGNOFF FAIL or ERROR or no
 verdict, or if any step fails or is missing; else 0. SIGNOFF OPEN is not a
 failure, as for the sign-off command, but it is not signed off, and the
@@ -18,7 +19,7 @@ import re
 import sys
 from pathlib import Path
 
-STEPS = ["views", "signoff", "clock_tree", "floorplan", "utilization", "four_state", "scan_shift"]
+STEPS = ["views", "signoff", "clock_tree", "clock_tree_fail", "floorplan", "utilization", "four_state", "scan_shift"]
 CONFIGURATION = "signoff/regent_sova.toml"
 SIGNOFF_LINE = re.compile(r"^SIGNOFF (PASS|OPEN|FAIL|ERROR|PARTIAL)\b(.*)$")
 CHECK_LINE = re.compile(r"^(OPEN|FAIL) +(\S+) +(.*)$")

@@ -24,7 +24,7 @@ SCRIPT = PROJECT / "scripts/signoff_verdict.py"
 def good_steps():
     """The steps of a make signoff, as name: (log, status)."""
     steps = {}
-    for name in ("views", "clock_tree", "floorplan", "utilization", "four_state", "scan_shift"):
+    for name in ("views", "clock_tree", "clock_tree_fail", "floorplan", "utilization", "four_state", "scan_shift"):
         steps[f"release.{name}"] = ("done", 0)
     steps["release.signoff"] = ("PASS  slack        48 of 48 items passed, 183 s\n"
                                 "OPEN  crossings    9 of 11 items passed, 198 s\n"
