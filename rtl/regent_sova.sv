@@ -39,7 +39,7 @@ module regent_sova #(
   logic [33:0] ch0_fifo_data;
   logic        ch0_fifo_valid;
   logic        ch0_fifo_read;
-  logic [15:0] ch0_start_count_gray;
+  logic [16:0] ch0_start_count_gray;
   logic        ch0_status;
   logic [95:0] ch0_level_data;
   logic        ch0_level_request;
@@ -49,7 +49,7 @@ module regent_sova #(
   logic [33:0] ch1_fifo_data;
   logic        ch1_fifo_valid;
   logic        ch1_fifo_read;
-  logic [15:0] ch1_start_count_gray;
+  logic [16:0] ch1_start_count_gray;
   logic        ch1_status;
   logic [95:0] ch1_level_data;
   logic        ch1_level_request;
@@ -141,6 +141,7 @@ module regent_sova #(
     .ch0_fifo_read        (ch0_fifo_read),
     .ch0_start_count_gray (ch0_start_count_gray),
     .ch0_status           (ch0_status),
+    .ch0_lock             (ch0_lock),
     .ch0_level_data       (ch0_level_data),
     .ch0_level_request    (ch0_level_request),
     .ch0_level_acknowledge(ch0_level_acknowledge),
@@ -150,6 +151,7 @@ module regent_sova #(
     .ch1_fifo_read        (ch1_fifo_read),
     .ch1_start_count_gray (ch1_start_count_gray),
     .ch1_status           (ch1_status),
+    .ch1_lock             (ch1_lock),
     .ch1_level_data       (ch1_level_data),
     .ch1_level_request    (ch1_level_request),
     .ch1_level_acknowledge(ch1_level_acknowledge),

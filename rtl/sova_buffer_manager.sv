@@ -11,8 +11,9 @@ module sova_buffer_manager #(
   input  logic [33:0]      fifo_data,
   input  logic             fifo_valid,
   output logic             fifo_read,
-  input  logic [15:0]      start_count_gray,
+  input  logic [16:0]      start_count_gray,
   input  logic             status,
+  input  logic             lock,
   output logic             status_synchronized,
 
   // slots seen by the grader
@@ -59,7 +60,10 @@ module sova_buffer_manager #(
   localparam logic [5:0] HARD_WORDS = 6'd60;
   localparam logic [1:0] REASON_NOT_GRADED = 2'd2;
 
-  logic [15:0]      count_gray;
+  logic [16:0]      count_gray;
+  logic [16:0]      count_code;
+  logic             lock_synchronized;
+  logic [2:0]       tentative_low;
   logic [15:0]      count_binary;
   logic [2:0]       high_cycles;
   logic             stop_window;
@@ -148,7 +152,7 @@ module sova_buffer_manager #(
   );
 
   sova_sync #(
-    .WIDTH(16)
+    .WIDTH(17)
   ) u_count_sync (
     .clk  (clk),
     .rst_n(rst_n),
@@ -156,12 +160,38 @@ module sova_buffer_manager #(
     .q    (count_gray)
   );
 
+  sova_sync u_lock_sync (
+    .clk  (clk),
+    .rst_n(rst_n),
+    .d    (lock),
+    .q    (lock_synchronized)
+  );
+
   // convert the count to binary
   always_comb begin
-    for (int index = 0; index < 16; index++) begin
-      count_binary[index] = ^(count_gray >> index);
+    for (int index = 0; index < 17; index++) begin
+      count_code[index] = ^(count_gray >> index);
     end
   end
+
+  // count cycles with a tentative start and lock low
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tentative_low <= '0;
+    end else if (!count_code[0] || lock_synchronized) begin
+      tentative_low <= '0;
+    end else if (tentative_low != 3'd4) begin
+      tentative_low <= tentative_low + 3'd1;
+    end
+  end
+
+  // A tentative start belongs to the stop once lock has been low for four
+  // cycles, since its clock may have stopped before it could settle. Lock
+  // rises at least 7 ns before a start of the next lock leaves the
+  // channel, so the synchronized lock is high within two cycles of such a
+  // start, and it is never taken. The count is the same whether the start
+  // is taken here or after it settles.
+  assign count_binary = count_code[16:1] + {15'd0, count_code[0] && tentative_low == 3'd4};
 
   // drain the FIFO every cycle and register the entry
   assign fifo_read = fifo_valid;
@@ -193,11 +223,11 @@ module sova_buffer_manager #(
 
   assign stop_window = high_cycles != 3'd6;
 
-  // The count of a stop is taken through the window. The channel holds
-  // back the count of a start of the next lock until 16 of its cycles after
-  // its status rises, so the window never takes one, and the window lasts
-  // long enough after a stop of one channel cycle to take the last start
-  // before it.
+  // The count of a stop is taken through the window. A start of the next
+  // lock stays tentative until 16 channel cycles after the channel's
+  // status rises, so the window never takes one, and the window lasts long
+  // enough after a stop of one channel cycle to take the last start before
+  // it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stop_count <= '0;

@@ -14,7 +14,7 @@ module sova_channel #(
   output logic [33:0] fifo_data,
   output logic        fifo_valid,
   input  logic        fifo_read,
-  output logic [15:0] start_count_gray,
+  output logic [16:0] start_count_gray,
   output logic        status,
   input  logic [95:0] level_data,
   input  logic        level_request,
@@ -162,11 +162,11 @@ module sova_channel #(
     end
   end
 
-  // Hold back the core's count of a start that the datapath will take
-  // until the status has been high for 16 cycles. The core takes the count
-  // of a stop for a few core cycles after it sees the status rise, and
-  // must not take a start of the next lock. A start with lock low or in a
-  // soft reset is never taken, so its count goes out at once.
+  // Keep a start that the datapath will take tentative in the core's copy
+  // of the count until the status has been high for 16 cycles. The core
+  // takes the count of a stop for a few core cycles after it sees the
+  // status rise, and must not take a start of the next lock then. A start
+  // with lock low or in a soft reset is never taken, so it settles at once.
   assign count_hold = lock & ~soft_reset_synchronized & (status_age != 4'd15);
 
 endmodule

@@ -10,7 +10,7 @@ module sova_input_stage (
   output logic [5:0]  delayed_sample,
   output logic        delayed_start,
   output logic [15:0] sequence_number,
-  output logic [15:0] start_count_gray
+  output logic [16:0] start_count_gray
 );
 
   logic        start_seen;
@@ -18,12 +18,15 @@ module sova_input_stage (
   logic        start_stage1;
   logic [15:0] start_count;
   logic [15:0] next_count;
-  logic [15:0] count_now;
+  logic [15:0] settled_count;
+  logic        tentative;
+  logic        tentative_held;
+  logic        settle;
+  logic [16:0] next_code;
 
   // count only starts taken with lock high
   assign start_seen = cw_start & lock;
   assign next_count = start_count + 16'd1;
-  assign count_now = start_seen ? next_count : start_count;
 
   // The two stages match the release latency of the datapath reset, so the
   // first sample captured with lock high still reaches the detector.
@@ -52,15 +55,29 @@ module sova_input_stage (
     end
   end
 
-  // The core's copy leaves out the starts that the datapath will take
-  // after it leaves reset until the status has been high for a while, so
-  // that the core sees the status rise before their count. Starts are at
-  // least 40 cycles apart, so the Gray copy steps by one at a time.
+  // The core's copy counts each start in two steps of one Gray code: to
+  // odd (tentative) at the start's own edge, and to even (settled) at a
+  // later edge. A start that the datapath will take stays tentative until
+  // the status has been high for a while, so that the core sees the
+  // status rise before it settles; any other start settles at the next
+  // edge. Starts are at least 40 cycles apart, so the code steps by one at
+  // a time.
+  assign settle = tentative && (start_seen || !tentative_held || !count_hold);
+  assign next_code = {settled_count + {15'd0, settle}, start_seen || (tentative && !settle)};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      settled_count <= '0;
+      tentative <= 1'b0;
+      tentative_held <= 1'b0;
       start_count_gray <= '0;
-    end else if (!count_hold) begin
-      start_count_gray <= count_now ^ (count_now >> 1);
+    end else begin
+      settled_count <= next_code[16:1];
+      tentative <= next_code[0];
+      if (start_seen) begin
+        tentative_held <= count_hold;
+      end
+      start_count_gray <= next_code ^ (next_code >> 1);
     end
   end
 

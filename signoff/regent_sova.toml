@@ -84,13 +84,18 @@ reason = "in shift mode every domain runs on scan_clk, and rst_n is still assert
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ch0.u_crossing_fifo.write_pointer_gray", "u_ch1.u_crossing_fifo.write_pointer_gray", "u_ch0.u_input_stage.start_count_gray", "u_ch1.u_input_stage.start_count_gray", "u_ch0.u_input_stage.start_count[15]", "u_ch1.u_input_stage.start_count[15]"]
-reason = "Gray-coded FIFO write pointers and codeword start counts, two stages into core_clk; synthesis merges the top Gray bit with the equal top bit of the binary start count"
+from = ["u_ch0.u_crossing_fifo.write_pointer_gray", "u_ch1.u_crossing_fifo.write_pointer_gray", "u_ch0.u_input_stage.start_count_gray", "u_ch1.u_input_stage.start_count_gray"]
+reason = "Gray-coded FIFO write pointers and codeword start counts, two stages into core_clk"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ch0.u_config_receiver.level_acknowledge", "u_ch1.u_config_receiver.level_acknowledge", "u_ch0.status", "u_ch1.status"]
 reason = "level acknowledge toggles and each channel's datapath-out-of-reset flag, single bits held for many core_clk cycles, two stages into core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["ch0_lock", "ch1_lock"]
+reason = "each channel's lock input, launched on its channel clock, two stages into core_clk, where a codeword start that has not settled is taken into a stop once lock has been low for four core cycles"
 
 [[crossing]]
 scheme = "synchroniser"
