@@ -45,6 +45,7 @@ module regent_sova #(
   logic        ch0_level_request;
   logic        ch0_level_acknowledge;
   logic        ch0_soft_reset;
+  logic        ch0_soft_reset_acknowledge;
 
   logic [33:0] ch1_fifo_data;
   logic        ch1_fifo_valid;
@@ -55,6 +56,7 @@ module regent_sova #(
   logic        ch1_level_request;
   logic        ch1_level_acknowledge;
   logic        ch1_soft_reset;
+  logic        ch1_soft_reset_acknowledge;
 
   // clock selection for scan shift
   sova_clock_mux u_ch0_clock_mux (
@@ -106,7 +108,8 @@ module regent_sova #(
     .level_data       (ch0_level_data),
     .level_request    (ch0_level_request),
     .level_acknowledge(ch0_level_acknowledge),
-    .soft_reset       (ch0_soft_reset)
+    .soft_reset       (ch0_soft_reset),
+    .soft_reset_acknowledge(ch0_soft_reset_acknowledge)
   );
 
   sova_channel #(
@@ -128,7 +131,8 @@ module regent_sova #(
     .level_data       (ch1_level_data),
     .level_request    (ch1_level_request),
     .level_acknowledge(ch1_level_acknowledge),
-    .soft_reset       (ch1_soft_reset)
+    .soft_reset       (ch1_soft_reset),
+    .soft_reset_acknowledge(ch1_soft_reset_acknowledge)
   );
 
   // core
@@ -146,6 +150,7 @@ module regent_sova #(
     .ch0_level_request    (ch0_level_request),
     .ch0_level_acknowledge(ch0_level_acknowledge),
     .ch0_soft_reset       (ch0_soft_reset),
+    .ch0_soft_reset_acknowledge(ch0_soft_reset_acknowledge),
     .ch1_fifo_data        (ch1_fifo_data),
     .ch1_fifo_valid       (ch1_fifo_valid),
     .ch1_fifo_read        (ch1_fifo_read),
@@ -156,6 +161,7 @@ module regent_sova #(
     .ch1_level_request    (ch1_level_request),
     .ch1_level_acknowledge(ch1_level_acknowledge),
     .ch1_soft_reset       (ch1_soft_reset),
+    .ch1_soft_reset_acknowledge(ch1_soft_reset_acknowledge),
     .hd_data              (hd_data),
     .hd_tag               (hd_tag),
     .hd_valid             (hd_valid),

@@ -19,7 +19,8 @@ module sova_channel #(
   input  logic [95:0] level_data,
   input  logic        level_request,
   output logic        level_acknowledge,
-  input  logic        soft_reset
+  input  logic        soft_reset,
+  output logic        soft_reset_acknowledge
 );
 
   logic             base_rst_n;
@@ -132,6 +133,9 @@ module sova_channel #(
     .request        (packer_request),
     .entry          (packer_entry)
   );
+
+  // return the soft reset to the core
+  assign soft_reset_acknowledge = soft_reset_synchronized;
 
   // Gate the write with the raw lock and the synchronized soft reset as
   // timed logic, because the datapath's asynchronous clear is not timed.

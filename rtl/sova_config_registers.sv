@@ -23,16 +23,18 @@ module sova_config_registers (
   output logic [15:0]      grade_limit,
 
   // channels
-  input  logic [1:0]       status_synchronized,
   output logic [1:0][95:0] level_data,
   output logic [1:0]       level_request,
   input  logic [1:0]       level_acknowledge,
-  output logic [1:0]       soft_reset
+  output logic [1:0]       soft_reset,
+  input  logic [1:0]       soft_reset_acknowledge
 );
 
   localparam logic [95:0] DEFAULT_LEVELS = epr4_levels();
 
   logic [1:0]       acknowledge_synchronized;
+  logic [1:0]       soft_reset_synchronized;
+  logic [1:0]       soft_reset_waiting;
   logic [1:0][95:0] staging;
   logic [1:0][95:0] staging_next;
   logic [1:0]       channel_write;
@@ -127,16 +129,34 @@ module sova_config_registers (
     end
   end
 
-  // hold each soft reset until the channel shows that it is in reset
+  sova_sync #(
+    .WIDTH(2)
+  ) u_soft_reset_sync (
+    .clk  (clk),
+    .rst_n(rst_n),
+    .d    (soft_reset_acknowledge),
+    .q    (soft_reset_synchronized)
+  );
+
+  // Hold each soft reset until its channel has taken it, which the channel
+  // shows by returning its synchronized copy. A beat that comes while the
+  // last one is still returned waits until that copy falls, so that every
+  // soft reset reaches the channel whatever the ratio of the clocks.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       soft_reset <= '0;
+      soft_reset_waiting <= '0;
     end else begin
       for (int channel = 0; channel < 2; channel++) begin
-        if (soft_reset_write && config_data[channel]) begin
+        if (soft_reset_write && config_data[channel] && soft_reset_synchronized[channel]) begin
+          soft_reset_waiting[channel] <= 1'b1;
+        end else if (soft_reset_write && config_data[channel]) begin
           soft_reset[channel] <= 1'b1;
-        end else if (!status_synchronized[channel]) begin
+        end else if (soft_reset[channel] && soft_reset_synchronized[channel]) begin
           soft_reset[channel] <= 1'b0;
+        end else if (soft_reset_waiting[channel] && !soft_reset_synchronized[channel]) begin
+          soft_reset[channel] <= 1'b1;
+          soft_reset_waiting[channel] <= 1'b0;
         end
       end
     end

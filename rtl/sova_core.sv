@@ -16,6 +16,7 @@ module sova_core (
   output logic        ch0_level_request,
   input  logic        ch0_level_acknowledge,
   output logic        ch0_soft_reset,
+  input  logic        ch0_soft_reset_acknowledge,
 
   // channel 1
   input  logic [33:0] ch1_fifo_data,
@@ -28,6 +29,7 @@ module sova_core (
   output logic        ch1_level_request,
   input  logic        ch1_level_acknowledge,
   output logic        ch1_soft_reset,
+  input  logic        ch1_soft_reset_acknowledge,
 
   // hard decisions
   output logic [31:0] hd_data,
@@ -47,7 +49,6 @@ module sova_core (
   input  logic        rw_ready
 );
 
-  logic [1:0]             status_synchronized;
   logic [1:0][3:0]        slot_waiting;
   logic [1:0][3:0]        slot_taken;
   logic [1:0][3:0][15:0]  slot_sequence;
@@ -114,7 +115,6 @@ module sova_core (
     .start_count_gray   (ch0_start_count_gray),
     .status             (ch0_status),
     .lock               (ch0_lock),
-    .status_synchronized(status_synchronized[0]),
     .slot_waiting       (slot_waiting[0]),
     .slot_taken         (slot_taken[0]),
     .slot_sequence      (slot_sequence[0]),
@@ -153,7 +153,6 @@ module sova_core (
     .start_count_gray   (ch1_start_count_gray),
     .status             (ch1_status),
     .lock               (ch1_lock),
-    .status_synchronized(status_synchronized[1]),
     .slot_waiting       (slot_waiting[1]),
     .slot_taken         (slot_taken[1]),
     .slot_sequence      (slot_sequence[1]),
@@ -289,11 +288,11 @@ module sova_core (
     .correction_weight1 (correction_weight1),
     .correction_weight2 (correction_weight2),
     .grade_limit        (grade_limit),
-    .status_synchronized(status_synchronized),
     .level_data         (level_data),
     .level_request      (level_request),
     .level_acknowledge  ({ch1_level_acknowledge, ch0_level_acknowledge}),
-    .soft_reset         (soft_reset)
+    .soft_reset         (soft_reset),
+    .soft_reset_acknowledge({ch1_soft_reset_acknowledge, ch0_soft_reset_acknowledge})
   );
 
   assign ch0_level_data = level_data[0];

@@ -94,6 +94,11 @@ reason = "level acknowledge toggles and each channel's datapath-out-of-reset fla
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_ch0.u_config_receiver.u_soft_reset_sync.sync_stage2", "u_ch1.u_config_receiver.u_soft_reset_sync.sync_stage2"]
+reason = "each channel's synchronized soft reset, returned to the core as its acknowledge, a single bit held for many core_clk cycles, two stages into core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["ch0_lock", "ch1_lock"]
 reason = "each channel's lock input, launched on its channel clock, two stages into core_clk, where a codeword start that has not settled is taken into a stop once lock has been low for four core cycles"
 
