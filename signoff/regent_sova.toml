@@ -100,7 +100,19 @@ reason = "each channel's synchronized soft reset, returned to the core as its ac
 [[crossing]]
 scheme = "synchroniser"
 from = ["ch0_lock", "ch1_lock"]
+to = ["u_core.u_buffer_manager0.u_lock_sync.sync_stage1", "u_core.u_buffer_manager1.u_lock_sync.sync_stage1"]
 reason = "each channel's lock input, launched on its channel clock, two stages into core_clk, where a codeword start that has not settled is taken into a stop once lock has been low for four core cycles"
+
+# Lock is launched on its own channel clock and timed to it by the input
+# delay of both modes, so its paths into its channel are timed, not
+# crossings: they gate starts and FIFO writes and clear the datapath reset
+# synchronizer's first stage. The command counts an input that a crossing
+# names as asynchronous to every clock, so these paths are listed here.
+[[crossing]]
+scheme = "other"
+from = ["ch0_lock", "ch1_lock"]
+to = ["u_ch0.*", "u_ch1.*"]
+reason = "lock is synchronous to its own channel clock, and its paths into the channel are timed against the input delay in both modes; only its path into core_clk is a crossing, listed above"
 
 [[crossing]]
 scheme = "synchroniser"
