@@ -40,7 +40,7 @@
     "plusargs": [
       "+test=workload",
       "+test=stop_restart +seed=1",
-      "+test=stop_restart +seed=2",
+      "+test=stop_restart +seed=2 +channel_ns=15.06 +channel1_ns=24.1",
       "+test=reset_chip",
       "+test=reset_lock",
       "+test=reset_soft",

@@ -12,6 +12,14 @@ module regent_sova_tb;
   localparam real DRIVE_DELAY = 0.5;
   localparam int LATENCY_LIMIT = 12;
 
+  // Channel inputs change this long after the rising edge that launches them, inside the
+  // 4.8 ns input budget at every channel period.
+  localparam real INPUT_DELAY = 2.5;
+  localparam real INPUT_BUDGET = 4.8;
+
+  // Requests of a stop must come within this many core cycles of the edge that samples lock low.
+  localparam int STOP_REQUEST_LIMIT = 40;
+
   // rpt_ready rises at the third rising edge of core_clk after rst_n rises, two edges
   // for the reset synchronizer and one for the register that drives the port.
   localparam int CORE_READY_EDGE = 3;
@@ -72,7 +80,7 @@ module regent_sova_tb;
   sova_model model;
   string test_name = "workload";
   int seed = 1;
-  real channel_period = 12.048;
+  real channel_period [2] = '{12.048, 12.048};
   real core_period = 13.333;
   realtime watchdog_ns = 1.0e6;
 
@@ -100,6 +108,7 @@ module regent_sova_tb;
   // Channel stimulus planned by edge index: the value takes effect at that rising edge.
   bit      start_plan [2][int];
   bit      lock_plan [2][int];
+  real     lock_delay_plan [2][int];
   real     pause_plan [2][int];
   int      gain_plan [2][int];
   int      noise_plan [2][int];
@@ -117,6 +126,7 @@ module regent_sova_tb;
   int      lock_fall_edge [2] = '{-1, -1};
   realtime lock_fall_time [2] = '{0.0, 0.0};
   int      lock_low_count [2] = '{0, 0};
+  bit      lock_was_high [2] = '{0, 0};
 
   // A channel clock stops after the falling edge that follows a planned edge, and core_clk
   // after its next falling edge, until the test lets them run again.
@@ -212,6 +222,9 @@ module regent_sova_tb;
   int      probes_checked = 0;
   realtime request_time [2][int];
   int      request_reason [2][int];
+  string   graded_plan [2][int];
+  int      stops_checked = 0;
+  int      stop_request_worst = -1;
 
   // checks that the bench itself makes
   function automatic void fail(string message);
@@ -246,7 +259,7 @@ module regent_sova_tb;
     return value;
   endfunction
 
-  // Channel clock with its stimulus: inputs change at the falling edge.
+  // Channel clock with its stimulus, launched by each rising edge for the next one
   task automatic channel_clock(int lane);
     channel_clk[lane] = 0;
     channel_sample[lane] = '0;
@@ -255,33 +268,54 @@ module regent_sova_tb;
     #(channel_phase[lane]);
     forever begin
       int here;
+      real lock_delay;
       channel_clk[lane] = 1;
       here = edge_count[lane];
       last_edge_time[lane] = $realtime;
       model.channel[lane].clock_edge($realtime, $signed(channel_sample[lane]), channel_start[lane], channel_lock[lane], rst_n);
       channel_watch(lane, here);
       edge_count[lane]++;
-      #(channel_period / 2);
+
+      // launch lock and the data in the order of their delays
+      lock_delay = lock_delay_plan[lane].exists(here + 1) ? lock_delay_plan[lane][here + 1] : INPUT_DELAY;
+      if (lock_delay < INPUT_DELAY) begin
+        #(lock_delay);
+        drive_lock(lane);
+        #(INPUT_DELAY - lock_delay);
+        drive_channel(lane);
+        #(channel_period[lane] / 2 - INPUT_DELAY);
+      end else begin
+        #(INPUT_DELAY);
+        drive_channel(lane);
+        #(lock_delay - INPUT_DELAY);
+        drive_lock(lane);
+        #(channel_period[lane] / 2 - lock_delay);
+      end
+
       channel_clk[lane] = 0;
-      drive_channel(lane);
       if (pause_plan[lane].exists(here)) #(pause_plan[lane][here]);
       if (hold_plan[lane].exists(here)) begin
         channel_held[lane] = 1;
         wait (!channel_held[lane]);
       end
-      #(channel_period / 2);
+      #(channel_period[lane] / 2);
     end
   endtask
 
   task automatic drive_channel(int lane);
     int next;
     next = edge_count[lane];
-    if (lock_plan[lane].exists(next)) lock_level[lane] = lock_plan[lane][next];
     if (gain_plan[lane].exists(next)) gain[lane] = gain_plan[lane][next];
     if (noise_plan[lane].exists(next)) noise[lane] = noise_plan[lane][next];
-    channel_lock[lane] = lock_level[lane];
     channel_start[lane] = start_plan[lane].exists(next);
     channel_sample[lane] = 6'(next_sample(lane, next));
+  endtask
+
+  task automatic drive_lock(int lane);
+    int next;
+    next = edge_count[lane];
+    if (lock_plan[lane].exists(next)) lock_level[lane] = lock_plan[lane][next];
+    channel_lock[lane] = lock_level[lane];
   endtask
 
   // Requests of a stop must come while the channel is still stopped.
@@ -290,6 +324,10 @@ module regent_sova_tb;
       if (lock_low_count[lane] == 0) begin
         lock_fall_edge[lane] = here;
         lock_fall_time[lane] = $realtime;
+        if (rst_n && lock_was_high[lane])
+          fork
+            check_stop_closed(lane, here, model.channel[lane].records.size());
+          join_none
       end
       lock_low_count[lane]++;
     end else begin
@@ -302,6 +340,37 @@ module regent_sova_tb;
                          lane, here, owed, lock_fall_edge[lane]));
       end
       lock_low_count[lane] = 0;
+    end
+    lock_was_high[lane] = channel_lock[lane];
+  endtask
+
+  // Every interrupted codeword counted before the stop is requested within a bounded time, with no
+  // later start needed. The bound holds only while the formatter takes every request at once.
+  task automatic check_stop_closed(int lane, int here, int below);
+    realtime sampled;
+    int resets;
+    int owed;
+    sampled = $realtime;
+    resets = reset_falls;
+    wait_core(STOP_REQUEST_LIMIT);
+    if (!check_stop_requests || reset_falls != resets || rw_ready_permille < 1000 || rw_hold_low) return;
+    owed = model.owed(lane, below);
+    stops_checked++;
+    if (owed > 0) begin
+      fail($sformatf("channel %0d: lock sampled low at edge %0d, %0d interrupted codewords below %0d still unrequested %0d core cycles later",
+                     lane, here, owed, below, STOP_REQUEST_LIMIT));
+      return;
+    end
+
+    // keep the slowest request of a stop
+    for (int number = 0; number < below; number++) begin
+      sova_codeword record;
+      record = model.channel[lane].records[number];
+      if (record.fate == FATE_INCOMPLETE && record.requests > 0 && record.request_time >= sampled) begin
+        int cycles;
+        cycles = int'((record.request_time - sampled) / core_period);
+        if (cycles > stop_request_worst) stop_request_worst = cycles;
+      end
     end
   endtask
 
@@ -331,8 +400,19 @@ module regent_sova_tb;
     if (at > last_planned_edge[lane]) last_planned_edge[lane] = at;
   endfunction
 
+  // Lock change launched a given time after the rising edge before the one that samples it
+  function automatic void plan_lock_delay(int lane, int at, bit level, real delay);
+    plan_lock(lane, at, level);
+    lock_delay_plan[lane][at] = delay;
+  endfunction
+
   function automatic void plan_pause(int lane, int after, real length);
     pause_plan[lane][after] = length;
+  endfunction
+
+  // Lock change anywhere in the input budget, to 0.1 ns
+  function automatic real random_input_delay();
+    return 0.5 + random_range(3, 0, int'((INPUT_BUDGET - 0.5) * 10)) / 10.0;
   endfunction
 
   // Back-to-back codewords; returns the edge after the last one
@@ -594,7 +674,7 @@ module regent_sova_tb;
     else rw_low_cycles = 0;
     if (rw_low_cycles >= 64) model.note_blocked(edge_time);
     if (rw_valid && rw_ready) begin
-      void'(model.rewrite_request(edge_time, rw_data));
+      check_not_graded(model.rewrite_request(edge_time, rw_data), rw_data);
       request_time[rw_data[16]][int'(rw_data[15:0])] = edge_time;
       request_reason[rw_data[16]][int'(rw_data[15:0])] = rw_data[18:17];
       check_probe(rw_data);
@@ -646,6 +726,29 @@ module regent_sova_tb;
       rpt_data = '0;
     end
   endtask
+
+  // A codeword that the test expects graded must never be requested as not graded
+  function automatic void check_not_graded(sova_codeword record, logic [31:0] data);
+    if (record == null || data[18:17] != 2'd2 || !graded_plan[record.channel].exists(record.start_edge)) return;
+    fail($sformatf("%s, %s at edge %0d, requested as not graded (rw_data %08h) %0.0f core cycles after its start",
+                   record.name(), graded_plan[record.channel][record.start_edge], record.start_edge, data,
+                   ($realtime - record.start_time) / core_period));
+  endfunction
+
+  // Every planned codeword was counted and graded
+  function automatic void check_graded_plan();
+    for (int lane = 0; lane < 2; lane++)
+      foreach (graded_plan[lane][start]) begin
+        sova_codeword found;
+        found = null;
+        foreach (model.channel[lane].records[number])
+          if (model.channel[lane].records[number].start_edge == start) found = model.channel[lane].records[number];
+        if (found == null)
+          fail($sformatf("channel %0d: no codeword counted at edge %0d, %s", lane, start, graded_plan[lane][start]));
+        else if (!found.graded)
+          fail($sformatf("%s, %s at edge %0d, was not graded", found.name(), graded_plan[lane][start], start));
+      end
+  endfunction
 
   // Grade of a request whose value the test worked out by hand
   function automatic void check_probe(logic [31:0] data);
@@ -699,8 +802,8 @@ module regent_sova_tb;
     forever begin
       @(posedge core_clk);
       #(1.0);
-      if ($realtime - last_edge_time[0] > 0.6 && last_edge_time[0] + channel_period - $realtime > 0.6
-          && $realtime - last_edge_time[1] > 0.6 && last_edge_time[1] + channel_period - $realtime > 0.6) return;
+      if ($realtime - last_edge_time[0] > 0.6 && last_edge_time[0] + channel_period[0] - $realtime > 0.6
+          && $realtime - last_edge_time[1] > 0.6 && last_edge_time[1] + channel_period[1] - $realtime > 0.6) return;
     end
   endtask
 
@@ -791,6 +894,7 @@ module regent_sova_tb;
     end
     wait_core(400);
     model.final_check();
+    check_graded_plan();
     report_figures();
   endtask
 
@@ -832,6 +936,9 @@ module regent_sova_tb;
       end
       $display("FIGURE throughput_permille %0d", lowest);
     end
+    if (stops_checked > 0)
+      $display("stops checked: %0d, slowest request of an interrupted codeword %0d core cycles after lock was sampled low",
+               stops_checked, stop_request_worst);
     if (latency_count > 0) begin
       $display("uncontended rewrite requests measured: %0d", latency_count);
       $display("FIGURE rewrite_latency_cycles %0d", latency_worst);
@@ -861,11 +968,14 @@ module regent_sova_tb;
   task automatic plan_stops(int lane);
     int start;
     int around_last [$];
-    start = 40 + 7 * lane;
+
+    // lock low when rst_n rises, then a start on the first sample taken with lock high
+    start = 30 + 2 * lane;
+    plan_lock_delay(lane, start, 1, random_input_delay());
+    graded_plan[lane][start] = "first codeword after rst_n";
 
     // both sides of the last-word edge on each channel, over the two seeds
     around_last = (lane + seed) % 2 == 0 ? '{0, 1, -2} : '{-1, 2, 1};
-    plan_lock(lane, 30 + 2 * lane, 1);
     for (int stop = 0; stop < 6; stop++) begin
       int third;
       int kind;
@@ -880,13 +990,17 @@ module regent_sova_tb;
         1: fall = third + 1958 + around_last.pop_front();
         default: fall = third + 70 + 32 * random_range(3, 0, 57) + random_range(3, 0, 31);
       endcase
-      plan_lock(lane, fall, 0);
+      plan_lock_delay(lane, fall, 0, random_input_delay());
       running = random_range(3, 0, 6);
       pause = 1500.0 + random_range(3, 0, 4500) + random_range(3, 0, 999) / 1000.0;
       plan_pause(lane, fall + running, pause);
       relock = fall + running + random_range(3, 1, 16);
-      plan_lock(lane, relock, 1);
-      start = relock + (random_range(3, 0, 3) == 3 ? random_range(3, 3, 40) : random_range(3, 0, 2));
+      plan_lock_delay(lane, relock, 1, random_input_delay());
+
+      // every other restart starts a codeword on the first sample taken with lock high
+      if (stop % 2 == 1) start = relock;
+      else start = relock + (random_range(3, 0, 3) == 3 ? random_range(3, 3, 40) : random_range(3, 0, 2));
+      graded_plan[lane][start] = "first codeword after lock";
       $display("channel %0d stop %0d: lock low from edge %0d (%0d after the start at %0d), clock stopped %0.1f ns, lock high from %0d, next start %0d",
                lane, stop, fall, fall - third, third, pause, relock, start);
     end
@@ -1161,7 +1275,7 @@ module regent_sova_tb;
       wait_mark(mark);
       taken = mark_time[mark];
       released = edge_count[lane];
-      if (last_edge_time[lane] + channel_period < taken) released++;
+      if (last_edge_time[lane] + channel_period[lane] < taken) released++;
       plan_start(lane, released + offset);
       probe_edge[lane].push_back(released + offset);
       probe_offset[lane].push_back(offset);
@@ -1670,12 +1784,23 @@ module regent_sova_tb;
     if ($value$plusargs("test=%s", test_name)) ;
     if ($value$plusargs("seed=%d", seed)) ;
     if ($value$plusargs("period_ns=%f", period)) begin
-      channel_period = period;
+      channel_period = '{period, period};
       core_period = 13.333 * period / 12.048;
     end
+
+    // set the channel clocks apart from core_clk, as tape speed does
+    if ($value$plusargs("channel_ns=%f", period)) channel_period = '{period, period};
+    if ($value$plusargs("channel1_ns=%f", period)) channel_period[1] = period;
+
+    // stretch the watchdog for slow channel clocks
+    if (channel_period[0] > 12.048 || channel_period[1] > 12.048)
+      watchdog_ns = watchdog_ns * (channel_period[0] > channel_period[1] ? channel_period[0] : channel_period[1]) / 12.048;
     for (int stream = 0; stream < 4; stream++)
       random_state[stream] = 64'h9e3779b97f4a7c15 * longint'(seed * 4 + stream + 1) ^ 64'h2545f4914f6cdd1d;
     model = new(RELIABILITY_WINDOW, channel_period, core_period);
+    for (int lane = 0; lane < 2; lane++)
+      if (channel_period[lane] < 2 * INPUT_BUDGET)
+        fail($sformatf("channel %0d period %0.3f ns leaves no room for the input budget", lane, channel_period[lane]));
     $timeformat(-9, 1, " ns", 0);
     if (test_name == "turns") channel_phase[1] = channel_phase[0];
     channel_clk[0] = 0;
@@ -1684,7 +1809,8 @@ module regent_sova_tb;
       channel_clock(0);
       channel_clock(1);
     join_none
-    $display("test %s, seed %0d, channel period %0.3f ns, core period %0.3f ns", test_name, seed, channel_period, core_period);
+    $display("test %s, seed %0d, channel periods %0.3f and %0.3f ns, core period %0.3f ns", test_name, seed,
+             channel_period[0], channel_period[1], core_period);
     case (test_name)
       "workload":     test_workload();
       "stop_restart": test_stop_restart();

@@ -21,7 +21,6 @@ package sova_reference_model;
   localparam int HEADER_MARGIN = 16;
   localparam int FREE_MARGIN = 30;
   localparam int CLOSE_MARGIN = 200;
-  localparam int STATUS_SEEN_CYCLES = 30;
   localparam int TURN_MARGIN = 40;
   localparam int CROSSING_MARGIN = 8;
   localparam int PENDING_MARGIN = 40;
@@ -480,8 +479,7 @@ package sova_reference_model;
     // datapath resets as the core sees them through the status bit
     realtime fall_time [$];
     int fall_count [$];
-    realtime rise_time [$];
-    bit fall_certain [$];
+    bit fall_soft [$];
     bit datapath_was_active;
 
     // bookkeeping for the core
@@ -528,8 +526,7 @@ package sova_reference_model;
       commits.delete();
       fall_time.delete();
       fall_count.delete();
-      rise_time.delete();
-      fall_certain.delete();
+      fall_soft.delete();
       datapath_was_active = 0;
       next_unsent = 0;
       headers_done = 0;
@@ -556,11 +553,10 @@ package sova_reference_model;
     endfunction
 
     // Record a status fall as the core will see it
-    function void note_fall(realtime now, bit certain);
+    function void note_fall(realtime now, bit by_soft_reset);
       fall_time.push_back(now);
       fall_count.push_back(count);
-      rise_time.push_back(0);
-      fall_certain.push_back(certain);
+      fall_soft.push_back(by_soft_reset);
     endfunction
 
     // One rising edge of the channel clock with what it captures
@@ -664,8 +660,6 @@ package sova_reference_model;
           end
         end
         merge_detectors();
-        if (!datapath_was_active && rise_time.size() > 0 && rise_time[rise_time.size() - 1] == 0)
-          rise_time[rise_time.size() - 1] = now;
         datapath_was_active = 1;
       end else if (fed_record >= 0) begin
         records[fed_record].lost = 1;
@@ -811,7 +805,7 @@ package sova_reference_model;
     int errors;
     int error_limit;
     real core_period;
-    real channel_period;
+    real channel_period [2];
     sova_channel_model channel [2];
 
     // configuration registers
@@ -841,12 +835,12 @@ package sova_reference_model;
     realtime blocked_time;
     sova_codeword last_graded;
 
-    function new(int window, real channel_period, real core_period);
+    function new(int window, real channel_period [2], real core_period);
       errors = 0;
       error_limit = 40;
       this.core_period = core_period;
       this.channel_period = channel_period;
-      for (int index = 0; index < 2; index++) channel[index] = new(this, index, window, channel_period);
+      for (int index = 0; index < 2; index++) channel[index] = new(this, index, window, channel_period[index]);
       requests_seen = 0;
       blocked_time = -1.0e9;
       last_graded = null;
@@ -889,14 +883,14 @@ package sova_reference_model;
       blocked_time = now;
     endfunction
 
-    // A status fall after the codeword was counted closes it before the given time
-    function bit closed_by_status(sova_channel_model lane, sova_codeword record, realtime limit_time);
+    // A status fall after the codeword was counted closes it ahead of the header of a later codeword.
+    // The core sees every lock stop, however short, so one closes the codeword ahead of any codeword
+    // that starts after it. A soft reset's fall is placed only roughly, so it gets a margin.
+    function bit closed_by_status(sova_channel_model lane, sova_codeword record, sova_codeword later);
       foreach (lane.fall_time[index]) begin
-        realtime low;
         if (lane.fall_count[index] <= record.number) continue;
-        if (lane.fall_time[index] + CLOSE_MARGIN * core_period > limit_time) continue;
-        low = lane.rise_time[index] == 0 ? limit_time - lane.fall_time[index] : lane.rise_time[index] - lane.fall_time[index];
-        if (lane.fall_certain[index] || low >= STATUS_SEEN_CYCLES * core_period) return 1;
+        if (!lane.fall_soft[index] && lane.fall_time[index] < later.start_time) return 1;
+        if (lane.fall_soft[index] && lane.fall_time[index] + CLOSE_MARGIN * core_period <= later.header_early) return 1;
       end
       return 0;
     endfunction
@@ -935,7 +929,7 @@ package sova_reference_model;
           if (earlier.header_late + PENDING_MARGIN * core_period > record.header_early) requests_possible = 1;
           continue;
         end
-        if (closed_by_status(lane, earlier, record.header_early)) continue;
+        if (closed_by_status(lane, earlier, record)) continue;
         if ((number > previous || (earlier.slot == SLOT_TAKEN && earlier.fate == FATE_INCOMPLETE))
             && earlier.header != HEADER_MAYBE && !maybe_closed_by_status(lane, earlier, record.header_late))
           requests_certain = 1;
@@ -1001,7 +995,7 @@ package sova_reference_model;
         end
         if (other.fate == FATE_INCOMPLETE) begin
           must_hold = 0;
-          if (number <= previous || closed_by_status(lane, other, record.header_early)) may_hold = 0;
+          if (number <= previous || closed_by_status(lane, other, record)) may_hold = 0;
         end
         if (other.fate == FATE_EITHER || other.fate == FATE_OPEN) must_hold = must_hold && other.fate == FATE_OPEN;
         if (other.give_up == 2) must_hold = 0;
