@@ -1132,10 +1132,10 @@ module regent_sova_tb;
 
   task automatic test_reset_lock();
     int stop_start [2];
-    $display("reset_lock: each channel's lock dropped alone with its clock running, then once with its clock stopped as lock falls");
+    $display("reset_lock: each channel's lock dropped alone with its clock running, short stops in and at the end of bursts, then once with its clock stopped as lock falls");
     power_up();
     for (int lane = 0; lane < 2; lane++) begin
-      stop_start[lane] = plan_lock_drops(lane);
+      stop_start[lane] = plan_short_stops(lane, plan_lock_drops(lane));
       plan_stopped_drop(lane, stop_start[lane]);
     end
     fork
@@ -1226,6 +1226,48 @@ module regent_sova_tb;
     plan_start(lane, relock - 1);
     plan_lock(lane, relock, 1);
     return plan_codewords(lane, relock + 3, 2);
+  endfunction
+
+  // Short stops with the clock running, lock's fall placed across the input budget. Most fall at
+  // the edge after a FIFO write, so that the write reaches the core while the status is low.
+  function automatic int plan_short_stops(int lane, int first);
+    real fall_delay [6] = '{4.8, 0.5, 4.55, 2.5, 3.6, 1.9};
+    int start;
+    start = first;
+
+    // one edge low in the last codeword of a burst, with no start after it
+    for (int stop = 0; stop < 6; stop++) begin
+      int offset;
+      int fall;
+      offset = stop == 0 ? 2 : 46 + 8 * random_range(3, 0, 232);
+      if (stop == 5) offset = 1902;
+      plan_start(lane, start);
+      fall = start + offset;
+      plan_lock_delay(lane, fall, 0, fall_delay[stop]);
+      plan_lock_delay(lane, fall + 1, 1, random_input_delay());
+      $display("channel %0d: lock low at edge %0d alone, %0d into the last codeword of a burst, falling %0.2f ns after the edge before",
+               lane, fall, offset, fall_delay[stop]);
+      start = fall + 300;
+    end
+
+    // one to four edges low in every other codeword of a burst; the codeword after each must be graded
+    for (int stop = 0; stop < 6; stop++) begin
+      int offset;
+      int width;
+      int fall;
+      offset = stop % 3 == 2 ? 71 + 32 * random_range(3, 0, 57) : 46 + 8 * random_range(3, 0, 232);
+      width = 1 + stop % 4;
+      plan_start(lane, start);
+      fall = start + offset;
+      plan_lock_delay(lane, fall, 0, fall_delay[(stop + 3) % 6]);
+      plan_lock_delay(lane, fall + width, 1, random_input_delay());
+      start = plan_codewords(lane, start + CODEWORD, 1) - CODEWORD;
+      graded_plan[lane][start] = $sformatf("first codeword after lock was low at %0d edges", width);
+      $display("channel %0d: lock low at edges %0d to %0d, %0d into a codeword, falling %0.2f ns after the edge before; next start %0d",
+               lane, fall, fall + width - 1, offset, fall_delay[(stop + 3) % 6], start);
+      start = start + CODEWORD;
+    end
+    return plan_codewords(lane, start, 1);
   endfunction
 
   task automatic test_reset_soft();
