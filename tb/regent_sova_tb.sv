@@ -1158,6 +1158,7 @@ module regent_sova_tb;
     relock = hold + 1 + 250;
     plan_lock(lane, relock, 1);
     void'(plan_codewords(lane, relock, 2));
+    graded_plan[lane][relock] = "first codeword after a stop with the clock stopped as lock fell";
   endfunction
 
   task automatic check_stop_without_edge(int lane, int start);
@@ -1198,7 +1199,10 @@ module regent_sova_tb;
       relock = fall + 34 + random_range(3, 0, 6);
       plan_lock(lane, relock, 1);
       start = relock;
-      if (offset == 15) start = plan_codewords(lane, start, 2);
+      if (offset == 15) begin
+        graded_plan[lane][start] = "first codeword after lock";
+        start = plan_codewords(lane, start, 2);
+      end
     end
 
     // drops around the last word of a codeword
@@ -1225,6 +1229,7 @@ module regent_sova_tb;
     relock = fall + 45;
     plan_start(lane, relock - 1);
     plan_lock(lane, relock, 1);
+    graded_plan[lane][relock + 3] = "first codeword after lock";
     return plan_codewords(lane, relock + 3, 2);
   endfunction
 
@@ -1417,6 +1422,7 @@ module regent_sova_tb;
       relock = fall + 10;
       plan_lock(0, relock, 1);
       void'(plan_codewords(0, relock + 1, 4));
+      graded_plan[0][relock + 1] = "first codeword after lock";
     end
 
     // channel 1: staging without a commit, two commits in a row, then a soft reset
