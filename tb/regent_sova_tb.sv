@@ -1244,7 +1244,8 @@ module regent_sova_tb;
     for (int stop = 0; stop < 6; stop++) begin
       int offset;
       int fall;
-      offset = stop == 0 ? 2 : 46 + 8 * random_range(3, 0, 232);
+      offset = 46 + 8 * random_range(3, 0, 232);
+      if (stop == 0) offset = 2;
       if (stop == 5) offset = 1902;
       plan_start(lane, start);
       fall = start + offset;
@@ -1256,21 +1257,23 @@ module regent_sova_tb;
     end
 
     // one to four edges low in every other codeword of a burst; the codeword after each must be graded
-    for (int stop = 0; stop < 6; stop++) begin
+    for (int stop = 0; stop < 8; stop++) begin
       int offset;
       int width;
       int fall;
-      offset = stop % 3 == 2 ? 71 + 32 * random_range(3, 0, 57) : 46 + 8 * random_range(3, 0, 232);
-      width = 1 + stop % 4;
+      int next;
+      offset = stop == 7 ? 71 + 32 * random_range(3, 0, 57) : 46 + 8 * random_range(3, 0, 232);
+      width = stop % 2 == 0 ? 1 : 2 + (stop / 2) % 3;
       plan_start(lane, start);
       fall = start + offset;
       plan_lock_delay(lane, fall, 0, fall_delay[(stop + 3) % 6]);
       plan_lock_delay(lane, fall + width, 1, random_input_delay());
-      start = plan_codewords(lane, start + CODEWORD, 1) - CODEWORD;
-      graded_plan[lane][start] = $sformatf("first codeword after lock was low at %0d edges", width);
+      next = start + CODEWORD;
+      void'(plan_codewords(lane, next, 1));
+      graded_plan[lane][next] = $sformatf("first codeword after lock was low at %0d edges", width);
       $display("channel %0d: lock low at edges %0d to %0d, %0d into a codeword, falling %0.2f ns after the edge before; next start %0d",
-               lane, fall, fall + width - 1, offset, fall_delay[(stop + 3) % 6], start);
-      start = start + CODEWORD;
+               lane, fall, fall + width - 1, offset, fall_delay[(stop + 3) % 6], next);
+      start = next + CODEWORD;
     end
     return plan_codewords(lane, start, 1);
   endfunction
