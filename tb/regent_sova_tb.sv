@@ -82,7 +82,7 @@ module regent_sova_tb;
   int seed = 1;
   real channel_period [2] = '{12.048, 12.048};
   real core_period = 13.333;
-  realtime watchdog_ns = 1.0e6;
+  realtime watchdog_ns = 1.5e6;
 
   // random streams: 0 and 1 channel data, 2 decoder, 3 scenario
   longint unsigned random_state [4] = '{64'h0, 64'h0, 64'h0, 64'h0};
@@ -1132,33 +1132,40 @@ module regent_sova_tb;
 
   task automatic test_reset_lock();
     int stop_start [2];
-    $display("reset_lock: each channel's lock dropped alone with its clock running, short stops in and at the end of bursts, then once with its clock stopped as lock falls");
+    int late_stop_start [2];
+    $display("reset_lock: each channel's lock dropped alone with its clock running, short stops in and at the end of bursts, then twice with its clock stopped as lock falls");
     power_up();
     for (int lane = 0; lane < 2; lane++) begin
       stop_start[lane] = plan_short_stops(lane, plan_lock_drops(lane));
-      plan_stopped_drop(lane, stop_start[lane]);
+      late_stop_start[lane] = plan_stopped_drop(lane, stop_start[lane], 700);
+      void'(plan_stopped_drop(lane, late_stop_start[lane], 20));
     end
     fork
-      check_stop_without_edge(0, stop_start[0]);
-      check_stop_without_edge(1, stop_start[1]);
+      check_stops_without_edge(0, stop_start[0], late_stop_start[0]);
+      check_stops_without_edge(1, stop_start[1], late_stop_start[1]);
     join_none
     finish_run(200000);
   endtask
 
-  // Lock falls 700 edges into a codeword, at the falling edge after which the clock stops,
+  task automatic check_stops_without_edge(int lane, int first, int second);
+    check_stop_without_edge(lane, first);
+    check_stop_without_edge(lane, second);
+  endtask
+
+  // Lock falls some edges into a codeword, at the falling edge after which the clock stops,
   // so no rising edge samples it until the restart. It rises again 250 edges after the
-  // restart, with a start on that edge.
-  function automatic void plan_stopped_drop(int lane, int start);
+  // restart, with a start on that edge. Returns the edge after the two codewords that follow.
+  function automatic int plan_stopped_drop(int lane, int start, int into);
     int hold;
     int relock;
     plan_start(lane, start);
-    hold = start + 700 + 3 * lane;
+    hold = start + into + 3 * lane;
     plan_lock(lane, hold + 1, 0);
     hold_plan[lane][hold] = 1;
     relock = hold + 1 + 250;
     plan_lock(lane, relock, 1);
-    void'(plan_codewords(lane, relock, 2));
     graded_plan[lane][relock] = "first codeword after a stop with the clock stopped as lock fell";
+    return plan_codewords(lane, relock, 2);
   endfunction
 
   task automatic check_stop_without_edge(int lane, int start);
@@ -1273,6 +1280,28 @@ module regent_sova_tb;
       graded_plan[lane][next] = $sformatf("first codeword after lock was low at %0d edges", width);
       $display("channel %0d: lock low at edges %0d to %0d, %0d into a codeword, falling %0.2f ns after the edge before; next start %0d",
                lane, fall, fall + width - 1, offset, fall_delay[(stop + 3) % 6], next);
+      start = next + CODEWORD;
+    end
+
+    // A start on the first edge after a one-edge stop, cut before its header by another. The
+    // count of such a start reaches the core only after the status has been high for a while.
+    for (int stop = 0; stop < 3; stop++) begin
+      int fall;
+      int cut;
+      int next;
+      plan_start(lane, start);
+      fall = start + 46 + 8 * random_range(3, 0, 200);
+      plan_lock_delay(lane, fall, 0, fall_delay[stop]);
+      plan_lock_delay(lane, fall + 1, 1, random_input_delay());
+      plan_start(lane, fall + 1);
+      cut = fall + 4 + 6 * stop;
+      plan_lock_delay(lane, cut, 0, fall_delay[stop + 3]);
+      plan_lock_delay(lane, cut + 1, 1, random_input_delay());
+      next = cut + 21;
+      void'(plan_codewords(lane, next, 1));
+      graded_plan[lane][next] = "first codeword after a stop that cut a codeword before its header";
+      $display("channel %0d: start at edge %0d just after lock rose, lock low at edge %0d alone; next start %0d",
+               lane, fall + 1, cut, next);
       start = next + CODEWORD;
     end
     return plan_codewords(lane, start, 1);
