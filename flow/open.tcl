@@ -136,14 +136,35 @@ proc buffer_chains {} {
 }
 
 # Repair hold with the delay cells, which every other repair leaves alone.
+# Each reset synchronizer's first stage must drive its second stage's
+# clear and nothing else, so those nets are held out of the repair. Their
+# removal check is met without delay, and a buffer there would give the
+# first stage a load that is not a flip-flop.
 proc repair_hold {margin args} {
   set delay_cells {}
   foreach pattern $::hold_delay_cells {
     lappend delay_cells {*}[get_lib_cells */$pattern]
   }
+  set held_nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match *_reset_sync.sync_stage1* [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm Q] getNet]
+    if {$net ne "NULL"} {
+      $net setDoNotTouch 1
+      lappend held_nets $net
+    }
+  }
+  if {[llength $held_nets] != 5} {
+    error "repair_hold: found [llength $held_nets] reset synchronizer first stages, expected 5"
+  }
   unset_dont_use $delay_cells
   repair_timing -hold -hold_margin $margin {*}$args
   set_dont_use $delay_cells
+  foreach net $held_nets {
+    $net setDoNotTouch 0
+  }
 }
 
 # Buffers that the resizer adds join no group, and legalizing would push
