@@ -43,8 +43,8 @@
       "+test=stop_restart +seed=2 +channel_ns=15.06 +channel1_ns=24.1",
       "+test=reset_chip",
       "+test=reset_lock",
-      "+test=reset_soft",
-      "+test=config",
+      "+test=reset_soft +channel_ns=20 +channel1_ns=27",
+      "+test=config +channel1_ns=40",
       "+test=backpressure",
       "+test=malformed",
       "+test=slots",

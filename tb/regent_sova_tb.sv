@@ -225,6 +225,13 @@ module regent_sova_tb;
   string   graded_plan [2][int];
   int      stops_checked = 0;
   int      stop_request_worst = -1;
+  realtime lock_drop_time [2] = '{0.0, 0.0};
+  realtime lock_rise_time [2] = '{0.0, 0.0};
+  int      held_start [2][$];
+  int      held_edges [2][$];
+  int      held_request_worst = -1;
+  int      cut_start [2][$];
+  int      cut_beat_cycles [2][$];
 
   // checks that the bench itself makes
   function automatic void fail(string message);
@@ -315,6 +322,8 @@ module regent_sova_tb;
     int next;
     next = edge_count[lane];
     if (lock_plan[lane].exists(next)) lock_level[lane] = lock_plan[lane][next];
+    if (channel_lock[lane] && !lock_level[lane]) lock_drop_time[lane] = $realtime;
+    if (!channel_lock[lane] && lock_level[lane]) lock_rise_time[lane] = $realtime;
     channel_lock[lane] = lock_level[lane];
   endtask
 
@@ -422,8 +431,25 @@ module regent_sova_tb;
     return first + count * CODEWORD;
   endfunction
 
+  // Wait on each channel with a constant index. Verilator 5.046 evaluates a loop on a variable
+  // index with the index of another process waiting in the same task, which at unequal channel
+  // periods ends the wait on the wrong channel's edges.
   task automatic wait_edge(int lane, int at);
-    while (edge_count[lane] <= at) @(posedge channel_clk[lane]);
+    if (lane == 0) begin
+      while (edge_count[0] <= at) @(posedge channel_clk[0]);
+    end else begin
+      while (edge_count[1] <= at) @(posedge channel_clk[1]);
+    end
+  endtask
+
+  task automatic wait_held(int lane);
+    if (lane == 0) wait (channel_held[0]);
+    else wait (channel_held[1]);
+  endtask
+
+  task automatic wait_lock_rise(int lane);
+    if (lane == 0) @(posedge channel_lock[0]);
+    else @(posedge channel_lock[1]);
   endtask
 
   task automatic wait_core(int cycles);
@@ -939,6 +965,8 @@ module regent_sova_tb;
     if (stops_checked > 0)
       $display("stops checked: %0d, slowest request of an interrupted codeword %0d core cycles after lock was sampled low",
                stops_checked, stop_request_worst);
+    if (held_request_worst >= 0)
+      $display("held starts requested at most %0d core cycles after lock fell", held_request_worst);
     if (latency_count > 0) begin
       $display("uncontended rewrite requests measured: %0d", latency_count);
       $display("FIGURE rewrite_latency_cycles %0d", latency_worst);
@@ -1133,12 +1161,14 @@ module regent_sova_tb;
   task automatic test_reset_lock();
     int stop_start [2];
     int late_stop_start [2];
-    $display("reset_lock: each channel's lock dropped alone with its clock running, short stops in and at the end of bursts, then twice with its clock stopped as lock falls");
+    $display("reset_lock: each channel's lock dropped alone with its clock running, short stops in and at the end of bursts, then with its clock stopped as lock falls, twice in a codeword and six times just after relock");
     power_up();
     for (int lane = 0; lane < 2; lane++) begin
+      int held_end;
       stop_start[lane] = plan_short_stops(lane, plan_lock_drops(lane));
       late_stop_start[lane] = plan_stopped_drop(lane, stop_start[lane], 700);
-      void'(plan_stopped_drop(lane, late_stop_start[lane], 20));
+      held_end = plan_stopped_drop(lane, late_stop_start[lane], 20);
+      void'(plan_held_starts(lane, held_end + 100, lane == 0 ? '{0, 2, 6, 10, 14, 17} : '{1, 4, 8, 12, 15, 17}));
     end
     fork
       check_stops_without_edge(0, stop_start[0], late_stop_start[0]);
@@ -1150,6 +1180,7 @@ module regent_sova_tb;
   task automatic check_stops_without_edge(int lane, int first, int second);
     check_stop_without_edge(lane, first);
     check_stop_without_edge(lane, second);
+    check_held_starts(lane);
   endtask
 
   // Lock falls some edges into a codeword, at the falling edge after which the clock stops,
@@ -1189,6 +1220,134 @@ module regent_sova_tb;
     #(1000.0);
     channel_held[lane] = 0;
   endtask
+
+  // Relocks that each start a codeword on the first sample taken with lock high, with lock
+  // falling k edges later at the falling edge after which the clock stops. The start is still
+  // tentative in the core's copy of the count, because the status has not been high for 16
+  // channel cycles. Each restart keeps lock low for a few edges. Returns the edge after the two
+  // codewords that follow the last relock.
+  function automatic int plan_held_starts(int lane, int first, int held [$]);
+    int relock;
+    plan_lock_delay(lane, first, 0, random_input_delay());
+    relock = first + random_range(3, 4, 12);
+    foreach (held[index]) begin
+      int hold;
+      plan_lock_delay(lane, relock, 1, random_input_delay());
+      plan_start(lane, relock);
+      hold = relock + held[index];
+      plan_lock_delay(lane, hold + 1, 0, random_input_delay());
+      hold_plan[lane][hold] = 1;
+      held_start[lane].push_back(relock);
+      held_edges[lane].push_back(held[index]);
+      $display("channel %0d: start on the first sample after lock at edge %0d, clock stopped as lock falls %0d edges later",
+               lane, relock, held[index]);
+      relock = hold + 1 + random_range(3, 2, 6);
+    end
+    plan_lock_delay(lane, relock, 1, random_input_delay());
+    graded_plan[lane][relock] = "first codeword after the held starts";
+    return plan_codewords(lane, relock, 2);
+  endfunction
+
+  // The held start must be requested within the stop limit of lock falling, while the clock is still
+  // stopped. The clock restarts about 3 us after lock fell, at a random core phase.
+  task automatic check_held_starts(int lane);
+    foreach (held_start[lane][index]) begin
+      int number;
+      int cycles;
+      realtime fell;
+      wait_held(lane);
+      fell = lock_drop_time[lane];
+      number = model.channel[lane].records.size() - 1;
+      if (number < 0 || model.channel[lane].records[number].start_edge != held_start[lane][index] || channel_lock[lane] !== 1'b0)
+        fail($sformatf("channel %0d did not stop with lock low in the codeword that starts at edge %0d",
+                       lane, held_start[lane][index]));
+
+      // wait for the request with the clock stopped
+      while (!(request_time[lane].exists(number) && request_time[lane][number] >= fell)
+             && $realtime - fell < (STOP_REQUEST_LIMIT + 1) * core_period) begin
+        @(posedge core_clk);
+        #(DRIVE_DELAY);
+      end
+      if (!request_time[lane].exists(number) || request_time[lane][number] < fell || request_reason[lane][number] != 2) begin
+        fail($sformatf("channel %0d codeword %0d, started at edge %0d on the first sample after lock, lock falling %0d edges later with the clock stopped: not requested with reason 2 within %0d core cycles",
+                       lane, number, held_start[lane][index], held_edges[lane][index], STOP_REQUEST_LIMIT));
+      end else begin
+        cycles = int'((request_time[lane][number] - fell) / core_period);
+        if (cycles > held_request_worst) held_request_worst = cycles;
+        $display("[%0t] channel %0d codeword %0d, held %0d edges after its start: requested %0d core cycles after lock fell, clock stopped",
+                 $realtime, lane, number, held_edges[lane][index], cycles);
+      end
+
+      // restart the clock
+      #(fell + 3000.0 + random_range(3, 0, 13333) / 1000.0 - $realtime);
+      channel_held[lane] = 0;
+    end
+  endtask
+
+  // Soft resets whose beat is taken a few core cycles after lock rises, before the core can have
+  // seen the status rise, each cutting the codeword that starts on the first sample after lock
+  task automatic soft_resets_at_lock(int lane, int count);
+    int idle_permille;
+    idle_permille = rpt_idle_permille;
+    rpt_idle_permille = 0;
+    for (int step = 0; step < count; step++) begin
+      int fall;
+      int relock;
+      int mark;
+      int cycles;
+      int next;
+
+      // drop lock with the clock running once the last codeword is out and graded, then relock with a start
+      wait_core(300);
+      wait_reports_done();
+      fall = edge_count[lane] + 20;
+      relock = fall + random_range(3, 8, 40);
+      plan_lock_delay(lane, fall, 0, random_input_delay());
+      plan_lock_delay(lane, relock, 1, random_input_delay());
+      plan_start(lane, relock);
+
+      // queue the beat on the edge before lock rises, or some core cycles after
+      wait_edge(lane, relock - 1);
+      if (step % 6 != 0) begin
+        wait_lock_rise(lane);
+        wait_core(step % 6 - 1);
+      end
+      mark = queue_beat(0, {4'd5, 26'd0, 2'(1 << lane)});
+      wait_mark(mark);
+      cycles = int'($floor((mark_time[mark] - lock_rise_time[lane]) / core_period)) + 1;
+
+      // the first codeword more than 40 edges after the beat must be graded
+      next = edge_count[lane] + 45;
+      void'(plan_codewords(lane, next, 1));
+      graded_plan[lane][next] = "first codeword more than 40 edges after a soft reset taken just after lock rose";
+      cut_start[lane].push_back(relock);
+      cut_beat_cycles[lane].push_back(cycles);
+      $display("[%0t] channel %0d: start at edge %0d on the first sample after lock, soft reset beat taken at the %0d core edge after lock rose; next start %0d",
+               $realtime, lane, relock, cycles, next);
+      wait_edge(lane, next + CODEWORD + 60);
+    end
+    rpt_idle_permille = idle_permille;
+  endtask
+
+  // Every start cut by a soft reset just after lock was requested as not graded
+  function automatic void check_cuts();
+    for (int lane = 0; lane < 2; lane++)
+      foreach (cut_start[lane][index]) begin
+        sova_codeword found;
+        found = null;
+        foreach (model.channel[lane].records[number])
+          if (model.channel[lane].records[number].start_edge == cut_start[lane][index]) found = model.channel[lane].records[number];
+        if (found == null)
+          fail($sformatf("channel %0d: no codeword counted at edge %0d, the first sample after lock", lane, cut_start[lane][index]));
+        else if (found.graded || found.requests != 1 || found.request_reason != 2)
+          fail($sformatf("%s, started at edge %0d with a soft reset beat at the %0d core edge after lock rose: %s, expected one request with reason 2",
+                         found.name(), cut_start[lane][index], cut_beat_cycles[lane][index],
+                         found.graded ? "graded" : $sformatf("%0d requests, reason %0d", found.requests, found.request_reason)));
+        else
+          $display("%s, soft reset beat at the %0d core edge after lock rose: requested with reason 2",
+                   found.name(), cut_beat_cycles[lane][index]);
+      end
+  endfunction
 
   function automatic int plan_lock_drops(int lane);
     int start;
@@ -1333,10 +1492,25 @@ module regent_sova_tb;
       mark = queue_beat(0, {4'd5, 26'd0, 2'b11});
       wait_mark(mark);
       $display("[%0t] reset_soft: both channels reset by one beat", $realtime);
-      for (int lane = 0; lane < 2; lane++) void'(plan_codewords(lane, edge_count[lane] + 60, 1));
+      for (int lane = 0; lane < 2; lane++) joint[lane] = plan_codewords(lane, edge_count[lane] + 60, 1);
+
+      // clock stops just after relock, on both channels at once
+      void'(plan_held_starts(0, joint[0] + 100, '{0, 5, 9, 17}));
+      void'(plan_held_starts(1, joint[1] + 100, '{1, 7, 13, 16}));
+      fork
+        check_held_starts(0);
+        check_held_starts(1);
+      join
+    end
+
+    // soft resets just after relock, one channel at a time
+    for (int lane = 0; lane < 2; lane++) begin
+      wait_edge(lane, last_planned_edge[lane]);
+      soft_resets_at_lock(lane, 6);
     end
     finish_run(200000);
     report_probes();
+    check_cuts();
   endtask
 
   task automatic soft_reset_sweep(int lane);
@@ -1482,6 +1656,8 @@ module regent_sova_tb;
         first = released + 100;
         void'(plan_codewords(1, first, 3));
         $display("[%0t] config: channel 1 soft reset taken, next start at edge %0d", $realtime, first);
+        wait_edge(1, first + 3 * CODEWORD + 100);
+        soft_resets_at_lock(1, 6);
         sweep_done[1] = 1;
       end
     join_none
@@ -1503,6 +1679,7 @@ module regent_sova_tb;
 
     while (!sweep_done[1]) @(posedge core_clk);
     finish_run(200000);
+    check_cuts();
   endtask
 
   task automatic test_backpressure();

@@ -592,7 +592,10 @@ package sova_reference_model;
         kill_detectors(here);
         dormant.delete();
         for (int offset = SOFT_RELEASE_FIRST; offset <= SOFT_RELEASE_LAST; offset++) dormant.push_back(here + offset);
-        if (datapath_was_active) note_fall(now, 1);
+
+        // A soft reset just after relock keeps the status low past the starts counted since the stop,
+        // so the core closes them with it, even if the datapath never left reset.
+        if (datapath_was_active || (fall_count.size() > 0 && fall_count[fall_count.size() - 1] < count)) note_fall(now, 1);
         datapath_was_active = 0;
       end
 
