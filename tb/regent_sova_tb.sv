@@ -1534,9 +1534,18 @@ module regent_sova_tb;
       probe_offset[lane].push_back(offset);
       $display("[%0t] channel %0d soft reset %0d taken; next start %0d edges after it, at edge %0d", $realtime, lane, step, offset, released + offset);
 
-      // the probe codeword runs to its end before the next soft reset
+      // The probe codeword runs to its end before the next soft reset. After
+      // the early probes, which the soft reset may cut, one more codeword
+      // runs to its end and must be graded. It is graded only if the soft
+      // reset's closure requested a probe that the datapath did not take,
+      // since its header would otherwise find that number missing.
       start = released + offset + CODEWORD;
       plan_start(lane, start);
+      if (offset <= 6) begin
+        graded_plan[lane][start] = "codeword after an early soft reset probe";
+        start = start + CODEWORD;
+        plan_start(lane, start);
+      end
       wait_edge(lane, start);
     end
     void'(plan_codewords(lane, start + CODEWORD, 1));
