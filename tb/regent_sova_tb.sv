@@ -1515,14 +1515,15 @@ module regent_sova_tb;
 
   task automatic soft_reset_sweep(int lane);
     int start;
+    int offsets [14] = '{4, 5, 6, 7, 8, 9, 10, 12, 3, 4, 5, 6, 5, 4};
     start = 40 + 11 * lane;
     plan_start(lane, start);
-    for (int step = 0; step < 8; step++) begin
+    for (int step = 0; step < 14; step++) begin
       int mark;
       int offset;
       int released;
       realtime taken;
-      offset = step < 7 ? 4 + step : 12;
+      offset = offsets[step];
       wait_edge(lane, start + 100 + random_range(3, 0, 100));
       mark = queue_beat(0, {4'd5, 26'd0, 2'(1 << lane)});
       wait_mark(mark);
