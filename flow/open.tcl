@@ -147,7 +147,7 @@ proc repair_hold {margin args} {
   }
   set held_nets {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match *_reset_sync.sync_stage1* [$inst getName]]} {
+    if {![regexp {^(u_core_reset_sync|u_ch[01]\.u_(base|datapath)_reset_sync)\.sync_stage1} [$inst getName]]} {
       continue
     }
     set net [[$inst findITerm Q] getNet]

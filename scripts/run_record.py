@@ -8,7 +8,7 @@ runs/RUN/layout.png from a finished make signoff in BUILD_DIR (the
 folder that build/ links to). The md5 list is compared line by line with
 the reference run's, where one is given. signoff.txt begins with the
 host that the script runs on, which must be the run's, and the thread
-counts that flow/settings.tcl and the ECO scripts pin.
+counts that flow/settings.tcl and the project's checks pin.
 """
 
 import argparse
@@ -20,14 +20,10 @@ import sys
 from pathlib import Path
 
 STAGES = ["floorplan", "power", "scan", "global_place", "stitch", "place", "cts", "clock_delay",
-          "scan_clock", "groute", "route", "antenna", "eco", "final", "reset_eco"]
+          "scan_clock", "groute", "route", "antenna", "eco", "final"]
 SIGNOFF_PATTERN = re.compile(r"^(PASS|FAIL|OPEN|N/A|ERROR|SKIP) +\S+ |^ +note: |^figures: |^SIGNOFF |^signoff \d")
 CHECK_PATTERN = re.compile(r"^(ok|FAIL) +|^CLOCK-TREE |^clock-tree: |^== \d+ checks|^floorplan check|"
-                           r"^FOUR-STATE |^SCAN-SHIFT ")
-ECO_PATTERN = re.compile(r"^(== reset_eco|routing: |antennas: |electrical: |(ss|ff) (max|min) checks|"
-                         r"(ss|ff) +(ch0_clk|ch1_clk|core_clk|scan_clk) |corner +clock|second stage +corner|"
-                         r"u_\S+_reset_sync +(ss|ff) |structure|FAIL  |RESET ECO CHECK |moving |"
-                         r"reset-eco-structure-fail: )")
+                           r"^FOUR-STATE |^SCAN-SHIFT |^moving |^clock-tree-fail: ")
 UTILIZATION_PATTERN = re.compile(r"^(synthesized cell area|SRAM area|core area|keep-out in the core|utilization) ")
 
 
@@ -49,8 +45,7 @@ def host_lines():
         sys.exit("run_record: flow/settings.tcl does not set thread_count and route_thread_count")
     return [f"host: {model}, {cores} cores, {memory} of memory",
             f"threads: {threads['thread_count']} in the placement and tree stages, "
-            f"{threads['route_thread_count']} in routing, antenna and ECO rounds, 4 in the reset "
-            f"synchronizer ECO, 3 in the clock-tree check"]
+            f"{threads['route_thread_count']} in routing, antenna and ECO rounds, 3 in the clock-tree check"]
 
 
 def md5(path):
@@ -97,11 +92,9 @@ def main():
             if line.startswith("#") or len(fields) < 2 or not re.fullmatch(r"[0-9a-f]{32}", fields[0]):
                 continue
             reference[fields[1]] = fields[0]
-    names = [f"{stage}/regent_sova.odb" for stage in STAGES] + \
-        ["final/regent_sova.gds", "reset_eco/regent_sova.gds"]
-    header = (f"# run {args.run}: md5 of each stage's checkpoint, of the final GDS and of the reset "
-              f"synchronizer ECO's database and GDS, commit {args.commit} (make signoff from a clean "
-              f"checkout), written by scripts/run_record.py")
+    names = [f"{stage}/regent_sova.odb" for stage in STAGES] + ["final/regent_sova.gds"]
+    header = (f"# run {args.run}: md5 of each stage's checkpoint and of the final GDS, commit "
+              f"{args.commit} (make signoff from a clean checkout), written by scripts/run_record.py")
     if args.reference:
         header += f"; the last column compares with {args.reference}'s record"
     rows = [header]
@@ -127,22 +120,13 @@ def main():
             f"the report lines of each step's log in build/regent_sova/signoff_steps, and the verdict "
             f"that scripts/signoff_verdict.py gives on them; written by scripts/run_record.py"]
     text.extend(host_lines())
-    parts = [
-        ("release 1.0.1's final database: signoff run signoff/regent_sova.toml", [
-            ("release_1_0_1.signoff", SIGNOFF_PATTERN), ("release_1_0_1.clock_tree", CHECK_PATTERN),
-            ("release_1_0_1.utilization", UTILIZATION_PATTERN), ("release_1_0_1.floorplan", CHECK_PATTERN),
-            ("release_1_0_1.four_state", CHECK_PATTERN), ("release_1_0_1.scan_shift", CHECK_PATTERN)]),
-        ("released design, release 1.1.1's ECO database: signoff run signoff/regent_sova_reset_eco.toml", [
-            ("released.reset_eco", ECO_PATTERN), ("released.structure_fail", ECO_PATTERN),
-            ("released.signoff", SIGNOFF_PATTERN), ("released.clock_tree", CHECK_PATTERN),
-            ("released.utilization", UTILIZATION_PATTERN), ("released.floorplan", CHECK_PATTERN),
-            ("released.four_state", CHECK_PATTERN), ("released.scan_shift", CHECK_PATTERN)]),
-    ]
-    for title, names in parts:
-        text.append(f"## {title}")
-        for name, pattern in names:
-            text.append(f"### {name}")
-            text.extend(step_lines(steps, name, pattern))
+    text.append("## final database: signoff run signoff/regent_sova.toml and the project's checks")
+    for name, pattern in [("release.signoff", SIGNOFF_PATTERN), ("release.clock_tree", CHECK_PATTERN),
+                          ("release.clock_tree_fail", CHECK_PATTERN), ("release.utilization", UTILIZATION_PATTERN),
+                          ("release.floorplan", CHECK_PATTERN), ("release.four_state", CHECK_PATTERN),
+                          ("release.scan_shift", CHECK_PATTERN)]:
+        text.append(f"### {name}")
+        text.extend(step_lines(steps, name, pattern))
     text.append("## verdict (scripts/signoff_verdict.py)")
     verdict = subprocess.run([sys.executable, "scripts/signoff_verdict.py", str(steps)],
                              capture_output=True, text=True)
@@ -152,8 +136,8 @@ def main():
     text.append(f"(exit {verdict.returncode})")
     (out / "signoff.txt").write_text("\n".join(text) + "\n")
 
-    # picture of the released database
-    picture = design / "reset_eco" / "regent_sova.png"
+    # picture of the final database
+    picture = design / "final" / "regent_sova.png"
     if not picture.is_file():
         sys.exit(f"run_record: {picture} is missing")
     shutil.copyfile(picture, out / "layout.png")
