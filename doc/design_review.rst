@@ -3,10 +3,13 @@ Design review
 
 The plan was reviewed twice before design work, each time by reviewers who
 had only the requirements and the plan and who worked concrete cases through
-it. The reset synchronizer change of release 1.1 and its revision for
-release 1.1.1 were reviewed the same way before they were made, and the
-trial's outcome was read against the plan's fallback. Every
-finding below held for the plan as it then stood. The fixes are in
+it. The reset synchronizer change of release 1.1, its revision for
+release 1.1.1 and the stop handling of release 1.2 were reviewed the same
+way before they were made, and the trial's outcome was read against the
+plan's fallback. Every finding below held for the plan as it then stood.
+Release 1.2 builds the release 1.1.1 synchronizer from the RTL, so the
+structure items that the reset ECO's check held now run in the project's
+clock-tree check. The fixes are in
 the specification and the interface description, and the last column names
 the testbench run or flow run that covers each one (Regent-SOVA
 verification lists the runs).
@@ -34,8 +37,8 @@ First review
        crossing cleared its own acknowledge.
      - serious
      - Receiver, levels and soft-reset synchronizer on the ``rst_n``-only
-       reset. The soft reset is a level held by the core until the status
-       shows the channel in reset. The core keeps a staging copy of the
+       reset. The soft reset is a level held by the core until the channel
+       returns it. The core keeps a staging copy of the
        levels.
      - ``test=config`` (levels kept across a stop), ``test=reset_soft`` (soft
        reset in mid-traffic)
@@ -286,9 +289,9 @@ release 1.1.1).
        row.
      - the ``crossings`` row of ``signoff/pending``, now written of release
        1.1.1's database (runs ``single-load-1``, ``route-15``,
-       ``single-load-2`` and ``route-16``), and the structure items of the
-       ECO stage's check, seen failing on a copy with one clear put back on
-       ``rst_n`` (``make reset-eco-structure-fail``)
+       ``single-load-2`` and ``route-16``, and release 1.2's), and the
+       structure items of the project's clock-tree check, seen failing on a
+       copy with one clear put back on ``rst_n`` (``make clock-tree-fail``)
    * - "The same slack as release 1.1" was wrong: with a lighter first-stage
        load, the ff removal slack of the delay-cell structure fell to about
        +0.06 ns, a skew of 80 ps between the two flip-flops would fail it,
@@ -307,8 +310,8 @@ release 1.1.1).
      - minor
      - The specification states the later assertion of the second stage on
        every reset, about 0.4 ns at ss, which nothing depends on.
-     - the specification's Reset synchronizer of release 1.1.1 section
-       (a timing figure, not checked by a run)
+     - the specification's Reset synchronizer section (a timing figure, not
+       checked by a run)
 
 Release 1.1.1: the trial's outcome
 ----------------------------------
@@ -359,3 +362,69 @@ stage.
        ``scripts/run_record.py``.
      - ``runs/route-16/signoff.txt`` and the run index
 
+
+Review of the stop handling of release 1.2
+------------------------------------------
+
+The change was given with the requirements and the plan, and worked
+through channel periods from 12.048 to 40 ns against ``core_clk``, core
+phases, synchronizers resolving a cycle early or late, stops of one edge
+and longer, stops with the clock halted as lock falls, soft resets,
+``rst_n``, back-to-back stops and the single step of the Gray count. Its
+margins were recomputed by hand and held. The first two rows are the
+faults that the change mends, the last two the review's findings on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - A codeword that starts on the first locked sample, with the channel
+       clock slower than ``core_clk`` (15.06 ns), was requested as not
+       graded: its count reached the stop's closure two channel cycles
+       before the status rise did, which a three-cycle delay of the count
+       covered only at 12.048 ns.
+     - serious
+     - The count crosses as two steps of one Gray code, and a start that
+       the datapath will take settles only 16 channel cycles after the
+       status rises. The core takes the stop's count only while the status
+       is low and six cycles after.
+     - ``stop_restart +seed=2 +channel_ns=15.06 +channel1_ns=24.1``: the
+       first codeword after ``rst_n`` and after every restart
+   * - Lock low at one edge held the status low for about three channel
+       cycles, which the core, needing three low cycles with the FIFO empty,
+       could miss. The interrupted codeword was then closed only by a later
+       header, never at the end of a burst, and in mid-burst the next
+       codeword, complete and good, was discarded.
+     - serious
+     - The buffer manager latches every stop that the synchronized status
+       shows and closes it once the FIFO has read empty for three cycles.
+     - ``reset_lock``: one-edge stops in the last codeword of a burst and in
+       mid-burst, each stop's codewords requested within 40 core cycles and
+       the next codeword graded
+   * - A start that the datapath would take, held back in the channel for
+       its first 16 cycles, whose lock fell with the clock stopping at once,
+       was requested only when the clock ran again, although a stop's
+       requests must come while the channel is stopped.
+     - serious
+     - The core adds a tentative start to the stop once the channel's lock
+       input, synchronized into ``core_clk``, has been low for four cycles.
+       Lock rises at least 7 ns before a start of the next lock leaves the
+       channel, so no such start is added.
+     - ``reset_lock`` and ``reset_soft``: relocks that start a codeword on
+       the first locked sample and stop the clock as lock falls 0 to 17
+       edges later, each start requested within 40 core cycles with the
+       clock still stopped
+   * - A soft reset beat taken just after lock, while the core still saw the
+       status low from the datapath's release, ended the soft reset after
+       one core cycle, which a channel clock slower than ``core_clk`` could
+       miss, so the codeword that it should have cut was graded.
+     - minor
+     - The core holds the soft reset until the channel returns its
+       synchronized copy through a synchronizer of its own.
+     - ``reset_soft +channel_ns=20 +channel1_ns=27`` and ``config
+       +channel1_ns=40``: beats taken 2 to 5 core cycles after lock rises,
+       each cutting the codeword on the first locked sample

@@ -373,9 +373,11 @@ Stops and soft resets
 
 A stop is ``chc_lock`` falling, after which the channel clock may stop. A
 soft reset (configuration opcode 5) resets the channel datapath in the same
-way with lock high. The core holds the soft reset until it sees the channel
-in reset, then releases it. The datapath reset clears a status bit, which
-the core samples through a synchronizer.
+way with lock high. The core holds the soft reset until the channel returns
+it through a synchronizer, then releases it. A soft reset beat that comes
+while the last one is still returned waits until it has fallen. The
+datapath reset clears a status bit, which the core samples through a
+synchronizer.
 
 The buffer manager latches every stop that the status shows, however
 short. Once the FIFO has read empty for three core cycles, it closes the
@@ -386,18 +388,15 @@ come while the channel clock is still stopped. A codeword that is complete
 when lock falls is sent and graded as usual.
 
 A stop's requests enter the rewrite queue within 100 core cycles of lock
-falling when the queue has room. A soft reset holds the datapath from about
-3 to about 10 channel cycles after the beat is accepted, depending on the
-phase of the two clocks. A codeword that starts more than 40 channel cycles
+falling when the queue has room. At 12.048 ns a soft reset holds the
+datapath from about 3 to about 10 channel cycles after the beat is
+accepted, depending on the phase of the two clocks. A codeword that starts more than 40 channel cycles
 after the beat is graded as usual.
 
 After lock rises, the detector starts from its reset state on the first
 sample, and the channel grades again from the first codeword that starts
 after lock, including one that starts with the first locked sample, at
-every channel period. The core's copy of the count takes such a start only
-once the status has been high for 16 channel cycles. If lock falls again
-before that and the clock stops at once, the start is requested at the
-first edge with lock low after the clock runs again.
+every channel period from 12.048 ns up.
 
 Branch levels from opcode 1 are kept in a staging copy for each channel,
 which the beat's channel bit selects. A beat with the commit bit set writes

@@ -12,13 +12,15 @@ simulation, so the bench needs no files, DPI or access to internal signals.
 Testbench
 ---------
 
-Each channel clock runs at 12.048 ns, channel 1 starting 3.8 ns after
-channel 0 (in phase with it in ``turns``), and ``core_clk`` runs at 13.333
-ns. The channel driver sends a random bit stream through the EPR4 target at a
+Each channel clock runs at 12.048 ns unless the run sets it slower,
+channel 1 starting 3.8 ns after channel 0 (in phase with it in ``turns``),
+and ``core_clk`` runs at 13.333 ns. The channel driver sends a random bit stream through the EPR4 target at a
 gain of 6, adds noise of about 4.9 codes rms and clips the result to the
-6-bit sample range. Samples, starts and lock change at the falling edge of
-their clock. Stops, restarts and codeword starts are planned by channel edge,
-so a run can place a lock fall at an exact edge of a codeword.
+6-bit sample range. Samples, starts and lock are launched 2.5 ns after the
+rising edge of their clock, inside the 4.8 ns input budget, and a run can
+place a change of lock anywhere from 0.5 to 4.8 ns after the edge. Stops,
+restarts and codeword starts are planned by channel edge, so a run can
+place a lock fall at an exact edge of a codeword.
 
 The decoder model takes every hard-decision word and, once a codeword is
 complete, sends its report 10 to 80 core cycles later with up to four
@@ -62,10 +64,13 @@ rising edge of ``core_clk``. It checks these rules in every run:
 * Channel 0 goes first after ``rst_n`` when both channels have a codeword
   complete, and a channel goes twice in a row only if the other one had
   nothing complete when the choice was made (see the table below).
-* When a channel's lock stays low for more than 100 core cycles, every
-  codeword that the stop interrupted has been requested before lock rises
-  again. A channel that stays stopped must have them out within 400 core
-  cycles.
+* Every codeword that a lock stop interrupted, however short the stop, is
+  requested within 40 core cycles of the edge that samples lock low, while
+  the formatter is always ready. A channel whose clock stops as lock falls
+  must have them out within 400 core cycles, while it is still stopped.
+* A codeword that a run lists as one that must be graded, such as the first
+  full codeword after lock, fails the run at once if it is requested with
+  reason 2.
 
 Reference model
 ---------------
@@ -80,9 +85,11 @@ channel latency table gives. Levels from a commit apply from the first start
 that comes more than 8 channel cycles after the commit beat.
 
 The core side follows the interface description's Grading, Slots, Stops and
-soft resets sections, all six steps of Slots included. A header that closes a
-filling codeword, or that finds numbers which never arrived, is always
-discarded and requested, unless a stop may have requested them already. The
+soft resets sections, all six steps of Slots included. Every lock stop,
+however short, closes the codewords counted before it ahead of any codeword
+that starts after it. A header that closes a filling codeword, or that
+finds numbers which never arrived, is always discarded and requested,
+unless a stop may have requested them already. The
 ports do not show when a header reaches the buffer manager or when a slot is
 freed, so the model works with the windows below and accepts either outcome
 when an event falls inside one. The tests keep their events well outside
@@ -97,9 +104,7 @@ these windows, so their outcomes are exact.
      - between edge ``E + 38`` and 16 core cycles after edge ``E + 40``
    * - slot freed after the last beat of its report
      - within 30 core cycles
-   * - stop that the core is sure to see
-     - lock low for 30 core cycles or more, and every soft reset
-   * - status-low work done (closing and requesting)
+   * - soft reset's closing and requesting done
      - within 200 core cycles of the datapath reset
    * - channel turn owed to the other channel
      - its codeword was complete 40 core cycles before the previous codeword
@@ -161,12 +166,12 @@ only at the ports, in these cases.
        cycles, with the clock still stopped. After the restart lock rises,
        and a start on its first edge is graded.
 
-These checks fail on copies of the patched RTL altered as the next table
-gives. Each row is the twelve runs of the bench, built with Verilator 5.046
-from the cell models that the sign-off command writes from the Liberty
-view (``bench/models.sv`` in its out folder) and with its flags, on such a
-copy of release 1.1.1's RTL. A failing run prints ``BENCH FAIL`` and
-still exits with status 0, so read its last line.
+These checks fail on copies of the RTL altered as the next table gives.
+Each row is the twelve runs of the bench through ``signoff run
+signoff/regent_sova.toml --only design,bench`` on such a copy of commit
+879693b, made by ``scripts/reset_sync_copies.sh``
+(``runs/route-17/altered_copies.txt``). A failing run prints ``BENCH
+FAIL`` and still exits with status 0, so read its last line.
 
 .. list-table::
    :header-rows: 1
@@ -176,66 +181,62 @@ still exits with status 0, so read its last line.
      - runs that fail
    * - none
      - none
-   * - second stage cleared by ``clear_n`` (release 1.0's clear)
-     - ``reset_chip``, ``reset_lock``, both ``stop_restart`` runs, because
-       the second stage, whose D is tied high, then releases at edge ``k``
+   * - second stage cleared by ``clear_n``
+     - ``reset_chip``, ``reset_lock``, ``reset_soft``, both
+       ``stop_restart`` runs, because the second stage, whose D is tied
+       high, then releases at edge ``k``
    * - second stage with no asynchronous clear, in all five synchronizers
      - all twelve, at the first reset
    * - second stage's D on the first stage's output in place of 1
      - none
    * - ``reset_n`` taken from the first stage (release one edge early)
-     - ``reset_chip``, ``reset_lock``, both ``stop_restart`` runs
+     - ``reset_chip``, ``reset_lock``, ``reset_soft``, both
+       ``stop_restart`` runs
    * - a third stage (release one edge late)
-     - ``reset_chip``, ``reset_lock``, both ``stop_restart`` runs
+     - ``reset_chip``, ``reset_lock``, ``reset_soft``, both
+       ``stop_restart`` runs
 
 The copy with D on the first stage's output passes, because the second
 stage is released only while the first stage holds 1, so in zero-delay
 simulation it captures the same 1. The two differ only when removal is
-missed, which this simulation never shows. What release 1.1.1 changes in
-timing is seen by:
+missed, which this simulation never shows. The synchronizer's timing and
+structure are seen by:
 
-* the project's reset check (``scripts/clock_tree.tcl``), whose removal
-  items are unchecked on the three ``rst_n`` second stages in release 1.0
-  and must be checked and met on all five second stages in release
-  1.1.1; a clear or preset that a tie cell holds, such as each second
-  stage's SET_B, never switches and is listed apart instead of counted as
-  an unchecked endpoint,
-* the ECO stage's own check (``flow/reset_eco_check.tcl``), whose
-  structure items fail unless each first stage's output reaches exactly
-  one pin, its second stage's clear, each second stage's D and SET_B are
-  tied high by a tie cell, and ``rst_n`` reaches nothing but the first
-  stages' clears. ``make reset-eco-structure-fail``, a step of every
-  ``make signoff``, runs it on a copy of the ECO database whose core
-  second stage has its clear put back on the net that clears its first
-  stage, where it fails on two structure items and on that second
-  stage's recovery and removal items (run ``route-16``: 6 failures), and it passes on the ECO database,
-* sign-off's recovery and removal items (``slack``) on the release 1.1.1
-  database at ss and ff in both modes,
-* sign-off's equivalence of the release 1.1.1 netlist with the patched RTL
-  (``equiv`` and ``rtl`` of the ECO configuration), which compares the
-  next state and the reset of every register.
+* the project's clock-tree check (``scripts/clock_tree.tcl``), whose
+  removal and recovery items must be met on every reset endpoint but the
+  five first stages at ss and ff; a clear or preset that a tie cell holds,
+  such as each second stage's SET_B, never switches and is listed apart
+  instead of counted as an unchecked endpoint. Its structure items fail
+  unless each first stage's output reaches exactly one pin, its second
+  stage's clear, each second stage's D and SET_B are tied high by a tie
+  cell, and ``rst_n`` reaches nothing but the first stages' clears. ``make
+  clock-tree-fail``, a step of every ``make signoff``, runs it on a copy of
+  the final database whose core second stage has its clear put back on the
+  net that clears its first stage, where it must fail,
+* sign-off's recovery and removal items (``slack``) at ss and ff in both
+  modes,
+* sign-off's equivalence of the netlist with the RTL (``equiv`` and
+  ``rtl``), which compares the next state and the reset of every register.
 
 Under Verilator the kit's own Verilog model of ``dfbbp_1`` (the
 table-defined primitive of ``sky130_fd_sc_hd.v`` with ``FUNCTIONAL``)
 changes its output at once at the clock edge, so a second stage built
-from it releases its domain one edge early, and the unaltered copy then
+from it releases its domain one edge early, and the unaltered RTL then
 fails the four runs of the second row. The bench and the gate-level runs
 of sign-off use models made from the Liberty view and are not affected,
 and the four-state check runs the kit's model under Icarus, where it
 behaves as a flip-flop. Use sign-off's models when you build the bench by
-hand for release 1.1.1 (Running the bench).
+hand (Running the bench).
 
-``make signoff`` ends with the verdict of each part, read from each step's
-log and exit status by ``scripts/signoff_verdict.py``. Its test
-(``make signoff-verdict-test``, in CI) gives it made-up step folders: one
-as release 1.1.1 leaves them, which must exit 0 with the released design's
-verdict last, release 1.0.1's listed clock-tree misses printed as open and
-the open ``crossings`` item printed once although the log holds it twice,
-and six bad ones (the released sign-off FAIL, a project script failing on
-the released database, a missing step, an unlisted clock-tree failure of
-release 1.0.1, a sign-off log with no verdict line, an unreadable exit
-status), on each of which it must exit 1. The test fails on the script as
-it stood for release 1.1, whose released part had another title.
+``make signoff`` ends with its verdict, read from each step's log and exit
+status by ``scripts/signoff_verdict.py``. Its test (``make
+signoff-verdict-test``, in CI) gives it made-up step folders: one with the
+sign-off OPEN on ``crossings`` and every other step passing, which must
+exit 0 with the OPEN verdict on the line before the last and the open
+``crossings`` item printed once although the log holds it twice, and five
+bad ones (the sign-off FAIL, a project script failing, a missing step, a
+sign-off log with no verdict line, an unreadable exit status), on each of
+which it must exit 1.
 
 Running the bench
 -----------------
@@ -246,30 +247,22 @@ the ``bench`` object in ``design.json``::
     signoff run signoff/regent_sova.toml --only design,bench
 
 You can also build it by hand from the project's root and pick a run with its
-plusargs::
+plusargs. The RTL's kit cells are the clock muxes, inverters and the reset
+synchronizer second stages (``dfbbp_1``), whose kit Verilog model releases
+one edge early under Verilator (Reset synchronizers), so take the cell
+models of a sign-off run (``bench/models.sv`` in its out folder, from the
+command above)::
 
+    mkdir -p build/tb/obj
     verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-      -DFUNCTIONAL -DUNIT_DELAY= --Mdir build/tb/obj --top-module regent_sova_tb -o bench \
-      $PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
-      $PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v \
+      --Mdir build/tb/obj --top-module regent_sova_tb -o bench \
+      build/signoff/regent_sova/bench/models.sv \
       tb/models/*.v <the files of design.json> \
       tb/sova_reference_model.sv tb/regent_sova_tb.sv
-    build/tb/obj/bench +test=stop_restart +seed=2
+    build/tb/obj/bench +test=stop_restart +seed=2 +channel_ns=15.06 +channel1_ns=24.1
 
-For release 1.1.1, run ``make eco-rtl`` first and give the files of
-``eco/design.json`` instead, which name the patched copy. Its second
-stages are the kit's ``dfbbp_1``, whose Verilog model releases one edge
-early under Verilator (Reset synchronizers), so put the cell models of a
-sign-off run (``bench/models.sv`` in its out folder, from ``signoff run
-signoff/regent_sova_reset_eco.toml --only design,bench``) in place of the
-kit's two Verilog files.
-
-The kit's Verilog models serve the RTL, whose only kit cells are clock muxes,
-inverters and, in the patched copy of release 1.1.1, the reset synchronizer
-second stages (``dfbbp_1``).
-For a netlist, use cell models made from the Liberty view, as sign-off
-does, because the kit's models of sequential cells did not simulate
-correctly under Verilator.
+For a netlist, use the same models, because the kit's models of sequential
+cells did not simulate correctly under Verilator.
 
 .. list-table::
    :header-rows: 1
@@ -283,11 +276,16 @@ correctly under Verilator.
        not change
    * - ``+period_ns=P``
      - channel clock period; the core clock keeps its ratio to it
+   * - ``+channel_ns=P``
+     - both channel clock periods, with ``core_clk`` kept at 13.333 ns
+   * - ``+channel1_ns=P``
+     - channel 1's clock period alone
 
 A run prints its plan and its progress, one ``ERROR:`` line for each fault
 (the first 40 are shown), a summary per channel, its figures, and
 ``BENCH PASS`` or ``BENCH FAIL`` as its last line. A watchdog ends a run after
-1 ms of simulated time.
+1.5 ms of simulated time, scaled by the slower channel's period over
+12.048 ns.
 
 Runs
 ----
@@ -303,15 +301,19 @@ Runs
      - Eight codewords back to back on each channel with prompt reports.
        This run also gives the activity for power.
      - throughput and rewrite latency figures
-   * - ``stop_restart +seed=1``, ``+seed=2``
-     - Six clock stops per channel within the first 30,000 cycles. Lock falls 1
-       to 45 edges after a start, on each side of edge ``E + 1958``, or at a
-       random offset within a packer word. The clock runs 0 to 6 more edges,
-       stays stopped for 1.5 to 6 us and restarts at a random phase. Lock
-       rises 1 to 16 edges later, and the next start comes on one of the
-       first three edges of lock or up to 40 edges later.
+   * - ``stop_restart +seed=1``, and ``+seed=2 +channel_ns=15.06
+       +channel1_ns=24.1``
+     - Lock is low when ``rst_n`` rises, and the first codeword starts on the
+       first sample taken with lock high. Then six clock stops per channel
+       within the first 30,000 cycles. Lock falls 1 to 45 edges after a
+       start, on each side of edge ``E + 1958``, or at a random offset within
+       a packer word, anywhere in the input budget. The clock runs 0 to 6
+       more edges, stays stopped for 1.5 to 6 us and restarts at a random
+       phase. Lock rises 1 to 16 edges later, and the next start comes on the
+       first edge of lock. The second run has both channel clocks slower
+       than ``core_clk``.
      - completeness at the last-word edge, requests while stopped, grading
-       from the first full codeword after lock
+       from the first full codeword after lock and after ``rst_n``
    * - ``reset_chip``
      - ``rst_n`` is low for about 130 ns while a codeword goes out on the
        hard-decision port. A configuration beat waits on the report port
@@ -328,25 +330,45 @@ Runs
        offset within a packer word, twice on each side of ``E + 1958``, once
        for two edges only, and once with a start on the last edge of low
        lock. After each drop a codeword starts on the first edge of lock.
-       Last, each channel's clock stops at the falling edge at which lock
-       falls, 700 edges into a codeword, for about 6.5 us.
-     - the start on the first edge of lock is graded, a start seen with lock
-       low is not counted, and the case of Reset synchronizers
-   * - ``reset_soft``
-     - Eight soft resets per channel, each in the middle of a codeword, with
-       the next start 4 to 10 or 12 edges after the beat, then one beat that
-       resets both channels.
-     - every start is graded or requested, and the other channel is
-       undisturbed. The run prints which starts the datapath took, and fails
+       Then six stops with lock low at exactly one edge in the last codeword
+       of a burst, 2 to 1,902 edges in and 0.5 to 4.8 ns after the edge;
+       eight stops of one to four edges in mid-burst, most at the edge after
+       a FIFO write; and three starts on the first edge after a one-edge
+       stop, each cut before its header by another one-edge stop. Last, each
+       channel's clock stops at the edge at which lock falls, 700 edges into
+       a codeword for about 6.5 us, and again 20 edges into a codeword, and
+       six relocks each start a codeword on the first locked sample and
+       stop the clock as lock falls 0 to 17 edges later, for about 3 us.
+     - every stop's codewords requested within 40 core cycles, each start of
+       the six relocks within 40 core cycles of lock falling with the clock
+       still stopped, the codeword after each short stop and the start on
+       the first edge of lock graded, a start seen with lock low not
+       counted, and the case of Reset synchronizers
+   * - ``reset_soft +channel_ns=20 +channel1_ns=27``
+     - Both channel clocks slower than ``core_clk``. Eight soft resets per
+       channel, each in the middle of a codeword, with the next start 4 to
+       10 or 12 edges after the beat; after the probes at 4 to 6 edges one
+       more codeword runs to its end. Then one beat that resets both
+       channels, six beats taken 2 to 5 core cycles after lock rises, each
+       cutting the codeword that starts on the first locked sample, and
+       four relocks whose first codeword is stopped with the clock as lock
+       falls.
+     - every start is graded or requested, the other channel undisturbed,
+       the codeword after each early probe and the first codeword more than
+       40 edges after each beat graded, and each cut codeword requested
+       once. The run prints which starts the datapath took, and fails
        unless some start fell on the first edge that it took.
-   * - ``config``
-     - Threshold, weight and limit beats and unknown opcodes between and
-       inside reports. One report has 240 corrections under the largest
-       weights and the limit 65,535. Channel 0 commits levels at gain 7 and
-       then stops. Channel 1 writes staging without a commit, commits twice
-       before one start (gain 5, then gain 7) and is soft reset.
+   * - ``config +channel1_ns=40``
+     - Channel 1's clock at 40 ns. Threshold, weight and limit beats and
+       unknown opcodes between and inside reports. One report has 240
+       corrections under the largest weights and the limit 65,535. Channel
+       0 commits levels at gain 7 and then stops. Channel 1 writes staging
+       without a commit, commits twice before one start (gain 5, then gain
+       7) and is soft reset, then gets six soft resets taken just after
+       lock rises.
      - beats act from the next header on, grades past 16 bits, levels
-       applied at the right start and kept through a stop and a soft reset
+       applied at the right start and kept through a stop and a soft reset,
+       each soft reset just after lock cutting its codeword
    * - ``backpressure``
      - Three codewords per channel with ``hd_ready`` and ``rw_ready`` random
        and gaps between beats. Then the limit is 0, ``rw_ready`` is held low,
@@ -423,124 +445,57 @@ figure, and sign-off keeps the largest over the runs.
 Results
 -------
 
-Every run passes on the release 1.0 RTL through ``signoff run
-signoff/regent_sova.toml --only design,bench,coverage,mutants``, and on the
-patched copy of release 1.1 through the same four checks of a configuration
-that reads ``eco/design.json`` with the same limits and SRAM models. The
-processor times below are those of these two runs of the present bench, on
-a shared machine (6.6 s and 6.0 s for the twelve runs). On release 1.1.1's
-patched copy the same four checks of the ECO configuration passed in run
-``single-load-2`` (bench 18 of 18 items, 7.0 s for the twelve runs, line
-coverage 100%, branch coverage 99.6%, mutants 28 of 30 and control
-mutants 19 of 20 caught, with the same three survivors), and again in the
-sign-off of run ``route-16``. Every test also
-passes on both with seeds 1 to 12 and from random starting states
-(``+verilator+rand+reset+2``), 132 runs each, with the bench built by hand
-as Running the bench shows. An earlier version of the bench, before
-``turns`` and ``grading`` and with the inputs driven at the falling edge of
-``core_clk``, was repeated by hand on the synthesized netlist with cell models
-made from the Liberty view, from random and all-ones starting states, and
-passed. Sign-off's gatesim check runs all twelve runs of the bench on the
-synthesized netlist and on the routed netlist, each from three random
-starting states and from all ones. In the release run of ``route-7``
-(commit 655fc25), with the bench as it was before the reset synchronizer
-cases, all 24 items passed (211 s). The present bench has not yet been run
-on a netlist.
+Every run passes on the RTL of release 1.2 through ``signoff run
+signoff/regent_sova.toml --only design,bench,coverage,mutants``. The times
+below are those of one such run at commit f136eab on a shared
+machine (8.4 s of processor time for the twelve runs). Coverage and
+mutants are in the run record of release 1.2, and sign-off's gatesim check
+runs all twelve runs on the synthesized netlist and on the routed netlist,
+each from three random starting states and from all ones, in every ``make
+signoff``.
 
 .. list-table::
    :header-rows: 1
 
    * - run
      - simulated time
-     - processor time, release 1.0 RTL
-     - processor time, release 1.1 RTL
+     - processor time
    * - ``workload``
      - 220 us
-     - 0.28 s
-     - 0.28 s
+     - 0.48 s
    * - ``stop_restart +seed=1``
-     - 456 us
-     - 0.59 s
-     - 0.85 s
-   * - ``stop_restart +seed=2``
      - 459 us
-     - 0.70 s
-     - 0.51 s
+     - 0.46 s
+   * - ``stop_restart +seed=2 +channel_ns=15.06 +channel1_ns=24.1``
+     - 882 us
+     - 0.67 s
    * - ``reset_chip``
      - 180 us
-     - 0.39 s
-     - 0.28 s
+     - 0.24 s
    * - ``reset_lock``
-     - 317 us
-     - 0.49 s
-     - 0.37 s
-   * - ``reset_soft``
-     - 315 us
-     - 1.59 s
-     - 0.92 s
-   * - ``config``
-     - 214 us
-     - 0.29 s
-     - 0.37 s
+     - 1,044 us
+     - 1.28 s
+   * - ``reset_soft +channel_ns=20 +channel1_ns=27``
+     - 2,205 us
+     - 2.78 s
+   * - ``config +channel1_ns=40``
+     - 1,169 us
+     - 0.98 s
    * - ``backpressure``
      - 311 us
-     - 0.61 s
-     - 0.41 s
+     - 0.37 s
    * - ``malformed``
      - 197 us
-     - 0.45 s
-     - 0.20 s
+     - 0.19 s
    * - ``slots``
      - 243 us
      - 0.29 s
-     - 0.50 s
    * - ``turns``
      - 282 us
-     - 0.50 s
-     - 0.61 s
+     - 0.31 s
    * - ``grading``
      - 289 us
-     - 0.43 s
-     - 0.66 s
-
-Most of the time of ``reset_soft`` goes to the model, which follows every
-possible end of each soft reset until the outcomes merge.
-
-.. list-table::
-   :header-rows: 1
-
-   * - figure
-     - release 1.0 RTL
-     - release 1.1 RTL
-     - goal
-   * - ``bench_throughput_permille``
-     - 1000
-     - 1000
-     - at least 1000
-   * - ``bench_max_rewrite_latency_cycles``
-     - 7
-     - 7
-     - at most 12
-   * - line coverage
-     - 100% (659 of 659)
-     - 100% (662 of 662)
-     - at least 90%
-   * - branch coverage
-     - 99.6% (249 of 250)
-     - 99.6% (251 of 252)
-     - at least 90%
-   * - mutants, all
-     - 28 of 30 caught
-     - 28 of 30 caught
-     - at least 26
-   * - mutants, control
-     - 19 of 20 caught
-     - 19 of 20 caught
-     - at least 14
-
-The uncovered branch is the grader's hold at its largest grade, which no
-input can reach. The three surviving mutants change nothing at the ports, for
-the reasons given in the next section.
+     - 0.32 s
 
 Not covered
 -----------
@@ -548,17 +503,37 @@ Not covered
 * Scan shift and ``test_mode`` are left to the project's scan simulation.
   The bench holds ``test_mode``, ``scan_en`` and ``scan_clk`` low, so the
   hold of every synchronizer output by ``test_mode`` is not checked here.
-* The bench cannot tell the release 1.0 synchronizer from that of release
-  1.1, and cannot see release 1.1.1's second stage D taken from the first
-  stage in place of 1, as Reset synchronizers explains.
+* The bench cannot see the synchronizer's second stage D taken from the
+  first stage in place of 1, as Reset synchronizers explains.
 * Sequence numbers never wrap, which would take 65,536 codewords.
 * The fixed priority of the three writers of the rewrite queue is not
   visible at the ports and is not checked.
 * A start within 8 channel cycles of a level commit, and reports later than
   seven codewords, are left out, since either outcome is allowed or they are
   outside the specification.
-* Stops shorter than the core can see appear only once, in ``reset_lock``,
-  where either outcome of the next codeword is accepted.
+* The channel's wait of 16 cycles after its status rises before a start
+  that the datapath takes settles in the core's count is a timing margin
+  against the core's stop window. In zero-delay simulation a wait that
+  never ends changes nothing that the ports show, because such a start
+  then settles at the next start or stop, so a fault in the ``status_age``
+  count is not seen (a mutants survivor). Such a fault would make the Gray
+  count step by two, which only the synchronizer's timing could show.
+* The buffer manager's last closing, in the cycle after the stop window
+  ends, matters only if the stop's count changes in the window's last
+  cycles, which the margins of the specification's Buffer manager section
+  exclude and the bench cannot bring about. Clearing the latched stop at
+  the end of the window without it is not seen (a mutants survivor).
+* A start on the last edge of a soft reset, whose count the soft reset's
+  closure must take, is reached only where the sweep's random beat phase
+  puts a probe there.
+* A soft reset beat taken at the first or second core edge after lock
+  rises is not reached, because the bench drives its inputs after each
+  core edge; the earliest is the second edge.
+* Under Verilator 5.046 a wait on a channel-indexed array inside a task
+  shared by both channels' processes was seen to end on the other
+  channel's edges when the two periods differed. The waits of the tests
+  that run at unequal periods use constant indices; other tasks still wait
+  on indexed arrays and could hide the same fault at unequal periods.
 * Bin 15 of a slot's histogram never reaches a port. A grade sums only bins
   below a 4-bit threshold, which is at most 15, and a bin of 11 bits cannot
   overflow with 1,920 bits. A fault in the count of bin 15 is not seen.
