@@ -7,6 +7,22 @@ and its build commands, kept as it stood at commit ae66ab4 with the runs
 that each figure names, and a short entry for each later release, whose
 run record Runs lists.
 
+Release 1.2
+-----------
+
+Release 1.2 is commit 879693b, and its run is ``route-17``, ``make
+signoff`` from a clean checkout of that commit (Release 1.2: stop handling
+at every channel period). It mends how the core learns of a channel stop,
+holds each soft reset until the channel returns it, and builds release
+1.1.1's single-load reset synchronizer from the RTL, so that its layout is
+new and needs no reset ECO. It is not signed off by the specification's
+definition, because ``crossings`` stays open under a 'tool:' reason, as in
+release 1.1.1.
+
+Release 1.1.1's reset ECO stays in the tree outside the build and CI
+(``eco/``, ``flow/reset_eco*.tcl``, ``scripts/break_reset_eco.tcl``) and
+runs at commit 8b68cf3, whose ``make signoff`` builds release 1.1.1.
+
 Release 1.1.1
 -------------
 
