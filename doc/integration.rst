@@ -18,7 +18,7 @@ Clocks
      - relation
    * - ``ch0_clk``, ``ch1_clk``
      - read channel timing recovery
-     - 12.048 ns
+     - 12.048 ns at the fastest, slower as the tape slows
      - asynchronous to each other and to ``core_clk``
    * - ``core_clk``
      - SoC fabric, shared with decoder and formatter
@@ -213,20 +213,13 @@ each running clock. A channel whose clock is stopped when ``rst_n`` rises
 stays in reset until its clock runs, and that has no effect on the other
 channel or the core.
 
-In release 1.1.1 each domain's reset synchronizer clears its second stage
-from its first stage alone instead of from ``rst_n`` (Regent-SOVA
-specification, Reset synchronizer of release 1.1.1). What you see at the
-pins is the same as in release 1.0: ``rst_n`` low still resets every domain
-at once without a clock, a domain whose clock is stopped stays in reset
-until its clock runs, and each domain leaves reset on the second edge of
-its clock after ``rst_n`` rises. Inside, the clear of each second stage is
-launched by the domain clock, so its recovery and removal are timed in both
-modes. On the released database (run ``route-16``) the second stages'
-removal slack is +0.574 to +0.647 ns at ss and +0.152 to +0.178 ns at ff,
-and their recovery slack +10.860 to +12.152 ns at ss in ``func``.
-
-Release 1.1 cleared the second stage through a delay cell, and nothing at
-the pins differs between the two releases.
+Each domain's reset synchronizer clears its second stage from its first
+stage alone (Regent-SOVA specification, Reset synchronizer), so ``rst_n``
+reaches only the five first stages. The clear of each second stage is
+launched by the domain clock, and its recovery and removal are timed in
+both modes. On the released database (run ``route-17``) the second stages'
+removal slack is +0.535 to +0.618 ns at ss and +0.138 to +0.170 ns at ff,
+and their recovery slack +10.762 to +12.138 ns at ss in ``func``.
 
 Keep ``rst_n`` low across every change of ``test_mode``. The clock muxes are
 plain muxes, so the change can make a runt pulse, and the flip-flops that
@@ -251,8 +244,8 @@ alone and keep their state.
   channel 0, bit 1 for channel 1, or both. Send it only while the channel is
   locked and its clock runs, because the command reaches the channel
   through a two-stage synchronizer on ``chc_clk``. The core holds the
-  command until the channel's status, synchronized into the core, shows
-  the datapath in reset, and then releases it. The datapath is held from
+  command until the channel returns it through a synchronizer into the
+  core, and then releases it. At 12.048 ns the datapath is held from
   about 3 to about 10 channel cycles after the beat is accepted, and a
   codeword that starts more than 40 channel cycles after the beat is graded
   as usual.
@@ -274,10 +267,9 @@ Lock and clock stop
 ``chc_lock`` is launched on ``chc_clk`` like the samples, with the same
 4.8 ns budget. It must fall before the channel clock stops or misbehaves,
 and rise only once the clock runs cleanly again. While it is low, the
-channel datapath is held in reset. In release 1.1.1 lock low clears the
-datapath reset synchronizer's first stage, which clears the second stage
-directly, so the datapath still enters reset with its clock stopped; the bench's ``reset_lock`` run drops lock once with the clock
-stopped as it falls, on the patched RTL (Regent-SOVA verification). The sequence count, the branch levels and
+channel datapath is held in reset. Lock low clears the datapath reset
+synchronizer's first stage, which clears the second stage directly, so the
+datapath enters reset with its clock stopped. The sequence count, the branch levels and
 the FIFO pointers survive, so a stop never disturbs the other channel or the
 core.
 
@@ -285,13 +277,10 @@ A codeword is complete when its last word reaches the FIFO, 1,958 channel
 cycles after its first sample. If lock falls first, the codeword is requested
 for rewrite (reason 2). So is any codeword that had started but had not
 reached the FIFO, and the requests appear while the channel is stopped, a few
-core cycles after the core sees the stop. After lock rises again, the channel
-grades from the first codeword that starts after lock, including one that
-starts with the first locked sample.
-
-A stop shorter than about 10 core cycles may be missed by the core. The
-interrupted codeword is then closed when the next header arrives, and that
-next codeword is requested as well.
+core cycles after the core sees the stop. The core sees every stop, down to
+lock low at a single edge. After lock rises again, the channel grades from
+the first codeword that starts after lock, including one that starts with
+the first locked sample, at every channel period from 12.048 ns up.
 
 Decoder and formatter
 ---------------------
@@ -311,16 +300,16 @@ channel 0, 2 and 3 in channel 1, 4 to 7 in the core. The stitching stage
 cuts each domain's scan flip-flops, in serpentine order by location, into
 equal parts, so the chains of one domain differ in length by at most one
 flip-flop. It writes the lengths to ``build/regent_sova/stitch/chains.txt``.
-In run ``route-7`` (``runs/route-7/chains.txt``, read from its final
-database by the scan shift check) the channel chains hold 985 and 986
-flip-flops and each core chain 879.
+In run ``route-17`` (``runs/route-17/chains.txt``, read from its final
+database by the scan shift check) the channel chains hold 997
+flip-flops each and the core chains 866 and 867.
 
 In ``shift`` mode every domain runs on ``scan_clk``, every reset
 synchronizer output is held inactive, and the SRAM chip selects are held
 off. ``scan_clk`` reaches the three domains' registers together (within
-about 0.15 ns of their mean arrivals at ss, 6.533 to 6.663 ns after the
-scan clock stage of run ``route-7``), through legs of its own to the clock muxes, so drive and
-strobe the scan ports on ``scan_clk`` as one clock.
+about 0.15 ns of their mean arrivals at ss, 6.535 to 6.655 ns after the scan
+clock stage of run ``route-17``), through legs of its own to the clock
+muxes, so drive and strobe the scan ports on ``scan_clk`` as one clock.
 
 ``scan_clk`` runs at 25 MHz (40 ns), with 1.2 ns of setup uncertainty and
 0.05 ns of hold uncertainty. The ``shift`` constraints time every path on
@@ -341,11 +330,11 @@ the clock-pin energy that the typical-only Liberty view charges.
 Measured figures
 ----------------
 
-These figures come from run ``route-9``, the release run of release
-1.0.1. Skew and insertion delay were read by the project's clock-tree
-check on the extracted parasitics of the final database. Power comes from
-the sign-off run with the activity of the workload and is an estimate,
-because the SRAM views are typical only.
+These figures come from run ``route-17``, the release run of release 1.2.
+Skew and insertion delay were read by the project's clock-tree check on the
+extracted parasitics of the final database. Power comes from the sign-off
+run with the activity of the workload and is an estimate, because the SRAM
+views are typical only.
 
 .. list-table::
    :header-rows: 1
@@ -354,32 +343,32 @@ because the SRAM views are typical only.
      - value
      - run
    * - ``ch0_clk`` skew / insertion, ss
-     - 0.242 / 2.007 ns
-     - ``route-9``
+     - 0.204 / 2.010 ns
+     - ``route-17``
    * - ``ch0_clk`` skew / insertion, ff
-     - 0.106 / 0.778 ns
-     - ``route-9``
+     - 0.090 / 0.777 ns
+     - ``route-17``
    * - ``ch1_clk`` skew / insertion, ss
-     - 0.190 / 1.956 ns
-     - ``route-9``
+     - 0.186 / 1.950 ns
+     - ``route-17``
    * - ``ch1_clk`` skew / insertion, ff
-     - 0.087 / 0.756 ns
-     - ``route-9``
+     - 0.081 / 0.749 ns
+     - ``route-17``
    * - ``core_clk`` skew / insertion, ss
-     - 0.550 / 2.999 ns
-     - ``route-9``
+     - 0.398 / 2.938 ns
+     - ``route-17``
    * - ``core_clk`` skew / insertion, ff
-     - 0.235 / 1.177 ns
-     - ``route-9``
+     - 0.178 / 1.151 ns
+     - ``route-17``
    * - clock pin slew, tt, worst
-     - 104.22 ps, limit 150 ps
-     - ``route-9``
+     - 105.66 ps, limit 150 ps
+     - ``route-17``
    * - power, tt, workload
-     - 128.8 mW (SRAMs 60.3 mW, clock 18.1 mW)
-     - ``route-9``
+     - 128.6 mW (SRAMs 60.3 mW, clock 17.8 mW)
+     - ``route-17``
    * - static IR drop, worst rail
      - 0.0455% (0.819 mV, VSS), limit 3%
-     - ``route-9``
+     - ``route-17``
 
 The IR figure is static, with the supplies ideal at the met5 pins, so the
 drop in your grid above the block comes on top of it.
@@ -395,19 +384,11 @@ commit that made it, the short hash of ``HEAD`` with ``-dirty`` added when
 the checkout has changes. Where the format has no header, a text file
 beside the view carries them. The views are never committed.
 
-The views of release 1.0.1 are those of run ``route-9``: ``make signoff
-RUN_NAME=route-9`` wrote them from its final database at commit 05b6ced,
-so each names ``route-9`` and ``05b6ced``, and ``make check-views`` read
-all six SDC files back.
-
-``make views-reset-eco`` writes the same views from the reset
-synchronizer ECO's database under ``build/regent_sova/reset_eco/views``
-and reads its SDC files back. Run ``route-16`` (``make signoff`` from a
-clean checkout of 8b68cf3) wrote them from release 1.1.1's database, so
-each names ``route-16`` and ``8b68cf3``, and all six SDC files read back
-alone. These are the views of the released design, release 1.1.1, which
-is not signed off (README, Release). Release 1.1's views were those of
-run ``route-15``.
+The views of release 1.2 are those of run ``route-17``: ``make signoff
+RUN_NAME=route-17`` wrote them from its final database at commit 879693b,
+so each names ``route-17`` and ``879693b``, and ``make check-views`` read
+all six SDC files back, each alone. Release 1.2 is not signed off (README,
+Release).
 
 .. list-table::
    :header-rows: 1
@@ -490,6 +471,6 @@ figure that involves an SRAM is an estimate.
 
 The SRAM Liberty view limits the address pins to 0.04 ns of slew, which
 no driver meets at ss: each address pin has its own ``inv_8`` beside it,
-and in run ``route-7`` the 120 address pins saw 0.054 to 0.061 ns at ss
-(``runs/route-7/sram_address_slew.txt``). Sign-off holds these pins to the
+and in run ``route-17`` the 120 address pins saw 0.054 to 0.061 ns at ss
+(``runs/route-17/sram_address_slew.txt``). Sign-off holds these pins to the
 SDC's limit in place of their own, as the configuration lists them.

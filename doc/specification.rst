@@ -32,7 +32,8 @@ clock and contains these units.
      - ``sova_input_stage``
      - ``rst_n`` only
      - registers the sample, start and lock for two cycles, the release
-       latency of the datapath reset, and counts codeword starts
+       latency of the datapath reset, counts codeword starts and keeps the
+       core's copy of the count
    * - branch-metric unit
      - ``sova_branch_metric``
      - datapath
@@ -58,7 +59,7 @@ clock and contains these units.
      - ``sova_config_receiver``
      - ``rst_n`` only
      - takes committed levels from the core and applies them at a start,
-       synchronizes the soft reset
+       synchronizes the soft reset and returns it to the core
 
 The core runs on ``core_clk`` and contains these units.
 
@@ -251,16 +252,60 @@ one, are dropped.
      - 0 to 3
      - ``{slot[1:0], word[5:0]}``, words 0 to 59
 
-The start count crosses into the core in Gray code through a two-stage
-synchronizer, and the status bit through another. The count is delayed by
-three further core cycles before it is used, so the count read while the
-status is low never includes a start of the next lock.
+A stop is any time that the channel's status bit is low: loss of lock, a
+soft reset or ``rst_n``. The status and the core's copy of the start count
+cross into the core through two-stage synchronizers, and each channel's
+lock input through a third. The copy is a 17-bit Gray code that counts each
+start in two steps: to odd (tentative) at the start's own edge, and to even
+(settled) at the next edge. A start that the datapath will take settles
+only once the status has been high for 16 channel cycles, so that the core
+sees the status rise before the start settles. A start with lock low or in
+a soft reset is never taken, and settles at the next edge.
+
+The buffer manager latches every stop that the synchronized status shows,
+however short. It takes the stop's count, the settled starts, while the
+status is low and for six core cycles after it rises. A tentative start is
+added once the synchronized lock has been low for four cycles, because the
+channel clock may have stopped before the start could settle. Lock rises at
+least 7 ns before a start of the next lock leaves the channel, so the
+synchronized lock is high within two cycles of seeing such a start, which
+is never added. Once the stop is latched and the FIFO has read empty for
+three cycles, the buffer manager closes the filling codeword as interrupted
+and requests every number up to the stop's count that never arrived (Slots
+in the interface description). It keeps closing in every such cycle until
+the six cycles have passed, so starts counted during a soft reset are
+requested as they come.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bound
+     - worst case
+     - margin
+   * - the last start before a stop is taken
+     - the start settles at the edge after lock falls, at most one channel
+       cycle (12 ns) after the fall, and is in the stop's count at most 4
+       core cycles (53 ns) later; the status stays low for at least 4
+       channel cycles less the 4.8 ns input budget (43 ns) after a stop of
+       one channel cycle, and the window adds 6 core cycles (80 ns); with no
+       edge after lock falls, the start is added 4 core cycles after the
+       synchronized lock falls, while the stop lasts
+     - 58 ns
+   * - a start of the next lock is never taken
+     - the start settles at least 16 channel cycles (193 ns) after the
+       status rises and needs 2 core cycles to reach the stop's count; the
+       window ends at most 3 + 6 core cycles (120 ns) after the status rises
+     - 99 ns
+
+Both margins grow with a slower channel clock, so they hold for every
+channel period from 12.048 ns up.
 
 Grader
 ~~~~~~
 
 At a matched header the grader sums the slot's histogram bins below each
-threshold, one bin per cycle, with ``rpt_ready`` low for those 16 cycles.
+threshold, one bin per cycle, with ``rpt_ready`` low for those 16 cycles
+and the cycle that takes the header, 17 in all.
 Each correction reads the byte's reliability word through port 1 of the
 reliability SRAM. The grade is kept to 17 bits, which no input can
 overflow: each count term is at most 1,920 x 15 and the corrections at most
@@ -299,7 +344,7 @@ Clocks and resets
      - skew
      - insertion
    * - ``ch0_clk``, ``ch1_clk``
-     - 12.048 ns
+     - 12.048 ns at the fastest, slower as the tape slows
      - 0.362 ns
      - 0.05 ns
      - 0.5 ns
@@ -357,21 +402,17 @@ at ss. The three trees then clock the shift mode's paths between domains
 nearly together, and what is left of their hold is repaired with the
 ``shift`` constraints before global routing.
 
-Reset synchronizer of release 1.1.1
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Reset synchronizer
+~~~~~~~~~~~~~~~~~~
 
-In release 1.1.1 the second stage of ``sova_reset_sync`` is a flip-flop
-with asynchronous set and clear (``sky130_fd_sc_hd__dfbbp_1``, instantiated
-as ``sync_stage2_reg``, since synthesis would map an inferred one to a
-flip-flop without set). Its D and SET_B are tied high, and its RESET_B is
-driven straight from the first stage's output, which feeds no other pin.
-The change reaches all five synchronizers, because they share the module.
-In release 1.0 the second stages of the three synchronizers that ``rst_n``
-alone clears had no removal check, because ``rst_n`` has no clock. Their
-clear is now launched by the domain clock and is timed like any other
-reset path. The release 1.0 RTL is kept unchanged, and release 1.1.1 is
-built from a copy that ``make eco-rtl`` patches with
-``eco/reset_sync.patch``.
+The first stage of ``sova_reset_sync`` is cleared by ``clear_n`` and
+captures 1. The second stage is a flip-flop with asynchronous set and clear
+(``sky130_fd_sc_hd__dfbbp_1``, instantiated as ``sync_stage2_reg``, since
+synthesis would map an inferred one to a flip-flop without set). Its D and
+SET_B are tied high, and its RESET_B is driven straight from the first
+stage's output, which feeds no other pin. So only the first stage is
+cleared from outside the domain, and the second stage's clear is launched
+by the domain clock and timed like any other reset path.
 
 .. list-table::
    :header-rows: 1
@@ -387,8 +428,8 @@ built from a copy that ``make eco-rtl`` patches with
    * - edge ``k + 1``
      - The second stage captures its constant 1 and ``reset_n`` rises.
 
-The release latency is two edges, as in release 1.0, so the input stage's
-delay of samples and starts still matches it. The path from the first stage
+The release latency is two edges, which the input stage's delay of samples
+and starts matches. The path from the first stage
 to the second stage's clear is launched at edge ``k``, with its recovery
 check at edge ``k + 1`` and its removal check at edge ``k``.
 
@@ -404,8 +445,7 @@ check at edge ``k + 1`` and its removal check at edge ``k``.
   it late, which moves the release one edge later at most. Recovery at
   edge ``k + 1`` leaves nearly the whole period for it to settle.
 * On every reset the second stage asserts one clear-to-output of the first
-  stage later than in release 1.0, about 0.4 ns at ss, which nothing
-  depends on.
+  stage after it, about 0.4 ns at ss, which nothing depends on.
 * A short ``clear_n`` pulse clears the first stage, whose low output lasts
   until the next rising edge after ``clear_n`` rises, and reaches the
   second stage with no cell that could swallow it.
@@ -413,11 +453,11 @@ check at edge ``k + 1`` and its removal check at edge ``k``.
   by ``rst_n`` or by ``chc_lock`` low. Release needs two edges, so a domain
   whose clock stays stopped stays in reset until it runs.
 * The synchronizer flip-flops are not scan flip-flops and are on no chain,
-  and ``reset_n`` is still the second stage ORed with ``test_mode``, so
+  and ``reset_n`` is the second stage ORed with ``test_mode``, so
   every synchronizer output is inactive in ``shift``, where the same clear
   path is timed on ``scan_clk``.
 
-.. list-table:: Run ``route-16``, release 1.1.1's routed and extracted
+.. list-table:: Run ``route-17``, release 1.2's routed and extracted
    database: the five second stages' worst recovery and removal slack (ns)
    :header-rows: 1
 
@@ -427,15 +467,19 @@ check at edge ``k + 1`` and its removal check at edge ``k``.
      - recovery, ff
      - removal, ff
    * - ``func``
-     - +10.860
-     - +0.574
-     - +11.420
-     - +0.152
+     - +10.762
+     - +0.535
+     - +11.374
+     - +0.138
    * - ``shift``
-     - +37.974
-     - +0.574
-     - +38.534
-     - +0.152
+     - +37.876
+     - +0.535
+     - +38.488
+     - +0.138
+
+Each figure is the worst of the five, from ``runs/route-17/second_stages.txt``
+(``scripts/second_stage_timing.tcl``). No delay lies between the stages,
+because the flow's hold repair leaves the first stages' nets alone.
 
 The sign-off command's ``crossings`` check fails each first stage of this
 structure in both modes with "stage 1 of 2
@@ -444,18 +488,11 @@ clock and nothing else, and feeds u_ch0.u_base_reset_sync.sync_stage2_reg",
 and likewise for the other four. The first stage's only load is the next
 flip-flop's clear, which meets the command's documented rule for a
 synchronizer (every stage but the last feeds the next flip-flop and nothing
-else), so the ``crossings`` row keeps a reason that starts with 'tool:',
-and the structure items of the ECO stage's own check stand in.
-
-Release 1.1's synchronizer
-~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Release 1.1 (commit 745e562) cleared the second stage from the first stage
-through one delay cell (``sky130_fd_sc_hd__dlygate4sd3_1``), with the
-second stage's D left on the first stage's output. Its first stage drove
-two loads, one of them not a flip-flop, so the ``crossings`` check's
-failure was the design's own, and release 1.1.1 replaces it. Release 1.1
-is built from its own commit, and its runs are in the run records.
+else), so the ``crossings`` row keeps a reason that starts with 'tool:'.
+The structure items of the project's clock-tree check stand in. They find
+each first stage's output reaching its second stage's clear alone, each
+second stage's D and SET_B tied high, and ``rst_n`` reaching no register
+pin but the five first stages' clears.
 
 Floorplan
 ---------

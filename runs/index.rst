@@ -430,3 +430,17 @@ otherwise.
      - 0 (router), 0 (deck)
      - 591,337 (cell area, ECO sign-off)
      - Release 1.1.1: one load on each reset synchronizer first stage
+   * - ``route-17``
+     - 879693b (clean checkout, ``make signoff``)
+     - release 1.2: stop handling mended, the single-load synchronizer
+       built from the RTL; whole flow (ECO in three rounds), sign-off and
+       the project's scripts; SIGNOFF FAIL on ``record`` alone
+       (``excepted_endpoints`` 652 against 672), then ``--record`` on the
+       same database: SIGNOFF OPEN (28 passed, open ``crossings``); every project script passes
+     - +0.213 (sign-off, ss); +0.244 / +0.219 / +0.496 (extracted)
+     - 0
+     - +0.063 (sign-off)
+     - 0
+     - 0 (router), 0 (deck)
+     - 591,700 (cell area, sign-off)
+     - Release 1.2: stop handling at every channel period

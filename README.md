@@ -11,83 +11,85 @@ decoder reports its corrections, and queues a rewrite request for every
 codeword that fails. The block is one flat level, `regent_sova`, in
 sky130hd with seven SRAMs.
 
-![Routed layout of regent_sova: channel regions on the west above the keep-out, SRAM rows A, B and C, core logic between the rows, under the met4 and met5 grid](runs/route-16/layout.png)
+![Routed layout of regent_sova: channel regions on the west above the keep-out, SRAM rows A, B and C, core logic between the rows, under the met4 and met5 grid](runs/route-17/layout.png)
 
-The picture is the GDS of the released database, release 1.1.1, from run
-`route-16` (`scripts/layout_picture.py`).
+The picture is the GDS of the released database, release 1.2, from run
+`route-17` (`scripts/layout_picture.py`).
 
 ## Release
 
-The released design is release 1.1.1: release 1.0.1's layout with the reset
-synchronizer ECO, in which each synchronizer's second stage is a
-flip-flop with set and clear whose clear is driven by its first stage
-alone, so that every reset endpoint but the five first stages has its
-recovery and removal checks. Its commit is 8b68cf3, and run `route-16` is
-`make signoff` from a clean checkout of it. Release 1.1 (design 745e562,
-delay-cell synchronizer) is built by `make signoff` at da2718e (run
-`route-15`); the releases are in `runs/releases.rst`.
+The released design is release 1.2, commit 879693b. Its core closes every
+channel stop, however short, at every channel period from 12.048 ns up,
+it holds each soft reset until the channel returns it, and its reset
+synchronizers clear each second stage from the first stage
+alone, built from the RTL. Run `route-17` is `make signoff` from a clean
+checkout of 879693b; later commits change only documents, run records
+and a script that reports the second stages' timing.
+The earlier releases and their runs are in `runs/releases.rst`. Release
+1.1.1's reset synchronizer ECO (`eco/`, `flow/reset_eco*.tcl`,
+`scripts/break_reset_eco.tcl`) is kept outside the build and CI, and runs
+at its own commit, 8b68cf3.
 
-**Release 1.1.1 is not signed off by the specification's definition.** The
-sign-off command gives SIGNOFF OPEN on `signoff/regent_sova_reset_eco.toml`
-(29 passed, `crossings` open; `lock`, which finds no locked limits beside
-a checkout outside the project's folder, passed when run from it), so no
-`--release` run was made. Its
-`crossings` check fails each synchronizer first stage, whose only load is
-the next flip-flop's clear, which meets the command's documented rule for
-a synchronizer. The row stays open with a reason that starts with 'tool:',
-and the structure items of the ECO stage's own check stand in (Regent-SOVA
-specification, Reset synchronizer of release 1.1.1). Every project script
+**Release 1.2 is not signed off by the specification's definition.** `make
+signoff` gave SIGNOFF FAIL on the `record` check alone, because the new
+layout excepts 652 endpoints where the recorded figure was 672; `signoff
+run --record` on the same database then gave SIGNOFF OPEN (28 passed,
+`crossings` open) and renewed `runs/signoff.csv`. The sign-off command's
+`crossings` check fails each reset synchronizer first stage, whose only
+load is the next flip-flop's clear, which meets the command's documented
+rule for a synchronizer. The row stays open with a reason that starts with
+'tool:', and the structure items of the project's clock-tree check stand
+in (Regent-SOVA specification, Reset synchronizer). Every project script
 passes on the released database.
 
 ## Targets
 
-Figures of the released database, from run `route-16`, unless the row
+Figures of the released database, from run `route-17`, unless the row
 says otherwise.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| channel clocks | 12.048 ns at ss, 0.362 ns setup uncertainty | setup +0.428 ns at ss (sign-off, all clocks); extracted +0.413 ns (ch0), +0.465 ns (ch1) | `route-16` |
-| core clock | 13.333 ns at ss, 0.400 ns setup uncertainty | extracted +0.588 ns | `route-16` |
-| setup, every corner | 0 ns | +0.428 / +3.504 / +4.529 ns at ss / tt / ff (func); +8.695 ns at ss (shift) | `route-16` sign-off |
-| hold, every corner, both modes | 0.05 ns uncertainty | worst +0.057 ns (shift, ff); func +0.558 / +0.264 / +0.150 ns at ss / tt / ff | `route-16` sign-off |
-| recovery and removal | every reset endpoint, both corners | checked and met on every endpoint but the five first stages, both modes; worst removal +0.557 / +0.152 ns at ss / ff; the five second stages' removal worst +0.574 ns at ss, +0.152 ns at ff | `route-16` clock-tree and ECO checks |
+| channel clocks | 12.048 ns at ss, 0.362 ns setup uncertainty | setup +0.213 ns at ss (sign-off, all clocks); extracted +0.244 ns (ch0), +0.219 ns (ch1) | `route-17` |
+| core clock | 13.333 ns at ss, 0.400 ns setup uncertainty | extracted +0.496 ns | `route-17` |
+| setup, every corner | 0 ns | +0.213 / +3.395 / +4.431 ns at ss / tt / ff (func); +11.153 ns at ss (shift) | `route-17` sign-off |
+| hold, every corner, both modes | 0.05 ns uncertainty | worst +0.063 ns (shift, ff); func +0.658 / +0.324 / +0.162 ns at ss / tt / ff | `route-17` sign-off |
+| recovery and removal | every reset endpoint, both corners | checked and met on every endpoint but the five first stages, both modes; worst removal +0.501 / +0.138 ns at ss / ff; the five second stages' removal worst +0.535 ns at ss, +0.138 ns at ff | `route-17` sign-off and clock-tree check |
+| stops | the interrupted codeword requested, the first full codeword after lock graded, channel clocks from 12.048 ns up | every stop's codewords requested within 40 core cycles of the edge that samples lock low (slowest 14), one-edge stops and stops with the clock halted included; the first full codeword after lock and after `rst_n` graded at channel periods of 12.048, 15.06 and 24.1 ns; soft resets and stops also at 20, 27 and 40 ns | bench, on the RTL and the final netlist |
 | throughput | 1000 per mille on both channels | 1000 | bench `test=workload` |
 | rewrite latency | at most 12 core cycles | 7 | bench, largest over all runs |
-| stop-restart | 6 stops per channel clock within 45,000 cycles, grades bit-exact | passes, two seeds, on the RTL and on the ECO netlist | bench, `route-16` gatesim |
-| cells | about 36,000 | 36,474 by sign-off's count of the synthesized patched RTL (36,464 for the frozen RTL) | `route-16` sign-off |
-| starting utilization | 46% at 1.2:1 | 45.99%, die 2,441.22 x 2,034.56 um | `route-16` |
-| skew and insertion | 0.5 / 3.5 ns channel, 0.7 / 4.0 ns core | ss, extracted: ch0 0.242 / 2.007 ns, ch1 0.190 / 1.957 ns, core 0.550 / 2.999 ns | `route-16` clock-tree check |
-| clock slew | 150 ps at tt | 104.22 ps, no pin over | `route-16` sign-off |
-| electrical | slew 0.75 ns, Liberty capacitance | no pin over at any corner in either mode | `route-16` sign-off |
-| static IR drop | 3% per rail | 0.0455%, supplies ideal at the met5 pins | `route-16` sign-off |
-| power | estimate | 128.8 mW at tt on the workload, SRAMs from typical views | `route-16` sign-off |
-| routing and decks | clean | router 0 violations, DRC deck clean (density not checked), LVS clean, no antenna net | `route-16` sign-off |
+| stop-restart | 6 stops per channel clock within 45,000 cycles, grades bit-exact | passes at 12.048 ns and at 15.06 / 24.1 ns, on the RTL and on the final netlist | bench, `route-17` gatesim |
+| cells | about 36,000 | 34,304 by the size check's count, buffers and ties aside (36,000 planned, at most 54,000); 36,682 synthesized | `route-17` sign-off |
+| starting utilization | 46% at 1.2:1 | 46.01%, die 2,442.14 x 2,034.56 um | `route-17` |
+| skew and insertion | 0.5 / 3.5 ns channel, 0.7 / 4.0 ns core | ss, extracted: ch0 0.204 / 2.010 ns, ch1 0.186 / 1.950 ns, core 0.398 / 2.938 ns | `route-17` clock-tree check |
+| clock slew | 150 ps at tt | 105.66 ps, no pin over | `route-17` sign-off |
+| electrical | slew 0.75 ns, Liberty capacitance | no pin over at any corner in either mode | `route-17` sign-off |
+| static IR drop | 3% per rail | 0.0455%, supplies ideal at the met5 pins | `route-17` sign-off |
+| power | estimate | 128.6 mW at tt on the workload, SRAMs from typical views | `route-17` sign-off |
+| routing and decks | clean | router 0 violations, DRC deck clean (density not checked), LVS clean, no antenna net | `route-17` sign-off |
 | port budgets | inputs 4.8 / 6.7 ns, outputs 6.0 / 7.3 ns | in the SDC of both modes | CI early sign-off |
-| CI time | aim of 20 minutes | 778 s on a clean clone with an empty HOME at eed4284; 715 s at 8b68cf3 beside `route-16`'s flow | `.ci/run` |
+| CI time | aim of 20 minutes | 642 s on a clean clone with an empty HOME at 879693b, beside `route-17`'s flow | `.ci/run` |
 
 ## Closed and open
 
-At commit 8b68cf3, closed: the RTL and its testbench (twelve runs,
-coverage and mutants, on the released patch), the flow from synthesis to
-GDS with its ECOs and hand-off views, release 1.0.1 (SIGNOFF PASS with
-`--release` at 6171844) and every project script on release 1.1.1's
-database. `make signoff` ends with each part's verdict, the released
-design's last, and exits by the released design's verdict.
+At commit 879693b, closed: the RTL and its testbench (twelve runs, with
+channel clocks from 12.048 to 40 ns, coverage, and mutants at 26 of 30
+caught), the flow from synthesis to GDS with its ECO and hand-off views,
+and every project script on release 1.2's database. `make signoff` ends
+with its verdict and exits by it.
 
-Open, as rows in `signoff/pending`: the `crossings` 'tool:' row above;
-release 1.0.1's three `rst_n` second stages, which have no removal check
-and fail the project's clock-tree check there (rows `rst_n-removal` and
-`clock-tree`; closed in release 1.1.1). Not checked by the sign-off
-command: the DRC deck's density rules. Its equivalence compares with
-`scan_en` at 0, leaves the scan outputs out and rests some compare points
-on 20,000 random cycles. SRAM timing and power rest on typical-only views.
-The kit's Verilog model of `dfbbp_1` releases one edge early under
-Verilator, so a bench built by hand for release 1.1.1 must use sign-off's
-Liberty-derived models (Regent-SOVA verification); a failing bench run
-prints `BENCH FAIL` and still exits with status 0. Run records give
-their host from `route-16` on; the hosts of the earlier byte-identical
-clean builds were not recorded, so the build is not shown to repeat on
-another machine.
+Open, as a row in `signoff/pending`: the `crossings` 'tool:' row above.
+Not checked by the sign-off command: the DRC deck's density rules. Its
+equivalence compares with `scan_en` at 0, leaves the scan outputs out and
+rests some compare points on 20,000 random cycles. SRAM timing and power
+rest on typical-only views. Four mutants survive the bench: the reset of
+the FIFO entries and bin 15 of the histogram, which no port can show, and
+two timing margins of the stop handling that zero-delay simulation cannot
+reach (Regent-SOVA verification, Not covered). The kit's Verilog model of
+`dfbbp_1` releases one edge early under Verilator, so a bench built by
+hand must use sign-off's Liberty-derived models; a failing bench run
+prints `BENCH FAIL` and still exits with status 0. The build is shown to
+repeat only on one machine (runs `route-15` and `route-16`), not on
+another.
 
 The release history and every run are in `runs/` (Runs, and Release
 history).
@@ -106,9 +108,7 @@ and its SRAM macros. Only SIGNOFF PASS from `signoff` counts as signed off.
 | `make ci` | the test command: sign-off of the sources (lock, design, bench, coverage, mutants), the four-state reset check, the verdict script's test, the flow through global placement with the floorplan and scan check, the scan shift check and the early sign-off |
 | `make place`, `make route`, `make finish` | the flow to detailed placement, to detailed route, and to the GDS, one checkpoint per stage under `build/regent_sova` |
 | `make views RUN_NAME=name`, `make check-views`, `make picture` | the hand-off views of the final database, each naming the run and commit, read back; a picture of the GDS |
-| `make reset-eco` | release 1.1.1's reset synchronizer ECO on the final database, its extraction, its check in both modes and its GDS, under `build/regent_sova/reset_eco` |
-| `make views-reset-eco RUN_NAME=name` | the hand-off views of the released database, read back |
-| `make signoff RUN_NAME=name` | all of the above from a clean checkout: both databases, their views, both configurations' sign-off, the project's scripts on both databases, the ECO check on a broken copy, and the verdicts |
-| `make eco-fail`, `make reset-eco-structure-fail`, `make check-views-fail`, `make four-state-fail`, `make scan-shift-fail`, `make check-floorplan-fail` | each project check shown failing on a bad input |
+| `make signoff RUN_NAME=name` | all of the above from a clean checkout: the final database, its views, the sign-off command, the project's scripts on the database, the clock-tree check on an altered copy, and the verdict |
+| `make eco-fail`, `make clock-tree-fail`, `make check-views-fail`, `make four-state-fail`, `make scan-shift-fail`, `make check-floorplan-fail` | each project check shown failing on a bad input |
 
 `build/` is not committed. CI runs `.ci/run`, which calls `make ci`.
