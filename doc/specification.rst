@@ -259,8 +259,9 @@ lock input through a third. The copy is a 17-bit Gray code that counts each
 start in two steps: to odd (tentative) at the start's own edge, and to even
 (settled) at the next edge. A start that the datapath will take settles
 only once the status has been high for 16 channel cycles, so that the core
-sees the status rise before the start settles. A start with lock low or in
-a soft reset is never taken, and settles at the next edge.
+sees the status rise before the start settles. A start counted in a soft
+reset is never taken, and settles at the next edge. A start that has not
+settled when lock falls settles at the first edge that samples lock low.
 
 The buffer manager latches every stop that the synchronized status shows,
 however short. It takes the stop's count, the settled starts, while the

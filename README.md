@@ -67,7 +67,7 @@ says otherwise.
 | power | estimate | 128.6 mW at tt on the workload, SRAMs from typical views | `route-17` sign-off |
 | routing and decks | clean | router 0 violations, DRC deck clean (density not checked), LVS clean, no antenna net | `route-17` sign-off |
 | port budgets | inputs 4.8 / 6.7 ns, outputs 6.0 / 7.3 ns | in the SDC of both modes | CI early sign-off |
-| CI time | aim of 20 minutes | 642 s on a clean clone with an empty HOME at 879693b, beside `route-17`'s flow | `.ci/run` |
+| CI time | aim of 20 minutes | 669 s on a clean clone with an empty HOME at 4e42e99; 642 s at 879693b, beside `route-17`'s flow | `.ci/run` |
 
 ## Closed and open
 
