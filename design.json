@@ -3,6 +3,7 @@
   "files": [
     "rtl/sova_sync.sv",
     "rtl/sova_reset_sync.sv",
+    "rtl/sova_gated_sync.sv",
     "rtl/sova_clock_mux.sv",
     "rtl/sova_sram_rel.sv",
     "rtl/sova_sram_hard.sv",

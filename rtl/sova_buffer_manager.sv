@@ -14,6 +14,8 @@ module sova_buffer_manager #(
   input  logic [16:0]      start_count_gray,
   input  logic             status,
   input  logic             lock,
+  output logic             status_synchronized,
+  output logic             lock_synchronized,
 
   // slots seen by the grader
   output logic [3:0]       slot_waiting,
@@ -59,10 +61,8 @@ module sova_buffer_manager #(
   localparam logic [5:0] HARD_WORDS = 6'd60;
   localparam logic [1:0] REASON_NOT_GRADED = 2'd2;
 
-  logic             status_synchronized;
   logic [16:0]      count_gray;
   logic [16:0]      count_code;
-  logic             lock_synchronized;
   logic [2:0]       tentative_low;
   logic [15:0]      count_binary;
   logic [2:0]       high_cycles;

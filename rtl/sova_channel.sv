@@ -83,6 +83,7 @@ module sova_channel #(
     .clk                    (clk),
     .rst_n                  (base_rst_n),
     .start                  (input_start),
+    .lock                   (lock),
     .level_data             (level_data),
     .level_request          (level_request),
     .level_acknowledge      (level_acknowledge),

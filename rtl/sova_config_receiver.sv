@@ -4,6 +4,7 @@ module sova_config_receiver (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             start,
+  input  logic             lock,
   input  logic [95:0]      level_data,
   input  logic             level_request,
   output logic             level_acknowledge,
@@ -23,9 +24,11 @@ module sova_config_receiver (
 
   localparam logic [95:0] DEFAULT_LEVELS = epr4_levels();
 
-  logic request_synchronized;
-  logic update_pending;
-  logic apply;
+  logic       request_synchronized;
+  logic       update_pending;
+  logic       apply;
+  logic [2:0] lock_age;
+  logic       soft_reset_open;
 
   sova_sync u_level_request_sync (
     .clk  (clk),
@@ -34,9 +37,28 @@ module sova_config_receiver (
     .q    (request_synchronized)
   );
 
-  sova_sync u_soft_reset_sync (
+  // count the edges that have sampled lock high since it rose, up to 7
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lock_age <= '0;
+    end else if (!lock) begin
+      lock_age <= '0;
+    end else if (lock_age != 3'd7) begin
+      lock_age <= lock_age + 3'd1;
+    end
+  end
+
+  // Take the soft reset only while lock is high and has been for 7 edges.
+  // An edge with lock low clears the synchronizer, so a soft reset that it
+  // held when lock fell cannot outlive the stop. The hold-off after lock
+  // rises gives the core time to drop a soft reset that it still held when
+  // lock fell, because it sees a stop of one edge only through the status.
+  assign soft_reset_open = lock && lock_age == 3'd7;
+
+  sova_gated_sync u_soft_reset_sync (
     .clk  (clk),
     .rst_n(rst_n),
+    .open (soft_reset_open),
     .d    (soft_reset),
     .q    (soft_reset_synchronized)
   );

@@ -26,6 +26,8 @@ module sova_config_registers (
   output logic [1:0][95:0] level_data,
   output logic [1:0]       level_request,
   input  logic [1:0]       level_acknowledge,
+  input  logic [1:0]       channel_status,
+  input  logic [1:0]       channel_lock,
   output logic [1:0]       soft_reset,
   input  logic [1:0]       soft_reset_acknowledge
 );
@@ -35,6 +37,10 @@ module sova_config_registers (
   logic [1:0]       acknowledge_synchronized;
   logic [1:0]       soft_reset_synchronized;
   logic [1:0]       soft_reset_waiting;
+  logic [1:0]       status_previous;
+  logic [1:0]       status_fall;
+  logic [1:0][1:0]  lock_low;
+  logic [1:0]       stop;
   logic [1:0][95:0] staging;
   logic [1:0][95:0] staging_next;
   logic [1:0]       channel_write;
@@ -142,13 +148,47 @@ module sova_config_registers (
   // shows by returning its synchronized copy. A beat that comes while the
   // last one is still returned waits until that copy falls, so that every
   // soft reset reaches the channel whatever the ratio of the clocks.
+  //
+  // A stop ends a soft reset that the channel has not returned, and a
+  // waiting beat, because the stop resets the datapath itself and a channel
+  // whose clock has stopped cannot return the soft reset. The core takes as
+  // a stop a fall of the channel's synchronized status, which shows even a
+  // stop of one channel edge, or its synchronized lock low for four cycles
+  // while a soft reset is held or waits. A beat taken just after lock rises
+  // sees the synchronized lock rise within three cycles, so it is kept.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      lock_low <= '0;
+    end else begin
+      for (int channel = 0; channel < 2; channel++) begin
+        if (channel_lock[channel] || !(soft_reset[channel] || soft_reset_waiting[channel])) begin
+          lock_low[channel] <= 2'd0;
+        end else if (lock_low[channel] != 2'd3) begin
+          lock_low[channel] <= lock_low[channel] + 2'd1;
+        end
+      end
+    end
+  end
+
+  assign status_fall = status_previous & ~channel_status;
+
+  for (genvar channel = 0; channel < 2; channel++) begin : g_stop
+    assign stop[channel] = (lock_low[channel] == 2'd3 && !channel_lock[channel])
+                        || (status_fall[channel] && !soft_reset_synchronized[channel]);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      status_previous <= '0;
       soft_reset <= '0;
       soft_reset_waiting <= '0;
     end else begin
+      status_previous <= channel_status;
       for (int channel = 0; channel < 2; channel++) begin
-        if (soft_reset_write && config_data[channel] && soft_reset_synchronized[channel]) begin
+        if (stop[channel]) begin
+          soft_reset[channel] <= 1'b0;
+          soft_reset_waiting[channel] <= 1'b0;
+        end else if (soft_reset_write && config_data[channel] && soft_reset_synchronized[channel]) begin
           soft_reset_waiting[channel] <= 1'b1;
         end else if (soft_reset_write && config_data[channel]) begin
           soft_reset[channel] <= 1'b1;

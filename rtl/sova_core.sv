@@ -101,6 +101,8 @@ module sova_core (
   logic [1:0][95:0]       level_data;
   logic [1:0]             level_request;
   logic [1:0]             soft_reset;
+  logic [1:0]             status_synchronized;
+  logic [1:0]             lock_synchronized;
 
   // buffer managers
   sova_buffer_manager #(
@@ -115,6 +117,8 @@ module sova_core (
     .start_count_gray   (ch0_start_count_gray),
     .status             (ch0_status),
     .lock               (ch0_lock),
+    .status_synchronized(status_synchronized[0]),
+    .lock_synchronized  (lock_synchronized[0]),
     .slot_waiting       (slot_waiting[0]),
     .slot_taken         (slot_taken[0]),
     .slot_sequence      (slot_sequence[0]),
@@ -153,6 +157,8 @@ module sova_core (
     .start_count_gray   (ch1_start_count_gray),
     .status             (ch1_status),
     .lock               (ch1_lock),
+    .status_synchronized(status_synchronized[1]),
+    .lock_synchronized  (lock_synchronized[1]),
     .slot_waiting       (slot_waiting[1]),
     .slot_taken         (slot_taken[1]),
     .slot_sequence      (slot_sequence[1]),
@@ -291,6 +297,8 @@ module sova_core (
     .level_data         (level_data),
     .level_request      (level_request),
     .level_acknowledge  ({ch1_level_acknowledge, ch0_level_acknowledge}),
+    .channel_status     (status_synchronized),
+    .channel_lock       (lock_synchronized),
     .soft_reset         (soft_reset),
     .soft_reset_acknowledge({ch1_soft_reset_acknowledge, ch0_soft_reset_acknowledge})
   );

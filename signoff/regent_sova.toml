@@ -117,7 +117,8 @@ reason = "lock is synchronous to its own channel clock, and its paths into the c
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_core.u_config_registers.level_request", "u_core.u_config_registers.soft_reset"]
-reason = "level request toggles and the soft reset level, single bits per channel held for many channel cycles, two stages into each channel clock"
+gated_by = ["ch0_lock", "ch1_lock", "u_ch0.u_config_receiver.lock_age", "u_ch1.u_config_receiver.lock_age"]
+reason = "level request toggles and the soft reset level, single bits per channel held for many channel cycles, two stages into each channel clock; the soft reset synchronizer clears at any edge with lock low or within 7 edges of lock rising (lock_age), both timed in the channel clock"
 
 [[crossing]]
 scheme = "qualified"
