@@ -230,6 +230,7 @@ module regent_sova_tb;
   int      held_start [2][$];
   int      held_edges [2][$];
   int      held_request_worst = -1;
+  int      soft_stop_request_worst = -1;
   int      cut_start [2][$];
   int      cut_beat_cycles [2][$];
 
@@ -967,6 +968,9 @@ module regent_sova_tb;
                stops_checked, stop_request_worst);
     if (held_request_worst >= 0)
       $display("held starts requested at most %0d core cycles after lock fell", held_request_worst);
+    if (soft_stop_request_worst >= 0)
+      $display("codewords in progress at a soft reset beat before a stop requested at most %0d core cycles after lock fell",
+               soft_stop_request_worst);
     if (latency_count > 0) begin
       $display("uncontended rewrite requests measured: %0d", latency_count);
       $display("FIGURE rewrite_latency_cycles %0d", latency_worst);
@@ -1161,7 +1165,7 @@ module regent_sova_tb;
   task automatic test_reset_lock();
     int stop_start [2];
     int late_stop_start [2];
-    $display("reset_lock: each channel's lock dropped alone with its clock running, short stops in and at the end of bursts, then with its clock stopped as lock falls, twice in a codeword and six times just after relock");
+    $display("reset_lock: each channel's lock dropped alone with its clock running, short stops in and at the end of bursts, then with its clock stopped as lock falls, twice in a codeword, six times just after relock and seventeen times just after a soft reset beat, four of them with the clock running");
     power_up();
     for (int lane = 0; lane < 2; lane++) begin
       int held_end;
@@ -1173,7 +1177,13 @@ module regent_sova_tb;
     fork
       check_stops_without_edge(0, stop_start[0], late_stop_start[0]);
       check_stops_without_edge(1, stop_start[1], late_stop_start[1]);
-    join_none
+    join
+
+    // soft reset beats just before a stop, one channel at a time
+    for (int lane = 0; lane < 2; lane++) begin
+      wait_edge(lane, last_planned_edge[lane]);
+      soft_resets_before_stops(lane);
+    end
     finish_run(200000);
   endtask
 
@@ -1349,6 +1359,106 @@ module regent_sova_tb;
       end
   endfunction
 
+  // Soft reset beats each followed by a stop. Lock falls 0 to 3 channel cycles after the beat
+  // is taken, the clock stops after one or two edges that sample lock low, restarts 1.5 to 4 us
+  // later, and lock rises after one to three edges, with a start on the first locked sample or
+  // on one of the next two edges. The codeword in progress must be requested with reason 2 by
+  // the time the clock restarts, and the first codeword after lock must be graded. The first
+  // step launches lock's fall on the first edge after the beat, stops the clock after one edge,
+  // raises lock after the third edge of the restart and starts on the first locked sample. The
+  // last four steps keep the clock running, with lock low for one or two edges, a stop that the
+  // core's lock synchronizer may miss.
+  task automatic soft_resets_before_stops(int lane);
+    int fall_cycles [17] = '{0, 0, 1, 2, 3, 0, 1, 2, 3, 0, 1, 2, 3, 0, 1, 0, 1};
+    int low_edges [17] = '{1, 1, 2, 1, 2, 1, 2, 1, 2, 1, 2, 1, 2, 1, 1, 2, 2};
+    int rise_edges [17] = '{3, 1, 2, 3, 1, 2, 3, 1, 2, 3, 1, 2, 3, 0, 0, 0, 0};
+    int start_edges [17] = '{0, 0, 0, 0, 0, 1, 1, 1, 1, 2, 2, 2, 2, 0, 0, 1, 0};
+    int idle_permille;
+    idle_permille = rpt_idle_permille;
+    rpt_idle_permille = 0;
+    for (int step = 0; step < 17; step++) begin
+      bit halted;
+      int start;
+      int mark;
+      int launch;
+      int hold;
+      int relock;
+      int first;
+      int number;
+      realtime taken;
+      realtime next_time;
+      realtime fell;
+      sova_codeword found;
+
+      // a codeword in progress, far from its end, when the beat is taken
+      wait_core(300);
+      wait_reports_done();
+      start = edge_count[lane] + 20;
+      plan_start(lane, start);
+      wait_edge(lane, start + 200 + random_range(3, 0, 600));
+      mark = queue_beat(0, {4'd5, 26'd0, 2'(1 << lane)});
+      wait_mark(mark);
+      taken = mark_time[mark];
+
+      // launch lock's fall on the first edge at least fall_cycles channel cycles after the beat
+      launch = edge_count[lane];
+      next_time = last_edge_time[lane] + channel_period[lane];
+      while (next_time < taken + fall_cycles[step] * channel_period[lane]) begin
+        launch++;
+        next_time += channel_period[lane];
+      end
+      halted = step < 13;
+      plan_lock_delay(lane, launch + 1, 0, random_input_delay());
+      hold = launch + low_edges[step];
+      if (halted) hold_plan[lane][hold] = 1;
+      relock = hold + rise_edges[step] + 1;
+      plan_lock_delay(lane, relock, 1, random_input_delay());
+      first = relock + start_edges[step];
+      void'(plan_codewords(lane, first, 1));
+      graded_plan[lane][first] = $sformatf("first codeword after lock, %0d edges after it rose, following a soft reset beat %0d channel cycles before lock fell",
+                                           start_edges[step], fall_cycles[step]);
+      $display("[%0t] channel %0d: soft reset beat taken at %0t in the codeword that starts at edge %0d; lock launched low at edge %0d, %s edge %0d, lock high at edge %0d, next start %0d",
+               $realtime, lane, taken, start, launch, halted ? "clock stopped after" : "clock running, lock low up to", hold, relock, first);
+
+      // the codeword in progress is requested, while the clock is stopped if it stops
+      if (halted) wait_held(lane);
+      else wait_edge(lane, launch + 1);
+      fell = lock_drop_time[lane];
+      found = null;
+      number = -1;
+      foreach (model.channel[lane].records[index])
+        if (model.channel[lane].records[index].start_edge == start) begin
+          found = model.channel[lane].records[index];
+          number = index;
+        end
+      while (found != null && !(request_time[lane].exists(number) && request_time[lane][number] >= taken)
+             && $realtime - fell < (STOP_REQUEST_LIMIT + 1) * core_period) begin
+        @(posedge core_clk);
+        #(DRIVE_DELAY);
+      end
+      if (found == null)
+        fail($sformatf("channel %0d: no codeword counted at edge %0d, in progress at a soft reset beat before a stop", lane, start));
+      else if (!request_time[lane].exists(number) || request_time[lane][number] < taken || request_reason[lane][number] != 2)
+        fail($sformatf("%s, in progress at a soft reset beat %0d channel cycles before lock fell: not requested with reason 2 within %0d core cycles of lock falling%s",
+                       found.name(), fall_cycles[step], STOP_REQUEST_LIMIT, halted ? ", with the clock stopped" : ""));
+      else begin
+        int cycles;
+        cycles = int'((request_time[lane][number] - fell) / core_period);
+        if (halted && cycles > soft_stop_request_worst) soft_stop_request_worst = cycles;
+        $display("[%0t] %s requested with reason 2, %0d core cycles after lock fell%s",
+                 $realtime, found.name(), cycles, halted ? ", clock stopped" : "");
+      end
+
+      // restart the clock and let the first codeword after lock run to its end
+      if (halted) begin
+        #(fell + 1500.0 + random_range(3, 0, 2500) - $realtime);
+        channel_held[lane] = 0;
+      end
+      wait_edge(lane, first + CODEWORD + 60);
+    end
+    rpt_idle_permille = idle_permille;
+  endtask
+
   function automatic int plan_lock_drops(int lane);
     int start;
     int fall;
@@ -1467,7 +1577,7 @@ module regent_sova_tb;
   endfunction
 
   task automatic test_reset_soft();
-    $display("reset_soft: each channel's soft reset in mid-traffic, with starts swept across its end");
+    $display("reset_soft: each channel's soft reset in mid-traffic, with starts swept across its end, then just after lock and just before a stop");
     power_up();
     for (int lane = 0; lane < 2; lane++) plan_lock(lane, 30 + 4 * lane, 1);
     fork
@@ -1507,6 +1617,12 @@ module regent_sova_tb;
     for (int lane = 0; lane < 2; lane++) begin
       wait_edge(lane, last_planned_edge[lane]);
       soft_resets_at_lock(lane, 6);
+    end
+
+    // soft reset beats just before a stop, one channel at a time
+    for (int lane = 0; lane < 2; lane++) begin
+      wait_edge(lane, last_planned_edge[lane]);
+      soft_resets_before_stops(lane);
     end
     finish_run(200000);
     report_probes();
@@ -2058,6 +2174,9 @@ module regent_sova_tb;
     // set the channel clocks apart from core_clk, as tape speed does
     if ($value$plusargs("channel_ns=%f", period)) channel_period = '{period, period};
     if ($value$plusargs("channel1_ns=%f", period)) channel_period[1] = period;
+
+    // the two reset tests end with a soft reset and a stop of microseconds per step
+    if (test_name == "reset_lock" || test_name == "reset_soft") watchdog_ns = 3.0e6;
 
     // stretch the watchdog for slow channel clocks
     if (channel_period[0] > 12.048 || channel_period[1] > 12.048)
