@@ -5,8 +5,8 @@ The plan was reviewed twice before design work, each time by reviewers who
 had only the requirements and the plan and who worked concrete cases through
 it. The reset synchronizer change of release 1.1, its revision for
 release 1.1.1 and the stop handling of release 1.2 were reviewed the same
-way before they were made, and the trial's outcome was read against the
-plan's fallback. Every finding below held for the plan as it then stood.
+way before they were made (the soft reset fix of release 1.3 was not), and
+the trial's outcome was read against the plan's fallback. Every finding below held for the plan as it then stood.
 Release 1.2 builds the release 1.1.1 synchronizer from the RTL, so the
 structure items that the reset ECO's check held now run in the project's
 clock-tree check. The fixes are in
@@ -428,3 +428,34 @@ faults that the change mends, the last two the review's findings on it.
      - ``reset_soft +channel_ns=20 +channel1_ns=27`` and ``config
        +channel1_ns=40``: beats taken 2 to 5 core cycles after lock rises,
        each cutting the codeword on the first locked sample
+
+
+Release 1.3: soft reset and stops
+---------------------------------
+
+The fault below was found in release 1.2 after layout. Its fix was not
+reviewed before it was made as the changes above were: it was checked by
+the bench cases that Regent-SOVA verification lists under Soft reset before
+a stop, and that section's Not covered list gives two cases left open that
+were found by reasoning about the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - A soft reset that the channel had not taken when lock fell outlived
+       the stop, in the core's hold or in the channel's synchronizer, and
+       reached the datapath after the restart, so the first codeword after
+       lock was requested as not graded.
+     - serious
+     - A stop ends the soft reset, as the specification's Soft reset
+       section gives: the channel's synchronizer clears with lock low and
+       opens 7 edges after lock rises, and the core drops a held or waiting
+       soft reset on a status fall or on lock low for four cycles.
+     - ``reset_lock`` and ``reset_soft +channel_ns=20 +channel1_ns=27``:
+       seventeen beats per channel just before a stop, with the clock
+       stopped or running, the first codeword after lock graded

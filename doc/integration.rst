@@ -245,10 +245,22 @@ alone and keep their state.
   locked and its clock runs, because the command reaches the channel
   through a two-stage synchronizer on ``chc_clk``. The core holds the
   command until the channel returns it through a synchronizer into the
-  core, and then releases it. At 12.048 ns the datapath is held from
-  about 3 to about 10 channel cycles after the beat is accepted, and a
-  codeword that starts more than 40 channel cycles after the beat is graded
-  as usual.
+  core, and then releases it. The channel takes it only once lock has been
+  high for 7 channel cycles. At 12.048 ns, with lock high that long, the
+  datapath is held from about 3 to about 10 channel cycles after the beat
+  is accepted, and a codeword that starts more than 40 channel cycles after
+  the beat is graded as usual. A beat just after lock rises acts 7 channel
+  cycles after lock and cuts a codeword that started on the first locked
+  samples.
+
+  Lock may still fall at any time after the beat. A stop ends a soft reset
+  that the channel has not yet returned: the core drops it when it sees the
+  channel's status fall or its lock low for four core cycles, and the
+  channel's synchronizer clears at every edge with lock low. The stop then
+  stands in for the soft reset, and the channel grades again from the first
+  codeword after lock, as Lock and clock stop gives. A beat accepted while
+  lock is low is dropped unless the core sees lock high again within three
+  core cycles.
 
 Either way, the codeword in progress, and any that had started but had not
 reached the FIFO, are requested for rewrite (reason 2). Samples taken while

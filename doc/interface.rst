@@ -379,6 +379,18 @@ while the last one is still returned waits until it has fallen. The
 datapath reset clears a status bit, which the core samples through a
 synchronizer.
 
+The channel takes a soft reset only while lock is high and has been for 7
+channel cycles, and its synchronizer clears at every edge that samples lock
+low. A stop ends a soft reset that the channel has not returned, and a beat
+that waits: the core drops it when it sees the channel's status fall, or
+its lock low for four core cycles. A soft reset beat taken shortly before
+lock falls therefore never reaches the datapath after lock rises again,
+whether or not the clock stops; the stop resets the datapath and requests
+the codeword in progress. A beat taken while lock is low is dropped. A beat
+taken just after lock rises is kept and acts once lock has been high for 7
+channel cycles, so it cuts a codeword that started on the first locked
+samples.
+
 The buffer manager latches every stop that the status shows, however
 short. Once the FIFO has read empty for three core cycles, it closes the
 filling codeword, if any, as interrupted, and requests every number that the
@@ -388,10 +400,11 @@ come while the channel clock is still stopped. A codeword that is complete
 when lock falls is sent and graded as usual.
 
 A stop's requests enter the rewrite queue within 100 core cycles of lock
-falling when the queue has room. At 12.048 ns a soft reset holds the
-datapath from about 3 to about 10 channel cycles after the beat is
-accepted, depending on the phase of the two clocks. A codeword that starts more than 40 channel cycles
-after the beat is graded as usual.
+falling when the queue has room. At 12.048 ns, with lock high for the 7
+cycles before, a soft reset holds the datapath from about 3 to about 10
+channel cycles after the beat is accepted, depending on the phase of the
+two clocks. A codeword that starts more than 40 channel cycles after the
+beat is graded as usual.
 
 After lock rises, the detector starts from its reset state on the first
 sample, and the channel grades again from the first codeword that starts

@@ -59,7 +59,8 @@ clock and contains these units.
      - ``sova_config_receiver``
      - ``rst_n`` only
      - takes committed levels from the core and applies them at a start,
-       synchronizes the soft reset and returns it to the core
+       synchronizes the soft reset once lock has been high for 7 edges and
+       returns it to the core
 
 The core runs on ``core_clk`` and contains these units.
 
@@ -92,7 +93,7 @@ The core runs on ``core_clk`` and contains these units.
 
 SRAMs, clock muxes, synchronizers and reset synchronizers sit behind
 wrappers: ``sova_sram_rel`` and ``sova_sram_hard`` (macros), ``sova_clock_mux``,
-``sova_sync`` and ``sova_reset_sync``.
+``sova_sync``, ``sova_gated_sync`` and ``sova_reset_sync``.
 
 Detector
 --------
@@ -402,6 +403,79 @@ mean clock arrival at each domain's registers within 0.15 ns of the latest
 at ss. The three trees then clock the shift mode's paths between domains
 nearly together, and what is left of their hold is repaired with the
 ``shift`` constraints before global routing.
+
+Soft reset
+~~~~~~~~~~
+
+The configuration registers hold each channel's soft reset as a level. The
+channel's configuration receiver brings it into ``chc_clk`` through
+``sova_gated_sync``, two stages that take their input only while the
+synchronizer is open and clear at any edge that finds it closed. It is open
+while ``chc_lock`` is high and has been for 7 edges, which a 3-bit count of
+the edges since lock rose (``lock_age``) gives. The synchronized soft reset
+clears the datapath reset synchronizer's first stage, gates the FIFO write
+and the start count's hold, and returns to the core through a two-stage
+synchronizer as the acknowledge.
+
+The core updates each channel's soft reset and waiting beat by the first
+row that applies.
+
+.. list-table::
+   :header-rows: 1
+
+   * - condition
+     - soft reset
+     - waiting beat
+   * - a stop: the synchronized status falls while the acknowledge is low,
+       or the synchronized lock is low for four cycles while the soft reset
+       is held or a beat waits
+     - dropped
+     - dropped
+   * - soft reset beat for the channel, acknowledge high
+     -
+     - set
+   * - soft reset beat for the channel
+     - set
+     -
+   * - soft reset held, acknowledge high
+     - dropped
+     -
+   * - beat waiting, acknowledge low
+     - set
+     - cleared
+
+A stop needs no soft reset, since lock low resets the datapath and the
+buffer manager requests the codeword in progress. The channel cannot return
+a soft reset while its clock is stopped, and a synchronizer stage that held
+one would otherwise release it after the restart, into the first samples
+with lock high. The status falls within a few nanoseconds of lock at any
+stop, including one of a single edge that the lock synchronizer can miss.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bound
+     - worst case
+     - margin
+   * - a soft reset that the core held when lock fell is dropped before the
+       channel's synchronizer opens again
+     - the core sees the status fall at most 3 core cycles after lock falls
+       and drops the soft reset at the next edge, 4 core cycles (53 ns) in
+       all; the synchronizer is closed from the first edge that samples lock
+       low, at least one edge later, until 7 edges after the first edge that
+       samples lock high, so it first takes an input at least 9 channel
+       cycles less the 4.8 ns input budget (104 ns) after lock falls
+     - 50 ns
+   * - a beat taken just after lock rises is kept
+     - the synchronized lock is high at most 2 core cycles after the beat,
+       and a soft reset is dropped only after 4 cycles of it low
+     - 1 core cycle
+
+The first margin grows with a slower channel clock. The margins rest on the
+status and the lock reaching the core through their two-stage
+synchronizers, which only the timing checks and the bench's stops at
+12.048 to 27 ns exercise; zero-delay simulation does not show the
+nanoseconds of the status's asynchronous fall.
 
 Reset synchronizer
 ~~~~~~~~~~~~~~~~~~

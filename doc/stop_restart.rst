@@ -20,8 +20,8 @@ The run is made at two sets of clock periods: seed 1 with both channel
 clocks at 12.048 ns, and seed 2 with channel 0 at 15.06 ns and channel 1 at
 24.1 ns, slower than ``core_clk`` at 13.333 ns. The results below come from
 ``signoff run signoff/regent_sova.toml --only design,bench`` at commit
-f136eab, whose bench and RTL are those of release 1.2 (Verilator, RTL).
-Both runs passed with no errors.
+fdccbb4, whose bench and RTL are those of release 1.3 (Verilator, RTL).
+Both runs passed with no errors, with the same counts as at release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -73,6 +73,42 @@ slowest 11 core cycles after lock was sampled low in both runs. After
 ``rst_n`` and after each restart the channel graded again from the first
 full codeword after lock. The largest rewrite latency without contention
 was 7 core cycles in both runs.
+
+Soft reset before a stop
+------------------------
+
+A soft reset beat taken just before lock falls must not reach the datapath
+after the restart. The last part of ``reset_lock`` (both channels at 12.048
+ns) and of ``reset_soft`` (channel 0 at 20 ns, channel 1 at 27 ns) takes a
+soft reset beat in a codeword, launches lock low 0 to 3 channel cycles
+later, and either stops the clock after one or two edges with lock low for
+1.5 to 4 us (thirteen steps per channel) or keeps it running with lock low
+at one or two edges (four steps), with a codeword starting on the first
+locked sample or one of the next two edges (Regent-SOVA verification, Soft
+reset before a stop). The results come from the same run at commit
+fdccbb4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - steps
+     - codeword in progress requested with reason 2
+     - first codeword after lock
+   * - ``+test=reset_lock``
+     - 34, 17 per channel
+     - all 34; the 26 with the clock stopped 8 to 10 core cycles after lock
+       fell, before the restart; the 8 with the clock running 9 to 10
+     - all 34 graded
+   * - ``+test=reset_soft +channel_ns=20 +channel1_ns=27``
+     - 34, 17 per channel
+     - all 34; the 26 with the clock stopped 6 to 10 core cycles after lock
+       fell, before the restart; the 8 with the clock running 9 to 10
+     - all 34 graded
+
+On the RTL of release 1.2 the same steps fail: the first codeword after
+lock is requested as not graded, because the soft reset reached the
+datapath after the restart.
 
 Final netlist
 -------------

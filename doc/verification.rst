@@ -238,6 +238,38 @@ bad ones (the sign-off FAIL, a project script failing, a missing step, a
 sign-off log with no verdict line, an unreadable exit status), on each of
 which it must exit 1.
 
+Soft reset before a stop
+------------------------
+
+A soft reset that the channel has not taken when lock falls must end with
+the stop, since the channel cannot return it while its clock is stopped
+(Regent-SOVA specification, Soft reset). ``reset_lock`` (both channels at
+12.048 ns) and ``reset_soft`` (20 and 27 ns, slower than ``core_clk``) end
+with seventeen steps per channel, one channel at a time. In each a
+codeword starts, a soft reset beat is taken 200 to 800 edges later, and
+lock is launched low on the first edge at least 0 to 3 channel cycles after
+the beat, anywhere in the input budget. In thirteen steps the clock stops
+after one or two edges that sample lock low, restarts 1.5 to 4 us later,
+and lock rises after one to three edges; in the last four the clock runs and
+lock is low at one or two edges, a stop that the core's lock synchronizer
+can miss. A codeword starts on the first locked sample or on one of the
+next two edges. The first step launches lock low on the first edge after
+the beat, stops the clock after one edge, raises lock after the third edge
+of the restart and starts on the first locked sample.
+
+Each step fails the run unless the codeword in progress is requested with
+reason 2 within 40 core cycles of lock falling, while the clock is still
+stopped, and unless the first codeword after lock is graded; one requested
+as not graded fails at once.
+
+These steps fail on the RTL before this handling (the RTL of release 1.2
+with this bench): ``reset_lock`` with 42 errors and ``reset_soft`` with 22,
+each first the first codeword after lock requested as not graded. Each of
+these changes to the RTL also fails ``reset_lock``: the core's drop on a
+status fall removed, the channel's 7-edge hold-off removed (open whenever
+lock is high), and the synchronizer's second stage taking the first stage
+ungated. The run record of release 1.3 lists the failing lines.
+
 Running the bench
 -----------------
 
@@ -339,11 +371,14 @@ Runs
        a codeword for about 6.5 us, and again 20 edges into a codeword, and
        six relocks each start a codeword on the first locked sample and
        stop the clock as lock falls 0 to 17 edges later, for about 3 us.
+       Then, as under Soft reset before a stop below, seventeen soft reset
+       beats per channel, each followed by a stop.
      - every stop's codewords requested within 40 core cycles, each start of
        the six relocks within 40 core cycles of lock falling with the clock
        still stopped, the codeword after each short stop and the start on
        the first edge of lock graded, a start seen with lock low not
-       counted, and the case of Reset synchronizers
+       counted, the case of Reset synchronizers, and those of Soft reset
+       before a stop
    * - ``reset_soft +channel_ns=20 +channel1_ns=27``
      - Both channel clocks slower than ``core_clk``. Eight soft resets per
        channel, each in the middle of a codeword, with the next start 4 to
@@ -352,12 +387,14 @@ Runs
        channels, six beats taken 2 to 5 core cycles after lock rises, each
        cutting the codeword that starts on the first locked sample, and
        four relocks whose first codeword is stopped with the clock as lock
-       falls.
+       falls. Last, the seventeen soft reset beats per channel of Soft
+       reset before a stop, at these slower clocks.
      - every start is graded or requested, the other channel undisturbed,
        the codeword after each early probe and the first codeword more than
        40 edges after each beat graded, and each cut codeword requested
        once. The run prints which starts the datapath took, and fails
-       unless some start fell on the first edge that it took.
+       unless some start fell on the first edge that it took. The cases of
+       Soft reset before a stop.
    * - ``config +channel1_ns=40``
      - Channel 1's clock at 40 ns. Threshold, weight and limit beats and
        unknown opcodes between and inside reports. One report has 240
@@ -445,13 +482,14 @@ figure, and sign-off keeps the largest over the runs.
 Results
 -------
 
-Every run passes on the RTL of release 1.2 through ``signoff run
+Every run passes on the RTL of release 1.3 through ``signoff run
 signoff/regent_sova.toml --only design,bench,coverage,mutants``. The times
-below are those of one such run at commit f136eab on a shared
-machine (8.4 s of processor time for the twelve runs). Coverage and
-mutants are in the run record of release 1.2, and sign-off's gatesim check
-runs all twelve runs on the synthesized netlist and on the routed netlist,
-each from three random starting states and from all ones, in every ``make
+below are those of one such run at commit fdccbb4 on a shared machine,
+beside a layout run (15.3 s of processor time for the twelve runs).
+Coverage at the same tree was 99.30% of lines and 98.58% of branches, and
+mutants 26 of 30 and 19 of 20 caught. Sign-off's gatesim check runs all
+twelve runs on the synthesized netlist and on the routed netlist, each from
+three random starting states and from all ones, in every ``make
 signoff``.
 
 .. list-table::
@@ -462,40 +500,40 @@ signoff``.
      - processor time
    * - ``workload``
      - 220 us
-     - 0.48 s
+     - 0.50 s
    * - ``stop_restart +seed=1``
      - 459 us
-     - 0.46 s
+     - 0.81 s
    * - ``stop_restart +seed=2 +channel_ns=15.06 +channel1_ns=24.1``
      - 882 us
-     - 0.67 s
+     - 0.77 s
    * - ``reset_chip``
      - 180 us
-     - 0.24 s
+     - 0.56 s
    * - ``reset_lock``
-     - 1,044 us
-     - 1.28 s
+     - 2,254 us
+     - 3.33 s
    * - ``reset_soft +channel_ns=20 +channel1_ns=27``
-     - 2,205 us
-     - 2.78 s
+     - 4,386 us
+     - 5.03 s
    * - ``config +channel1_ns=40``
      - 1,169 us
-     - 0.98 s
+     - 2.02 s
    * - ``backpressure``
      - 311 us
-     - 0.37 s
+     - 0.43 s
    * - ``malformed``
      - 197 us
-     - 0.19 s
+     - 0.46 s
    * - ``slots``
      - 243 us
-     - 0.29 s
+     - 0.23 s
    * - ``turns``
      - 282 us
-     - 0.31 s
+     - 0.51 s
    * - ``grading``
      - 289 us
-     - 0.32 s
+     - 0.67 s
 
 Not covered
 -----------
@@ -529,6 +567,22 @@ Not covered
 * A soft reset beat taken at the first or second core edge after lock
   rises is not reached, because the bench drives its inputs after each
   core edge; the earliest is the second edge.
+* A stop of one or two channel edges with the clock running, which the
+  core's lock synchronizer can miss, while a second soft reset beat waits
+  for the first to be returned: if the core sees the status fall while the
+  first one's acknowledge is still high, the waiting beat is not dropped,
+  is raised once the acknowledge falls, and acts 7 channel cycles after
+  lock rose, cutting the first codeword after lock. Found by reasoning
+  about the core's rules (specification, Soft reset); the bench has no such
+  case.
+* A soft reset beat taken in the first channel cycles after lock rises,
+  before the status has risen, followed by a stop too short for the lock
+  synchronizer: no status fall is seen, the soft reset is kept, and it acts
+  7 channel cycles after the second lock rose. Found by reasoning; the
+  bench has no such case.
+* The margin of the soft reset's hold-off against the core's drop (50 ns at
+  12.048 ns) rests on the status's asynchronous fall and two synchronizers,
+  which zero-delay simulation shows only to the cycle.
 * Under Verilator 5.046 a wait on a channel-indexed array inside a task
   shared by both channels' processes was seen to end on the other
   channel's edges when the two periods differed. The waits of the tests
