@@ -169,8 +169,8 @@ only at the ports, in these cases.
 These checks fail on copies of the RTL altered as the next table gives.
 Each row is the twelve runs of the bench through ``signoff run
 signoff/regent_sova.toml --only design,bench`` on such a copy of commit
-879693b, made by ``scripts/reset_sync_copies.sh``
-(``runs/route-17/altered_copies.txt``). A failing run prints ``BENCH
+fdccbb4, made by ``scripts/reset_sync_copies.sh``
+(``runs/route-18/altered_copies.txt``). A failing run prints ``BENCH
 FAIL`` and still exits with status 0, so read its last line.
 
 .. list-table::
