@@ -217,9 +217,9 @@ Each domain's reset synchronizer clears its second stage from its first
 stage alone (Regent-SOVA specification, Reset synchronizer), so ``rst_n``
 reaches only the five first stages. The clear of each second stage is
 launched by the domain clock, and its recovery and removal are timed in
-both modes. On the released database (run ``route-17``) the second stages'
-removal slack is +0.535 to +0.618 ns at ss and +0.138 to +0.170 ns at ff,
-and their recovery slack +10.762 to +12.138 ns at ss in ``func``.
+both modes. On the released database (run ``route-18``) the second stages'
+removal slack is +0.596 to +0.614 ns at ss and +0.163 to +0.169 ns at ff,
+and their recovery slack +10.901 to +12.142 ns at ss in ``func``.
 
 Keep ``rst_n`` low across every change of ``test_mode``. The clock muxes are
 plain muxes, so the change can make a runt pulse, and the flip-flops that
@@ -312,15 +312,15 @@ channel 0, 2 and 3 in channel 1, 4 to 7 in the core. The stitching stage
 cuts each domain's scan flip-flops, in serpentine order by location, into
 equal parts, so the chains of one domain differ in length by at most one
 flip-flop. It writes the lengths to ``build/regent_sova/stitch/chains.txt``.
-In run ``route-17`` (``runs/route-17/chains.txt``, read from its final
-database by the scan shift check) the channel chains hold 997
-flip-flops each and the core chains 866 and 867.
+In run ``route-18`` (``runs/route-18/chains.txt``, read from its final
+database by the scan shift check) the channel chains hold 998 and 999
+flip-flops and the core chains 868 each.
 
 In ``shift`` mode every domain runs on ``scan_clk``, every reset
 synchronizer output is held inactive, and the SRAM chip selects are held
 off. ``scan_clk`` reaches the three domains' registers together (within
-about 0.15 ns of their mean arrivals at ss, 6.535 to 6.655 ns after the scan
-clock stage of run ``route-17``), through legs of its own to the clock
+about 0.15 ns of their mean arrivals at ss, 6.492 to 6.616 ns after the scan
+clock stage of run ``route-18``), through legs of its own to the clock
 muxes, so drive and strobe the scan ports on ``scan_clk`` as one clock.
 
 ``scan_clk`` runs at 25 MHz (40 ns), with 1.2 ns of setup uncertainty and
@@ -342,7 +342,7 @@ the clock-pin energy that the typical-only Liberty view charges.
 Measured figures
 ----------------
 
-These figures come from run ``route-17``, the release run of release 1.2.
+These figures come from run ``route-18``, the release run of release 1.3.
 Skew and insertion delay were read by the project's clock-tree check on the
 extracted parasitics of the final database. Power comes from the sign-off
 run with the activity of the workload and is an estimate, because the SRAM
@@ -355,32 +355,32 @@ views are typical only.
      - value
      - run
    * - ``ch0_clk`` skew / insertion, ss
-     - 0.204 / 2.010 ns
-     - ``route-17``
+     - 0.224 / 1.982 ns
+     - ``route-18``
    * - ``ch0_clk`` skew / insertion, ff
-     - 0.090 / 0.777 ns
-     - ``route-17``
+     - 0.096 / 0.767 ns
+     - ``route-18``
    * - ``ch1_clk`` skew / insertion, ss
-     - 0.186 / 1.950 ns
-     - ``route-17``
+     - 0.196 / 1.964 ns
+     - ``route-18``
    * - ``ch1_clk`` skew / insertion, ff
-     - 0.081 / 0.749 ns
-     - ``route-17``
+     - 0.085 / 0.756 ns
+     - ``route-18``
    * - ``core_clk`` skew / insertion, ss
-     - 0.398 / 2.938 ns
-     - ``route-17``
+     - 0.428 / 2.908 ns
+     - ``route-18``
    * - ``core_clk`` skew / insertion, ff
-     - 0.178 / 1.151 ns
-     - ``route-17``
+     - 0.183 / 1.144 ns
+     - ``route-18``
    * - clock pin slew, tt, worst
-     - 105.66 ps, limit 150 ps
-     - ``route-17``
+     - 102.64 ps, limit 150 ps
+     - ``route-18``
    * - power, tt, workload
-     - 128.6 mW (SRAMs 60.3 mW, clock 17.8 mW)
-     - ``route-17``
+     - 128.8 mW (SRAMs 60.3 mW, clock 18.0 mW)
+     - ``route-18``
    * - static IR drop, worst rail
      - 0.0455% (0.819 mV, VSS), limit 3%
-     - ``route-17``
+     - ``route-18``
 
 The IR figure is static, with the supplies ideal at the met5 pins, so the
 drop in your grid above the block comes on top of it.
@@ -396,10 +396,10 @@ commit that made it, the short hash of ``HEAD`` with ``-dirty`` added when
 the checkout has changes. Where the format has no header, a text file
 beside the view carries them. The views are never committed.
 
-The views of release 1.2 are those of run ``route-17``: ``make signoff
-RUN_NAME=route-17`` wrote them from its final database at commit 879693b,
-so each names ``route-17`` and ``879693b``, and ``make check-views`` read
-all six SDC files back, each alone. Release 1.2 is not signed off (README,
+The views of release 1.3 are those of run ``route-18``: ``make signoff
+RUN_NAME=route-18`` wrote them from its final database at commit fdccbb4,
+so each names ``route-18`` and ``fdccbb4``, and ``make check-views`` read
+all six SDC files back, each alone. Release 1.3 is not signed off (README,
 Release).
 
 .. list-table::
@@ -483,6 +483,6 @@ figure that involves an SRAM is an estimate.
 
 The SRAM Liberty view limits the address pins to 0.04 ns of slew, which
 no driver meets at ss: each address pin has its own ``inv_8`` beside it,
-and in run ``route-17`` the 120 address pins saw 0.054 to 0.061 ns at ss
-(``runs/route-17/sram_address_slew.txt``). Sign-off holds these pins to the
+and in run ``route-18`` the 120 address pins saw 0.054 to 0.062 ns at ss
+(``runs/route-18/sram_address_slew.txt``). Sign-off holds these pins to the
 SDC's limit in place of their own, as the configuration lists them.

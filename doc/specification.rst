@@ -532,7 +532,7 @@ check at edge ``k + 1`` and its removal check at edge ``k``.
   every synchronizer output is inactive in ``shift``, where the same clear
   path is timed on ``scan_clk``.
 
-.. list-table:: Run ``route-17``, release 1.2's routed and extracted
+.. list-table:: Run ``route-18``, release 1.3's routed and extracted
    database: the five second stages' worst recovery and removal slack (ns)
    :header-rows: 1
 
@@ -542,17 +542,17 @@ check at edge ``k + 1`` and its removal check at edge ``k``.
      - recovery, ff
      - removal, ff
    * - ``func``
-     - +10.762
-     - +0.535
-     - +11.374
-     - +0.138
+     - +10.901
+     - +0.596
+     - +11.432
+     - +0.163
    * - ``shift``
-     - +37.876
-     - +0.535
-     - +38.488
-     - +0.138
+     - +38.009
+     - +0.596
+     - +38.545
+     - +0.163
 
-Each figure is the worst of the five, from ``runs/route-17/second_stages.txt``
+Each figure is the worst of the five, from ``runs/route-18/second_stages.txt``
 (``scripts/second_stage_timing.tcl``). No delay lies between the stages,
 because the flow's hold repair leaves the first stages' nets alone.
 

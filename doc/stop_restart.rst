@@ -113,14 +113,18 @@ datapath after the restart.
 Final netlist
 -------------
 
-The sign-off command's gate-level check in run ``route-17`` (``make
-signoff`` from a clean checkout of 879693b, release 1.2) ran both runs on
-the final routed netlist, compiled by Verilator with cell models made from
-the Liberty view, each four times, from the four start states that the
-sign-off command draws (``ones``, ``seed1`` to ``seed3``). All eight runs
-passed with no errors, with the same counts as on the RTL in the table
-above and the slowest stop request 11 core cycles after lock was sampled
-low (``runs/route-17/gatesim_stop_restart.txt``).
+The sign-off command's gate-level check in run ``route-18`` (``make
+signoff`` from a clean checkout of fdccbb4, release 1.3) ran both
+stop-restart runs, ``reset_lock`` and ``reset_soft +channel_ns=20
++channel1_ns=27`` on the final routed netlist, compiled by Verilator with
+cell models made from the Liberty view, each four times, from the four
+start states that the sign-off command draws (``ones``, ``seed1`` to
+``seed3``). All sixteen runs passed with no errors, and their summary
+lines equal those of the RTL runs in the same sign-off: the counts in the
+tables above, the slowest stop request 11 core cycles after lock was
+sampled low in the stop-restart runs, and each codeword in progress at a
+soft reset beat before a stop requested at most 10 core cycles after lock
+fell (``runs/route-18/gatesim_stop_restart.txt``).
 
 The gate-level runs use zero-delay cell models, so they check the netlist's
 function across the stops and not its timing. The clock stops are placed

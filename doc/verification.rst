@@ -268,7 +268,8 @@ each first the first codeword after lock requested as not graded. Each of
 these changes to the RTL also fails ``reset_lock``: the core's drop on a
 status fall removed, the channel's 7-edge hold-off removed (open whenever
 lock is high), and the synchronizer's second stage taking the first stage
-ungated. The run record of release 1.3 lists the failing lines.
+ungated. Release 1.3: a stop ends a soft reset, the run record of the
+release, gives the failing lines.
 
 Running the bench
 -----------------
@@ -490,7 +491,8 @@ Coverage at the same tree was 99.30% of lines and 98.58% of branches, and
 mutants 26 of 30 and 19 of 20 caught. Sign-off's gatesim check runs all
 twelve runs on the synthesized netlist and on the routed netlist, each from
 three random starting states and from all ones, in every ``make
-signoff``.
+signoff``; in run ``route-18``, the release run of release 1.3, it passed
+24 of 24 items.
 
 .. list-table::
    :header-rows: 1
