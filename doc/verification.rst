@@ -582,6 +582,13 @@ Not covered
   synchronizer: no status fall is seen, the soft reset is kept, and it acts
   7 channel cycles after the second lock rose. Found by reasoning; the
   bench has no such case.
+* A soft reset beat taken while the channel still returns the previous
+  one, which the core keeps waiting and raises once the acknowledge falls,
+  is never reached by the bench. Sign-off's coverage check in run
+  ``route-18`` lists the two branches of ``sova_config_registers`` that
+  take and raise such a beat as not covered, with the branch where the
+  core's count of lock low cycles stays at 3. The waiting beat and its
+  drop at a stop are therefore not checked in simulation.
 * The margin of the soft reset's hold-off against the core's drop (50 ns at
   12.048 ns) rests on the status's asynchronous fall and two synchronizers,
   which zero-delay simulation shows only to the cycle.

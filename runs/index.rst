@@ -444,3 +444,17 @@ otherwise.
      - 0 (router), 0 (deck)
      - 591,700 (cell area, sign-off)
      - Release 1.2: stop handling at every channel period
+   * - ``route-18``
+     - fdccbb4 (clean checkout, ``make signoff``)
+     - release 1.3: a stop ends a soft reset; whole flow (ECO in one
+       round), sign-off and the project's scripts; SIGNOFF FAIL on
+       ``record`` alone (``excepted_endpoints`` 748 against 652, from 25
+       antenna diodes on ``rst_n``), then ``--record`` on the same
+       database: SIGNOFF OPEN (28 passed, open ``crossings``); every project script passes
+     - +0.200 (sign-off, ss); +0.200 / +0.180 / +0.497 (extracted)
+     - 0
+     - +0.040 (sign-off)
+     - 0
+     - 0 (router), 0 (deck)
+     - 593,770 (cell area, sign-off)
+     - Release 1.3: a stop ends a soft reset

@@ -7,6 +7,19 @@ and its build commands, kept as it stood at commit ae66ab4 with the runs
 that each figure names, and a short entry for each later release, whose
 run record Runs lists.
 
+Release 1.3
+-----------
+
+Release 1.3 is commit fdccbb4, and its run is ``route-18``, ``make
+signoff`` from a clean checkout of that commit (Release 1.3: a stop ends a
+soft reset). It mends release 1.2's loss of the first codeword after lock
+when a soft reset beat came just before a stop: the channel's soft reset
+synchronizer clears while lock is low and for 7 edges after it rises, and
+the core drops a held or waiting soft reset when it sees the stop. Its
+layout is new. It is not signed off by the specification's definition,
+because ``crossings`` stays open under a 'tool:' reason, as in releases
+1.1.1 and 1.2.
+
 Release 1.2
 -----------
 

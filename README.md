@@ -11,29 +11,34 @@ decoder reports its corrections, and queues a rewrite request for every
 codeword that fails. The block is one flat level, `regent_sova`, in
 sky130hd with seven SRAMs.
 
-![Routed layout of regent_sova: channel regions on the west above the keep-out, SRAM rows A, B and C, core logic between the rows, under the met4 and met5 grid](runs/route-17/layout.png)
+![Routed layout of regent_sova: channel regions on the west above the keep-out, SRAM rows A, B and C, core logic between the rows, under the met4 and met5 grid](runs/route-18/layout.png)
 
-The picture is the GDS of the released database, release 1.2, from run
-`route-17` (`scripts/layout_picture.py`).
+The picture is the GDS of the released database, release 1.3, from run
+`route-18` (`scripts/layout_picture.py`).
 
 ## Release
 
-The released design is release 1.2, commit 879693b. Its core closes every
-channel stop, however short, at every channel period from 12.048 ns up,
-it holds each soft reset until the channel returns it, and its reset
-synchronizers clear each second stage from the first stage
-alone, built from the RTL. Run `route-17` is `make signoff` from a clean
-checkout of 879693b; later commits change only documents, run records
-and a script that reports the second stages' timing.
+The released design is release 1.3, commit fdccbb4. Its core closes every
+channel stop, however short, at every channel period from 12.048 ns up;
+a stop ends a soft reset, so that a soft reset beat taken just before a
+loss of lock no longer cuts the first codeword after lock; and its reset
+synchronizers clear each second stage from the first stage alone, built
+from the RTL. Run `route-18` is `make signoff` from a clean checkout of
+fdccbb4; later commits change only documents, run records and the
+reason text of the pending `crossings` row.
 The earlier releases and their runs are in `runs/releases.rst`. Release
 1.1.1's reset synchronizer ECO (`eco/`, `flow/reset_eco*.tcl`,
 `scripts/break_reset_eco.tcl`) is kept outside the build and CI, and runs
 at its own commit, 8b68cf3.
 
-**Release 1.2 is not signed off by the specification's definition.** `make
+**Release 1.3 is not signed off by the specification's definition.** `make
 signoff` gave SIGNOFF FAIL on the `record` check alone, because the new
-layout excepts 652 endpoints where the recorded figure was 672; `signoff
-run --record` on the same database then gave SIGNOFF OPEN (28 passed,
+layout excepts 748 endpoints where the recorded figure was 652: antenna
+repair put 25 diodes on the `rst_n` net, and each diode pin counts under
+the two `rst_n` exceptions in both modes (run record Release 1.3: a stop
+ends a soft reset).
+`signoff run --record` on the same database, from a checkout of the same
+commit beside the locked limits, then gave SIGNOFF OPEN (28 passed,
 `crossings` open) and renewed `runs/signoff.csv`. The sign-off command's
 `crossings` check fails each reset synchronizer first stage, whose only
 load is the next flip-flop's clear, which meets the command's documented
@@ -44,37 +49,37 @@ passes on the released database.
 
 ## Targets
 
-Figures of the released database, from run `route-17`, unless the row
+Figures of the released database, from run `route-18`, unless the row
 says otherwise.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| channel clocks | 12.048 ns at ss, 0.362 ns setup uncertainty | setup +0.213 ns at ss (sign-off, all clocks); extracted +0.244 ns (ch0), +0.219 ns (ch1) | `route-17` |
-| core clock | 13.333 ns at ss, 0.400 ns setup uncertainty | extracted +0.496 ns | `route-17` |
-| setup, every corner | 0 ns | +0.213 / +3.395 / +4.431 ns at ss / tt / ff (func); +11.153 ns at ss (shift) | `route-17` sign-off |
-| hold, every corner, both modes | 0.05 ns uncertainty | worst +0.063 ns (shift, ff); func +0.658 / +0.324 / +0.162 ns at ss / tt / ff | `route-17` sign-off |
-| recovery and removal | every reset endpoint, both corners | checked and met on every endpoint but the five first stages, both modes; worst removal +0.501 / +0.138 ns at ss / ff; the five second stages' removal worst +0.535 ns at ss, +0.138 ns at ff | `route-17` sign-off and clock-tree check |
-| stops | the interrupted codeword requested, the first full codeword after lock graded, channel clocks from 12.048 ns up | every stop's codewords requested within 40 core cycles of the edge that samples lock low (slowest 14), one-edge stops and stops with the clock halted included; the first full codeword after lock and after `rst_n` graded at channel periods of 12.048, 15.06 and 24.1 ns; soft resets and stops also at 20, 27 and 40 ns | bench, on the RTL and the final netlist |
+| channel clocks | 12.048 ns at ss, 0.362 ns setup uncertainty | setup +0.200 ns at ss (sign-off, all clocks); extracted +0.200 ns (ch0), +0.180 ns (ch1) | `route-18` |
+| core clock | 13.333 ns at ss, 0.400 ns setup uncertainty | extracted +0.497 ns | `route-18` |
+| setup, every corner | 0 ns | +0.200 / +3.275 / +4.296 ns at ss / tt / ff (func); +10.149 ns at ss (shift) | `route-18` sign-off |
+| hold, every corner, both modes | 0.05 ns uncertainty | worst +0.040 ns (shift, ff); func +0.626 / +0.324 / +0.173 ns at ss / tt / ff | `route-18` sign-off |
+| recovery and removal | every reset endpoint, both corners | checked and met on every endpoint but the five first stages, both modes; worst removal +0.385 / +0.122 ns at ss / ff; the five second stages' removal worst +0.596 ns at ss, +0.163 ns at ff | `route-18` sign-off and clock-tree check |
+| stops | the interrupted codeword requested, the first full codeword after lock graded, channel clocks from 12.048 ns up | every stop's codewords requested within 40 core cycles of the edge that samples lock low (slowest 14), one-edge stops, stops with the clock halted and soft reset beats just before a stop included; the first full codeword after lock and after `rst_n` graded at channel periods of 12.048, 15.06 and 24.1 ns; soft resets and stops also at 20, 27 and 40 ns | bench, on the RTL and the final netlist |
 | throughput | 1000 per mille on both channels | 1000 | bench `test=workload` |
 | rewrite latency | at most 12 core cycles | 7 | bench, largest over all runs |
-| stop-restart | 6 stops per channel clock within 45,000 cycles, grades bit-exact | passes at 12.048 ns and at 15.06 / 24.1 ns, on the RTL and on the final netlist | bench, `route-17` gatesim |
-| cells | about 36,000 | 34,304 by the size check's count, buffers and ties aside (36,000 planned, at most 54,000); 36,682 synthesized | `route-17` sign-off |
-| starting utilization | 46% at 1.2:1 | 46.01%, die 2,442.14 x 2,034.56 um | `route-17` |
-| skew and insertion | 0.5 / 3.5 ns channel, 0.7 / 4.0 ns core | ss, extracted: ch0 0.204 / 2.010 ns, ch1 0.186 / 1.950 ns, core 0.398 / 2.938 ns | `route-17` clock-tree check |
-| clock slew | 150 ps at tt | 105.66 ps, no pin over | `route-17` sign-off |
-| electrical | slew 0.75 ns, Liberty capacitance | no pin over at any corner in either mode | `route-17` sign-off |
-| static IR drop | 3% per rail | 0.0455%, supplies ideal at the met5 pins | `route-17` sign-off |
-| power | estimate | 128.6 mW at tt on the workload, SRAMs from typical views | `route-17` sign-off |
-| routing and decks | clean | router 0 violations, DRC deck clean (density not checked), LVS clean, no antenna net | `route-17` sign-off |
+| stop-restart | 6 stops per channel clock within 45,000 cycles, grades bit-exact | passes at 12.048 ns and at 15.06 / 24.1 ns, on the RTL and on the final netlist | bench, `route-18` gatesim |
+| cells | about 36,000 | 34,355 by the size check's count, buffers and ties aside (36,000 planned, at most 54,000); 36,721 synthesized | `route-18` sign-off |
+| starting utilization | 46% at 1.2:1 | 46.02%, die 2,442.14 x 2,034.56 um | `route-18` |
+| skew and insertion | 0.5 / 3.5 ns channel, 0.7 / 4.0 ns core | ss, extracted: ch0 0.224 / 1.982 ns, ch1 0.196 / 1.964 ns, core 0.428 / 2.908 ns | `route-18` clock-tree check |
+| clock slew | 150 ps at tt | 102.64 ps, no pin over | `route-18` sign-off |
+| electrical | slew 0.75 ns, Liberty capacitance | no pin over at any corner in either mode | `route-18` sign-off |
+| static IR drop | 3% per rail | 0.0455%, supplies ideal at the met5 pins | `route-18` sign-off |
+| power | estimate | 128.8 mW at tt on the workload, SRAMs from typical views | `route-18` sign-off |
+| routing and decks | clean | router 0 violations, DRC deck clean (density not checked), LVS clean, no antenna net | `route-18` sign-off |
 | port budgets | inputs 4.8 / 6.7 ns, outputs 6.0 / 7.3 ns | in the SDC of both modes | CI early sign-off |
-| CI time | aim of 20 minutes | 669 s on a clean clone with an empty HOME at 4e42e99; 642 s at 879693b, beside `route-17`'s flow | `.ci/run` |
+| CI time | aim of 20 minutes | 1,235 s on a clean clone with an empty HOME at 0fa6fe9, beside the sign-off command's `--record` run; 1,316 s at dea7f62, beside `route-18`'s flow | `.ci/run` |
 
 ## Closed and open
 
-At commit 879693b, closed: the RTL and its testbench (twelve runs, with
+At commit fdccbb4, closed: the RTL and its testbench (twelve runs, with
 channel clocks from 12.048 to 40 ns, coverage, and mutants at 26 of 30
 caught), the flow from synthesis to GDS with its ECO and hand-off views,
-and every project script on release 1.2's database. `make signoff` ends
+and every project script on release 1.3's database. `make signoff` ends
 with its verdict and exits by it.
 
 Open, as a row in `signoff/pending`: the `crossings` 'tool:' row above.
@@ -84,11 +89,18 @@ rests some compare points on 20,000 random cycles. SRAM timing and power
 rest on typical-only views. Four mutants survive the bench: the reset of
 the FIFO entries and bin 15 of the histogram, which no port can show, and
 two timing margins of the stop handling that zero-delay simulation cannot
-reach (Regent-SOVA verification, Not covered). The kit's Verilog model of
-`dfbbp_1` releases one edge early under Verilator, so a bench built by
-hand must use sign-off's Liberty-derived models; a failing bench run
-prints `BENCH FAIL` and still exits with status 0. The build is shown to
-repeat only on one machine (runs `route-15` and `route-16`), not on
+reach (Regent-SOVA verification, Not covered). Two soft reset cases, found
+by reasoning and not reached by the bench, can still cut the first
+codeword after lock: a stop of one or two channel edges that the core's
+lock synchronizer misses while a second soft reset beat waits, and a beat
+taken in the first channel cycles after lock rises followed by such a
+short stop (Regent-SOVA verification, Not covered). The bench never
+takes a soft reset beat while the last one is still being returned, so
+the core's waiting beat is not checked in simulation. The kit's Verilog
+model of `dfbbp_1` releases one edge early under Verilator, so a bench
+built by hand must use sign-off's Liberty-derived models; a failing bench
+run prints `BENCH FAIL` and still exits with status 0. The build is shown
+to repeat only on one machine (runs `route-15` and `route-16`), not on
 another.
 
 The release history and every run are in `runs/` (Runs, and Release
