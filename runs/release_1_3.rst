@@ -103,7 +103,10 @@ The run took 13,287 s against route-17's 7,499 s. Of it, detailed
 routing took 2,235 s, antenna repair 1,203 s, the ECO 2,661 s for one
 round, and the sign-off command's DRC deck 2,549 s against route-17's
 1,310 s. A CI run and the bench on altered copies shared the machine in
-the first 40 minutes; the cause of the rest was not looked into. The ECO needed one round: the func repair resized 38 cells and
+the first 40 minutes; the cause of the rest was not looked into. CI on
+a clean clone of b136ef3 with an empty HOME, alone on the same machine,
+then took 1,198 s (669 s at 4e42e99 for release 1.2), 1,084 s of it in
+the flow through global placement. The ECO needed one round: the func repair resized 38 cells and
 added 2 buffers for 46 slew misses, and the shift repair mended a hold
 miss of -0.031 ns. Setup at ss was +0.200 / +0.180 / +0.497 ns (ch0, ch1,
 core) on the extracted database.
