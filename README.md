@@ -72,7 +72,7 @@ says otherwise.
 | power | estimate | 128.8 mW at tt on the workload, SRAMs from typical views | `route-18` sign-off |
 | routing and decks | clean | router 0 violations, DRC deck clean (density not checked), LVS clean, no antenna net | `route-18` sign-off |
 | port budgets | inputs 4.8 / 6.7 ns, outputs 6.0 / 7.3 ns | in the SDC of both modes | CI early sign-off |
-| CI time | aim of 20 minutes | 1,198 s on a clean clone with an empty HOME at b136ef3, alone on the machine, of which 1,084 s in the flow through global placement; 669 s at 4e42e99 on the machine of release 1.2's run, which ran every stage faster (run record Release 1.3: a stop ends a soft reset) | `.ci/run` |
+| CI time | aim of 20 minutes | 1,198 s on a clean clone with an empty HOME at b136ef3, alone on the machine, of which 1,084 s in the flow through global placement; 669 s at 4e42e99 on the machine of release 1.2's run, which ran its layout run faster too (run record Release 1.3: a stop ends a soft reset) | `.ci/run` |
 
 ## Closed and open
 
