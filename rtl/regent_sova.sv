@@ -46,6 +46,7 @@ module regent_sova #(
   logic        ch0_level_acknowledge;
   logic        ch0_soft_reset;
   logic        ch0_soft_reset_acknowledge;
+  logic        ch0_stop_toggle;
 
   logic [33:0] ch1_fifo_data;
   logic        ch1_fifo_valid;
@@ -57,6 +58,7 @@ module regent_sova #(
   logic        ch1_level_acknowledge;
   logic        ch1_soft_reset;
   logic        ch1_soft_reset_acknowledge;
+  logic        ch1_stop_toggle;
 
   // clock selection for scan shift
   sova_clock_mux u_ch0_clock_mux (
@@ -109,7 +111,8 @@ module regent_sova #(
     .level_request    (ch0_level_request),
     .level_acknowledge(ch0_level_acknowledge),
     .soft_reset       (ch0_soft_reset),
-    .soft_reset_acknowledge(ch0_soft_reset_acknowledge)
+    .soft_reset_acknowledge(ch0_soft_reset_acknowledge),
+    .stop_toggle      (ch0_stop_toggle)
   );
 
   sova_channel #(
@@ -132,7 +135,8 @@ module regent_sova #(
     .level_request    (ch1_level_request),
     .level_acknowledge(ch1_level_acknowledge),
     .soft_reset       (ch1_soft_reset),
-    .soft_reset_acknowledge(ch1_soft_reset_acknowledge)
+    .soft_reset_acknowledge(ch1_soft_reset_acknowledge),
+    .stop_toggle      (ch1_stop_toggle)
   );
 
   // core
@@ -151,6 +155,7 @@ module regent_sova #(
     .ch0_level_acknowledge(ch0_level_acknowledge),
     .ch0_soft_reset       (ch0_soft_reset),
     .ch0_soft_reset_acknowledge(ch0_soft_reset_acknowledge),
+    .ch0_stop_toggle      (ch0_stop_toggle),
     .ch1_fifo_data        (ch1_fifo_data),
     .ch1_fifo_valid       (ch1_fifo_valid),
     .ch1_fifo_read        (ch1_fifo_read),
@@ -162,6 +167,7 @@ module regent_sova #(
     .ch1_level_acknowledge(ch1_level_acknowledge),
     .ch1_soft_reset       (ch1_soft_reset),
     .ch1_soft_reset_acknowledge(ch1_soft_reset_acknowledge),
+    .ch1_stop_toggle      (ch1_stop_toggle),
     .hd_data              (hd_data),
     .hd_tag               (hd_tag),
     .hd_valid             (hd_valid),

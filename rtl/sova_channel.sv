@@ -20,7 +20,8 @@ module sova_channel #(
   input  logic        level_request,
   output logic        level_acknowledge,
   input  logic        soft_reset,
-  output logic        soft_reset_acknowledge
+  output logic        soft_reset_acknowledge,
+  output logic        stop_toggle
 );
 
   logic             base_rst_n;
@@ -89,6 +90,7 @@ module sova_channel #(
     .level_acknowledge      (level_acknowledge),
     .soft_reset             (soft_reset),
     .soft_reset_synchronized(soft_reset_synchronized),
+    .stop_toggle            (stop_toggle),
     .level                  (level)
   );
 

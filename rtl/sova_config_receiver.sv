@@ -10,6 +10,7 @@ module sova_config_receiver (
   output logic             level_acknowledge,
   input  logic             soft_reset,
   output logic             soft_reset_synchronized,
+  output logic             stop_toggle,
   output logic [15:0][5:0] level
 );
 
@@ -48,11 +49,24 @@ module sova_config_receiver (
     end
   end
 
+  // Toggle at each edge that samples lock low after an edge that sampled it
+  // high, so that the core sees every stop, even one of a single edge.
+  // Two toggles are at least two channel cycles apart, longer than a core
+  // cycle, so the core's synchronizer takes each of them.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stop_toggle <= 1'b0;
+    end else if (!lock && lock_age != 3'd0) begin
+      stop_toggle <= !stop_toggle;
+    end
+  end
+
   // Take the soft reset only while lock is high and has been for 7 edges.
   // An edge with lock low clears the synchronizer, so a soft reset that it
-  // held when lock fell cannot outlive the stop. The hold-off after lock
-  // rises gives the core time to drop a soft reset that it still held when
-  // lock fell, because it sees a stop of one edge only through the status.
+  // held when lock fell cannot outlive the stop. The core drops its own
+  // copy within 3 core cycles of the toggle above, and the synchronizer
+  // opens no sooner than 8 channel edges after it, so the soft reset that
+  // the stop met is never taken after lock rises.
   assign soft_reset_open = lock && lock_age == 3'd7;
 
   sova_gated_sync u_soft_reset_sync (

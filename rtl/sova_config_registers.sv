@@ -29,7 +29,8 @@ module sova_config_registers (
   input  logic [1:0]       channel_status,
   input  logic [1:0]       channel_lock,
   output logic [1:0]       soft_reset,
-  input  logic [1:0]       soft_reset_acknowledge
+  input  logic [1:0]       soft_reset_acknowledge,
+  input  logic [1:0]       stop_toggle
 );
 
   localparam logic [95:0] DEFAULT_LEVELS = epr4_levels();
@@ -39,6 +40,9 @@ module sova_config_registers (
   logic [1:0]       soft_reset_waiting;
   logic [1:0]       status_previous;
   logic [1:0]       status_fall;
+  logic [1:0]       stop_toggle_synchronized;
+  logic [1:0]       stop_toggle_previous;
+  logic [1:0]       stop_seen;
   logic [1:0][1:0]  lock_low;
   logic [1:0]       stop;
   logic [1:0][95:0] staging;
@@ -144,6 +148,15 @@ module sova_config_registers (
     .q    (soft_reset_synchronized)
   );
 
+  sova_sync #(
+    .WIDTH(2)
+  ) u_stop_sync (
+    .clk  (clk),
+    .rst_n(rst_n),
+    .d    (stop_toggle),
+    .q    (stop_toggle_synchronized)
+  );
+
   // Hold each soft reset until its channel has taken it, which the channel
   // shows by returning its synchronized copy. A beat that comes while the
   // last one is still returned waits until that copy falls, so that every
@@ -152,14 +165,20 @@ module sova_config_registers (
   // A stop ends a soft reset that the channel has not returned, and a
   // waiting beat, because the stop resets the datapath itself and a channel
   // whose clock has stopped cannot return the soft reset. The core takes as
-  // a stop a fall of the channel's synchronized status, which shows even a
-  // stop of one channel edge, or its synchronized lock low for four cycles
-  // while a soft reset is held or waits. A beat taken just after lock rises
-  // sees the synchronized lock rise within three cycles, so it is kept.
+  // a stop each toggle of the channel's stop flag, which shows every edge
+  // that samples lock low after one that sampled it high, within 3 cycles.
+  // Where the clock stops before such an edge, it takes as a stop a fall of
+  // the channel's synchronized status, or its synchronized lock low for
+  // four cycles while a soft reset is held or waits. A beat taken just
+  // after lock rises sees the synchronized lock rise within three cycles,
+  // so it is kept unless the toggle of the stop that lock rose from comes
+  // after it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lock_low <= '0;
+      stop_toggle_previous <= '0;
     end else begin
+      stop_toggle_previous <= stop_toggle_synchronized;
       for (int channel = 0; channel < 2; channel++) begin
         if (channel_lock[channel] || !(soft_reset[channel] || soft_reset_waiting[channel])) begin
           lock_low[channel] <= 2'd0;
@@ -171,9 +190,11 @@ module sova_config_registers (
   end
 
   assign status_fall = status_previous & ~channel_status;
+  assign stop_seen = stop_toggle_synchronized ^ stop_toggle_previous;
 
   for (genvar channel = 0; channel < 2; channel++) begin : g_stop
-    assign stop[channel] = (lock_low[channel] == 2'd3 && !channel_lock[channel])
+    assign stop[channel] = stop_seen[channel]
+                        || (lock_low[channel] == 2'd3 && !channel_lock[channel])
                         || (status_fall[channel] && !soft_reset_synchronized[channel]);
   end
 

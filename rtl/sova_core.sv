@@ -17,6 +17,7 @@ module sova_core (
   input  logic        ch0_level_acknowledge,
   output logic        ch0_soft_reset,
   input  logic        ch0_soft_reset_acknowledge,
+  input  logic        ch0_stop_toggle,
 
   // channel 1
   input  logic [33:0] ch1_fifo_data,
@@ -30,6 +31,7 @@ module sova_core (
   input  logic        ch1_level_acknowledge,
   output logic        ch1_soft_reset,
   input  logic        ch1_soft_reset_acknowledge,
+  input  logic        ch1_stop_toggle,
 
   // hard decisions
   output logic [31:0] hd_data,
@@ -300,7 +302,8 @@ module sova_core (
     .channel_status     (status_synchronized),
     .channel_lock       (lock_synchronized),
     .soft_reset         (soft_reset),
-    .soft_reset_acknowledge({ch1_soft_reset_acknowledge, ch0_soft_reset_acknowledge})
+    .soft_reset_acknowledge({ch1_soft_reset_acknowledge, ch0_soft_reset_acknowledge}),
+    .stop_toggle        ({ch1_stop_toggle, ch0_stop_toggle})
   );
 
   assign ch0_level_data = level_data[0];

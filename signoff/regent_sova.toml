@@ -99,6 +99,11 @@ reason = "each channel's synchronized soft reset, returned to the core as its ac
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_ch0.u_config_receiver.stop_toggle", "u_ch1.u_config_receiver.stop_toggle"]
+reason = "each channel's stop toggle, which changes at an edge that samples lock low after one that sampled it high, so at most once in two channel cycles, longer than a core_clk cycle; two stages into core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["ch0_lock", "ch1_lock"]
 to = ["u_core.u_buffer_manager0.u_lock_sync.sync_stage1", "u_core.u_buffer_manager1.u_lock_sync.sync_stage1"]
 reason = "each channel's lock input, launched on its channel clock, two stages into core_clk, where a codeword start that has not settled is taken into a stop once lock has been low for four core cycles"
