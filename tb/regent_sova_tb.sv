@@ -1165,7 +1165,7 @@ module regent_sova_tb;
   task automatic test_reset_lock();
     int stop_start [2];
     int late_stop_start [2];
-    $display("reset_lock: each channel's lock dropped alone with its clock running, short stops in and at the end of bursts, then with its clock stopped as lock falls, twice in a codeword, six times just after relock and seventeen times just after a soft reset beat, four of them with the clock running");
+    $display("reset_lock: each channel's lock dropped alone with its clock running, short stops in and at the end of bursts, then with its clock stopped as lock falls, twice in a codeword, six times just after relock and seventeen times just after a soft reset beat, four of them with the clock running, then eighteen times just after a waiting soft reset beat and twelve times just after a beat taken as lock rose, each with the clock running");
     power_up();
     for (int lane = 0; lane < 2; lane++) begin
       int held_end;
@@ -1183,6 +1183,13 @@ module regent_sova_tb;
     for (int lane = 0; lane < 2; lane++) begin
       wait_edge(lane, last_planned_edge[lane]);
       soft_resets_before_stops(lane);
+    end
+
+    // a waiting soft reset beat, and a beat just after lock rises, each before a short stop
+    for (int lane = 0; lane < 2; lane++) begin
+      wait_edge(lane, last_planned_edge[lane]);
+      soft_reset_pairs_before_stops(lane);
+      soft_resets_between_stops(lane);
     end
     finish_run(200000);
   endtask
@@ -1459,6 +1466,154 @@ module regent_sova_tb;
     rpt_idle_permille = idle_permille;
   endtask
 
+  // The codeword counted at a start edge, or null
+  function automatic sova_codeword record_at(int lane, int start);
+    sova_codeword found;
+    found = null;
+    foreach (model.channel[lane].records[index])
+      if (model.channel[lane].records[index].start_edge == start) found = model.channel[lane].records[index];
+    return found;
+  endfunction
+
+  // Lock launched low on the first edge at least cycles channel cycles after a time; returns the
+  // edge that samples it low first
+  function automatic int plan_fall_after(int lane, realtime after, int cycles);
+    int launch;
+    realtime next_time;
+    launch = edge_count[lane];
+    next_time = last_edge_time[lane] + channel_period[lane];
+    while (next_time < after + cycles * channel_period[lane]) begin
+      launch++;
+      next_time += channel_period[lane];
+    end
+    plan_lock_delay(lane, launch + 1, 0, random_input_delay());
+    return launch + 1;
+  endfunction
+
+  // Two soft reset beats a few core cycles apart in a codeword, the second while the first is
+  // still being returned, then lock low at one to three edges with the clock running, falling 0 to
+  // 5 channel cycles after the second beat. A start comes on the first locked sample or on one of
+  // the next two edges, and that codeword must be graded. The stop is short enough that the core's
+  // lock synchronizer may miss it, and the status is low from the first soft reset on.
+  task automatic soft_reset_pairs_before_stops(int lane);
+    int idle_permille;
+    idle_permille = rpt_idle_permille;
+    rpt_idle_permille = 0;
+    for (int step = 0; step < 18; step++) begin
+      int gap;
+      int fall_cycles;
+      int low_edges;
+      int start_edges;
+      int start;
+      int first_mark;
+      int second_mark;
+      int fall;
+      int relock;
+      int first;
+      realtime taken;
+      sova_codeword found;
+      gap = 2 + step % 5;
+      fall_cycles = step % 6;
+      low_edges = 1 + (step / 6) % 3;
+      start_edges = (step + step / 6) % 3;
+
+      // a codeword in progress, far from its end, when the first beat is taken
+      wait_core(300);
+      wait_reports_done();
+      start = edge_count[lane] + 20;
+      plan_start(lane, start);
+      wait_edge(lane, start + 200 + random_range(3, 0, 600));
+      first_mark = queue_beat(0, {4'd5, 26'd0, 2'(1 << lane)});
+      wait_mark(first_mark);
+      wait_core(gap - 1);
+      second_mark = queue_beat(0, {4'd5, 26'd0, 2'(1 << lane)});
+      wait_mark(second_mark);
+      taken = mark_time[second_mark];
+
+      // lock low at low_edges edges with the clock running, then the first codeword after lock
+      fall = plan_fall_after(lane, taken, fall_cycles);
+      relock = fall + low_edges;
+      plan_lock_delay(lane, relock, 1, random_input_delay());
+      first = relock + start_edges;
+      void'(plan_codewords(lane, first, 1));
+      graded_plan[lane][first] = $sformatf("first codeword after lock, %0d edges after it rose, following two soft reset beats %0d core cycles apart, the second %0d channel cycles before lock fell for %0d edges with the clock running",
+                                           start_edges, int'((mark_time[second_mark] - mark_time[first_mark]) / core_period), fall_cycles, low_edges);
+      $display("[%0t] channel %0d: soft reset beats taken at %0t and %0t in the codeword that starts at edge %0d; lock low at edges %0d to %0d, clock running; next start %0d",
+               $realtime, lane, mark_time[first_mark], taken, start, fall, relock - 1, first);
+      wait_edge(lane, first + CODEWORD + 60);
+
+      // the codeword that the first beat cut was requested with reason 2
+      found = record_at(lane, start);
+      if (found == null)
+        fail($sformatf("channel %0d: no codeword counted at edge %0d, in progress at two soft reset beats before a stop", lane, start));
+      else if (found.graded || found.requests != 1 || found.request_reason != 2)
+        fail($sformatf("%s, in progress at two soft reset beats before a stop: %s, expected one request with reason 2", found.name(),
+                       found.graded ? "graded" : $sformatf("%0d requests, reason %0d", found.requests, found.request_reason)));
+    end
+    rpt_idle_permille = idle_permille;
+  endtask
+
+  // A stop with the clock running, a soft reset beat taken one to three channel cycles after lock
+  // rises, and a second stop of one to three edges that starts within one channel cycle of the
+  // beat. A start comes on the first locked sample after the second stop or on one of the next two
+  // edges, and that codeword must be graded. The first stop is long in even steps, so that the core
+  // has seen it before the beat, and one to three edges in odd steps.
+  task automatic soft_resets_between_stops(int lane);
+    int idle_permille;
+    idle_permille = rpt_idle_permille;
+    rpt_idle_permille = 0;
+    for (int step = 0; step < 12; step++) begin
+      int rise_cycles;
+      int fall_cycles;
+      int low_edges;
+      int start_edges;
+      int earlier;
+      int earlier_fall;
+      int earlier_relock;
+      int mark;
+      int fall;
+      int relock;
+      int first;
+      realtime taken;
+      rise_cycles = 1 + step % 3;
+      fall_cycles = (step / 3) % 2;
+      low_edges = 1 + (step + step / 3) % 3;
+      start_edges = (step / 2) % 3;
+      earlier = step % 2 == 0 ? random_range(3, 8, 30) : 1 + (step / 2) % 3;
+
+      // the earlier stop, with no codeword in progress
+      wait_core(300);
+      wait_reports_done();
+      earlier_fall = edge_count[lane] + 20;
+      earlier_relock = earlier_fall + earlier;
+      plan_lock_delay(lane, earlier_fall, 0, random_input_delay());
+      plan_lock_delay(lane, earlier_relock, 1, random_input_delay());
+
+      // The beat, queued 20 ns before rise_cycles channel cycles after lock rose, or as it rose,
+      // since the report stream takes a beat one to two core cycles after it is queued
+      wait_lock_rise(lane);
+      if (rise_cycles * channel_period[lane] > 20.0) #(rise_cycles * channel_period[lane] - 20.0);
+      mark = queue_beat(0, {4'd5, 26'd0, 2'(1 << lane)});
+      wait_mark(mark);
+      taken = mark_time[mark];
+      if (taken < lock_rise_time[lane])
+        fail($sformatf("channel %0d: the soft reset beat at %0t was not taken after lock rose at edge %0d", lane, taken, earlier_relock));
+
+      // the second stop and the first codeword after it
+      fall = plan_fall_after(lane, taken, fall_cycles);
+      relock = fall + low_edges;
+      plan_lock_delay(lane, relock, 1, random_input_delay());
+      first = relock + start_edges;
+      void'(plan_codewords(lane, first, 1));
+      graded_plan[lane][first] = $sformatf("first codeword after lock, %0d edges after it rose, following a soft reset beat %0.1f ns after lock rose from a stop of %0d edges and %0d channel cycles before lock fell for %0d edges with the clock running",
+                                           start_edges, taken - lock_rise_time[lane], earlier, fall_cycles, low_edges);
+      $display("[%0t] channel %0d: lock low at edges %0d to %0d, soft reset beat taken at %0t, %0.1f ns after lock rose; lock low at edges %0d to %0d, clock running; next start %0d",
+               $realtime, lane, earlier_fall, earlier_relock - 1, taken, taken - lock_rise_time[lane], fall, relock - 1, first);
+      wait_edge(lane, first + CODEWORD + 60);
+    end
+    rpt_idle_permille = idle_permille;
+  endtask
+
   function automatic int plan_lock_drops(int lane);
     int start;
     int fall;
@@ -1577,7 +1732,7 @@ module regent_sova_tb;
   endfunction
 
   task automatic test_reset_soft();
-    $display("reset_soft: each channel's soft reset in mid-traffic, with starts swept across its end, then just after lock and just before a stop");
+    $display("reset_soft: each channel's soft reset in mid-traffic, with starts swept across its end, then just after lock and just before a stop, then a waiting beat and a beat just after lock rises, each before a short stop");
     power_up();
     for (int lane = 0; lane < 2; lane++) plan_lock(lane, 30 + 4 * lane, 1);
     fork
@@ -1623,6 +1778,13 @@ module regent_sova_tb;
     for (int lane = 0; lane < 2; lane++) begin
       wait_edge(lane, last_planned_edge[lane]);
       soft_resets_before_stops(lane);
+    end
+
+    // a waiting soft reset beat, and a beat just after lock rises, each before a short stop
+    for (int lane = 0; lane < 2; lane++) begin
+      wait_edge(lane, last_planned_edge[lane]);
+      soft_reset_pairs_before_stops(lane);
+      soft_resets_between_stops(lane);
     end
     finish_run(200000);
     report_probes();
@@ -2175,8 +2337,8 @@ module regent_sova_tb;
     if ($value$plusargs("channel_ns=%f", period)) channel_period = '{period, period};
     if ($value$plusargs("channel1_ns=%f", period)) channel_period[1] = period;
 
-    // the two reset tests end with a soft reset and a stop of microseconds per step
-    if (test_name == "reset_lock" || test_name == "reset_soft") watchdog_ns = 3.0e6;
+    // the two reset tests end with soft resets before stops, some of microseconds
+    if (test_name == "reset_lock" || test_name == "reset_soft") watchdog_ns = 6.0e6;
 
     // stretch the watchdog for slow channel clocks
     if (channel_period[0] > 12.048 || channel_period[1] > 12.048)
