@@ -232,6 +232,8 @@ module regent_sova_tb;
   int      held_request_worst = -1;
   int      soft_stop_request_worst = -1;
   int      cut_start [2][$];
+  int      pair_first [2][$];
+  int      between_first [2][$];
   int      cut_beat_cycles [2][$];
 
   // checks that the bench itself makes
@@ -971,6 +973,10 @@ module regent_sova_tb;
     if (soft_stop_request_worst >= 0)
       $display("codewords in progress at a soft reset beat before a stop requested at most %0d core cycles after lock fell",
                soft_stop_request_worst);
+    if (pair_first[0].size() + pair_first[1].size() + between_first[0].size() + between_first[1].size() > 0)
+      $display("soft reset before a short stop: %0d steps with two beats, %0d graded; %0d steps with a beat just after lock rose, %0d graded",
+               pair_first[0].size() + pair_first[1].size(), count_graded(pair_first),
+               between_first[0].size() + between_first[1].size(), count_graded(between_first));
     if (latency_count > 0) begin
       $display("uncontended rewrite requests measured: %0d", latency_count);
       $display("FIGURE rewrite_latency_cycles %0d", latency_worst);
@@ -1165,7 +1171,7 @@ module regent_sova_tb;
   task automatic test_reset_lock();
     int stop_start [2];
     int late_stop_start [2];
-    $display("reset_lock: each channel's lock dropped alone with its clock running, short stops in and at the end of bursts, then with its clock stopped as lock falls, twice in a codeword, six times just after relock and seventeen times just after a soft reset beat, four of them with the clock running, then eighteen times just after a waiting soft reset beat and twelve times just after a beat taken as lock rose, each with the clock running");
+    $display("reset_lock: each channel's lock dropped alone with its clock running, short stops in and at the end of bursts, then with its clock stopped as lock falls, twice in a codeword, six times just after relock and seventeen times just after a soft reset beat, four of them with the clock running, then nineteen times just after a waiting soft reset beat and thirteen times just after a beat taken as lock rose, each with the clock running");
     power_up();
     for (int lane = 0; lane < 2; lane++) begin
       int held_end;
@@ -1466,6 +1472,19 @@ module regent_sova_tb;
     rpt_idle_permille = idle_permille;
   endtask
 
+  // How many of the codewords at the given start edges were graded
+  function automatic int count_graded(int starts [2][$]);
+    int graded;
+    graded = 0;
+    for (int lane = 0; lane < 2; lane++)
+      foreach (starts[lane][index]) begin
+        sova_codeword found;
+        found = record_at(lane, starts[lane][index]);
+        if (found != null && found.graded) graded++;
+      end
+    return graded;
+  endfunction
+
   // The codeword counted at a start edge, or null
   function automatic sova_codeword record_at(int lane, int start);
     sova_codeword found;
@@ -1475,9 +1494,10 @@ module regent_sova_tb;
     return found;
   endfunction
 
-  // Lock launched low on the first edge at least cycles channel cycles after a time; returns the
-  // edge that samples it low first
-  function automatic int plan_fall_after(int lane, realtime after, int cycles);
+  // Lock launched low on the first edge at least cycles channel cycles after a time, a given time
+  // after that edge or anywhere in the input budget if none is given; returns the edge that
+  // samples it low first
+  function automatic int plan_fall_after(int lane, realtime after, int cycles, real delay = -1.0);
     int launch;
     realtime next_time;
     launch = edge_count[lane];
@@ -1486,7 +1506,7 @@ module regent_sova_tb;
       launch++;
       next_time += channel_period[lane];
     end
-    plan_lock_delay(lane, launch + 1, 0, random_input_delay());
+    plan_lock_delay(lane, launch + 1, 0, delay < 0.0 ? random_input_delay() : delay);
     return launch + 1;
   endfunction
 
@@ -1494,12 +1514,14 @@ module regent_sova_tb;
   // still being returned, then lock low at one to three edges with the clock running, falling 0 to
   // 5 channel cycles after the second beat. A start comes on the first locked sample or on one of
   // the next two edges, and that codeword must be graded. The stop is short enough that the core's
-  // lock synchronizer may miss it, and the status is low from the first soft reset on.
+  // lock synchronizer may miss it, and the status is low from the first soft reset on. The last
+  // step takes the beats 5 core cycles apart and launches lock low 1 ps after the first edge after
+  // the second, for one edge, with a start on the first locked sample.
   task automatic soft_reset_pairs_before_stops(int lane);
     int idle_permille;
     idle_permille = rpt_idle_permille;
     rpt_idle_permille = 0;
-    for (int step = 0; step < 18; step++) begin
+    for (int step = 0; step < 19; step++) begin
       int gap;
       int fall_cycles;
       int low_edges;
@@ -1512,10 +1534,10 @@ module regent_sova_tb;
       int first;
       realtime taken;
       sova_codeword found;
-      gap = 2 + step % 5;
-      fall_cycles = step % 6;
-      low_edges = 1 + (step / 6) % 3;
-      start_edges = (step + step / 6) % 3;
+      gap = step == 18 ? 5 : 2 + step % 5;
+      fall_cycles = step == 18 ? 0 : step % 6;
+      low_edges = step == 18 ? 1 : 1 + (step / 6) % 3;
+      start_edges = step == 18 ? 0 : (step + step / 6) % 3;
 
       // a codeword in progress, far from its end, when the first beat is taken
       wait_core(300);
@@ -1531,11 +1553,12 @@ module regent_sova_tb;
       taken = mark_time[second_mark];
 
       // lock low at low_edges edges with the clock running, then the first codeword after lock
-      fall = plan_fall_after(lane, taken, fall_cycles);
+      fall = plan_fall_after(lane, taken, fall_cycles, step == 18 ? 0.001 : -1.0);
       relock = fall + low_edges;
       plan_lock_delay(lane, relock, 1, random_input_delay());
       first = relock + start_edges;
       void'(plan_codewords(lane, first, 1));
+      pair_first[lane].push_back(first);
       graded_plan[lane][first] = $sformatf("first codeword after lock, %0d edges after it rose, following two soft reset beats %0d core cycles apart, the second %0d channel cycles before lock fell for %0d edges with the clock running",
                                            start_edges, int'((mark_time[second_mark] - mark_time[first_mark]) / core_period), fall_cycles, low_edges);
       $display("[%0t] channel %0d: soft reset beats taken at %0t and %0t in the codeword that starts at edge %0d; lock low at edges %0d to %0d, clock running; next start %0d",
@@ -1557,12 +1580,14 @@ module regent_sova_tb;
   // rises, and a second stop of one to three edges that starts within one channel cycle of the
   // beat. A start comes on the first locked sample after the second stop or on one of the next two
   // edges, and that codeword must be graded. The first stop is long in even steps, so that the core
-  // has seen it before the beat, and one to three edges in odd steps.
+  // has seen it before the beat, and one to three edges in odd steps. The last step takes the beat
+  // about 3 channel cycles after lock rises from a stop of 8 to 30 edges and launches lock low 1 ps
+  // after the first edge after it, for two edges, with a start on the second locked sample.
   task automatic soft_resets_between_stops(int lane);
     int idle_permille;
     idle_permille = rpt_idle_permille;
     rpt_idle_permille = 0;
-    for (int step = 0; step < 12; step++) begin
+    for (int step = 0; step < 13; step++) begin
       int rise_cycles;
       int fall_cycles;
       int low_edges;
@@ -1575,10 +1600,10 @@ module regent_sova_tb;
       int relock;
       int first;
       realtime taken;
-      rise_cycles = 1 + step % 3;
-      fall_cycles = (step / 3) % 2;
-      low_edges = 1 + (step + step / 3) % 3;
-      start_edges = (step / 2) % 3;
+      rise_cycles = step == 12 ? 3 : 1 + step % 3;
+      fall_cycles = step == 12 ? 0 : (step / 3) % 2;
+      low_edges = step == 12 ? 2 : 1 + (step + step / 3) % 3;
+      start_edges = step == 12 ? 1 : (step / 2) % 3;
       earlier = step % 2 == 0 ? random_range(3, 8, 30) : 1 + (step / 2) % 3;
 
       // the earlier stop, with no codeword in progress
@@ -1600,11 +1625,12 @@ module regent_sova_tb;
         fail($sformatf("channel %0d: the soft reset beat at %0t was not taken after lock rose at edge %0d", lane, taken, earlier_relock));
 
       // the second stop and the first codeword after it
-      fall = plan_fall_after(lane, taken, fall_cycles);
+      fall = plan_fall_after(lane, taken, fall_cycles, step == 12 ? 0.001 : -1.0);
       relock = fall + low_edges;
       plan_lock_delay(lane, relock, 1, random_input_delay());
       first = relock + start_edges;
       void'(plan_codewords(lane, first, 1));
+      between_first[lane].push_back(first);
       graded_plan[lane][first] = $sformatf("first codeword after lock, %0d edges after it rose, following a soft reset beat %0.1f ns after lock rose from a stop of %0d edges and %0d channel cycles before lock fell for %0d edges with the clock running",
                                            start_edges, taken - lock_rise_time[lane], earlier, fall_cycles, low_edges);
       $display("[%0t] channel %0d: lock low at edges %0d to %0d, soft reset beat taken at %0t, %0.1f ns after lock rose; lock low at edges %0d to %0d, clock running; next start %0d",
