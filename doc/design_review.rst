@@ -5,7 +5,8 @@ The plan was reviewed twice before design work, each time by reviewers who
 had only the requirements and the plan and who worked concrete cases through
 it. The reset synchronizer change of release 1.1, its revision for
 release 1.1.1 and the stop handling of release 1.2 were reviewed the same
-way before they were made (the soft reset fix of release 1.3 was not), and
+way before they were made (the soft reset fixes of releases 1.3 and 1.4
+were not), and
 the trial's outcome was read against the plan's fallback. Every finding below held for the plan as it then stood.
 Release 1.2 builds the release 1.1.1 synchronizer from the RTL, so the
 structure items that the reset ECO's check held now run in the project's
@@ -436,8 +437,8 @@ Release 1.3: soft reset and stops
 The fault below was found in release 1.2 after layout. Its fix was not
 reviewed before it was made as the changes above were: it was checked by
 the bench cases that Regent-SOVA verification lists under Soft reset before
-a stop, and that section's Not covered list gives two cases left open that
-were found by reasoning about the fix.
+a stop. Two cases found by reasoning about the fix stayed open; release 1.4
+below closes them.
 
 .. list-table::
    :header-rows: 1
@@ -459,3 +460,38 @@ were found by reasoning about the fix.
      - ``reset_lock`` and ``reset_soft +channel_ns=20 +channel1_ns=27``:
        seventeen beats per channel just before a stop, with the clock
        stopped or running, the first codeword after lock graded
+
+
+Release 1.4: soft reset and short stops
+---------------------------------------
+
+The fault below was found in release 1.3 by reasoning about its fix and by
+trials of the two open cases. Its fix was not reviewed before it was made:
+it was checked by the bench cases that Regent-SOVA verification lists under
+Soft reset before a short stop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - A stop with the clock running and lock low at one to three edges,
+       while the status was already low (a second beat waiting, a beat just
+       after the previous one was returned, or a beat in the first cycles
+       after lock rose), showed the core neither a status fall nor four
+       cycles of lock low. The core kept the soft reset, and the channel
+       took it 7 edges after lock rose, so the first codeword after lock
+       was requested as not graded.
+     - serious
+     - Each channel edge that samples lock low after one that sampled it
+       high toggles a stop flag, which crosses into the core; the core
+       drops a held or waiting soft reset at each change, at most 4 core
+       cycles after that edge and before the channel's synchronizer opens
+       again (specification, Soft reset).
+     - ``reset_lock`` and ``reset_soft +channel_ns=20 +channel1_ns=27``:
+       nineteen steps per channel with a waiting beat and thirteen with a
+       beat just after lock rises, each before a stop of one to three
+       edges with the clock running, the first codeword after lock graded

@@ -254,13 +254,22 @@ alone and keep their state.
   samples.
 
   Lock may still fall at any time after the beat. A stop ends a soft reset
-  that the channel has not yet returned: the core drops it when it sees the
-  channel's status fall or its lock low for four core cycles, and the
-  channel's synchronizer clears at every edge with lock low. The stop then
-  stands in for the soft reset, and the channel grades again from the first
-  codeword after lock, as Lock and clock stop gives. A beat accepted while
-  lock is low is dropped unless the core sees lock high again within three
-  core cycles.
+  that the channel has not yet returned, and a beat that waits: each channel
+  edge that samples lock low after one that sampled it high toggles a stop
+  flag, the core drops the soft reset at most 4 core cycles after that edge,
+  and the channel's synchronizer clears at every edge with lock low and
+  stays closed for 7 edges after lock rises. Where the clock halts before an
+  edge samples lock low, the core drops it when it sees the channel's status
+  fall or its lock low for four core cycles. The stop then stands in for the
+  soft reset, and the channel grades again from the first codeword after
+  lock, as Lock and clock stop gives, however short the stop. A beat
+  accepted while lock is low is dropped, unless the core had already seen
+  the stop (lock low for more than four core cycles) and sees lock high
+  again, through its two-stage lock synchronizer, within four core cycles of
+  the beat; it then acts like a beat taken just after lock rises. A beat
+  taken just after lock rises from a stop of four core cycles or less,
+  before the core has seen that stop, is dropped with it, and the first
+  codeword after lock is then graded.
 
 Either way, the codeword in progress, and any that had started but had not
 reached the FIFO, are requested for rewrite (reason 2). Samples taken while

@@ -382,14 +382,23 @@ synchronizer.
 The channel takes a soft reset only while lock is high and has been for 7
 channel cycles, and its synchronizer clears at every edge that samples lock
 low. A stop ends a soft reset that the channel has not returned, and a beat
-that waits: the core drops it when it sees the channel's status fall, or
-its lock low for four core cycles. A soft reset beat taken shortly before
-lock falls therefore never reaches the datapath after lock rises again,
-whether or not the clock stops; the stop resets the datapath and requests
-the codeword in progress. A beat taken while lock is low is dropped. A beat
-taken just after lock rises is kept and acts once lock has been high for 7
-channel cycles, so it cuts a codeword that started on the first locked
-samples.
+that waits. Each edge that samples lock low after one that sampled it high
+toggles a stop flag, and the core drops the soft reset and the waiting beat
+at most 4 core cycles after that edge, before the channel's synchronizer can
+open again. Where the clock halts before an edge samples lock low, the core
+drops them when it sees the channel's status fall, or its lock low for four
+core cycles. A soft reset beat taken before lock falls therefore never
+reaches the datapath after lock rises again, whatever the length of the stop
+and whether or not the clock stops; the stop resets the datapath and
+requests the codeword in progress. A beat accepted while lock is low is
+dropped, unless the core had already seen the stop (lock low for more than
+four core cycles) and sees lock high again, through its two-stage lock
+synchronizer, within four core cycles of the beat; it then acts like a beat
+taken just after lock rises. A beat taken just after lock rises is kept and
+acts once lock has been high for 7 channel cycles, so it cuts a codeword
+that started on the first locked samples. After a stop of four core cycles
+or less, a beat taken before the core has seen that stop, up to 4 core
+cycles after the edge that first sampled lock low, is dropped with it.
 
 The buffer manager latches every stop that the status shows, however
 short. Once the FIFO has read empty for three core cycles, it closes the

@@ -417,6 +417,13 @@ clears the datapath reset synchronizer's first stage, gates the FIFO write
 and the start count's hold, and returns to the core through a two-stage
 synchronizer as the acknowledge.
 
+The configuration receiver also keeps a stop flag (``stop_toggle``), which
+toggles at each edge that samples ``chc_lock`` low after an edge that sampled
+it high. Two toggles are at least two channel cycles (24.1 ns) apart, longer
+than a core cycle, and the core takes the flag through a two-stage
+synchronizer and a register of its last value. A change of the synchronized
+flag is a stop seen.
+
 The core updates each channel's soft reset and waiting beat by the first
 row that applies.
 
@@ -426,9 +433,9 @@ row that applies.
    * - condition
      - soft reset
      - waiting beat
-   * - a stop: the synchronized status falls while the acknowledge is low,
-       or the synchronized lock is low for four cycles while the soft reset
-       is held or a beat waits
+   * - a stop: the synchronized stop flag changes, the synchronized status
+       falls while the acknowledge is low, or the synchronized lock is low
+       for four cycles while the soft reset is held or a beat waits
      - dropped
      - dropped
    * - soft reset beat for the channel, acknowledge high
@@ -444,12 +451,18 @@ row that applies.
      - set
      - cleared
 
-A stop needs no soft reset, since lock low resets the datapath and the
-buffer manager requests the codeword in progress. The channel cannot return
-a soft reset while its clock is stopped, and a synchronizer stage that held
-one would otherwise release it after the restart, into the first samples
-with lock high. The status falls within a few nanoseconds of lock at any
-stop, including one of a single edge that the lock synchronizer can miss.
+A beat in the same cycle as a stop is dropped with it. A stop needs no soft
+reset, since lock low resets the datapath and the buffer manager requests
+the codeword in progress. The channel cannot return a soft reset while its
+clock is stopped, and a synchronizer stage that held one would otherwise
+release it after the restart, into the first samples with lock high.
+
+The stop flag shows every stop that a channel edge samples, whatever the
+status was when lock fell and however short the stop. The status falls
+within a few nanoseconds of lock, and the synchronized lock stays low for
+the length of the stop, so these two show a stop whose clock halts before
+an edge samples lock low; the status does so only where it was high when
+lock fell.
 
 .. list-table::
    :header-rows: 1
@@ -457,24 +470,40 @@ stop, including one of a single edge that the lock synchronizer can miss.
    * - bound
      - worst case
      - margin
-   * - a soft reset that the core held when lock fell is dropped before the
-       channel's synchronizer opens again
-     - the core sees the status fall at most 3 core cycles after lock falls
-       and drops the soft reset at the next edge, 4 core cycles (53 ns) in
-       all; the synchronizer is closed from the first edge that samples lock
-       low, at least one edge later, until 7 edges after the first edge that
-       samples lock high, so it first takes an input at least 9 channel
-       cycles less the 4.8 ns input budget (104 ns) after lock falls
-     - 50 ns
-   * - a beat taken just after lock rises is kept
-     - the synchronized lock is high at most 2 core cycles after the beat,
-       and a soft reset is dropped only after 4 cycles of it low
+   * - a soft reset that the core held or that waited when a channel edge
+       first sampled lock low is dropped before the channel's synchronizer
+       opens again
+     - the flag toggles at that edge and reaches the synchronizer's first
+       stage within the 12 ns that the crossing's maximum delay allows; the
+       change shows after the second stage and the soft reset is dropped at
+       the next edge, at most 4 core cycles (53.3 ns) after the edge. The
+       dropped level reaches the channel within another 12 ns (65.3 ns in
+       all). The synchronizer is closed from that edge until 7 edges after
+       the first edge that samples lock high, so it first takes an input at
+       the eighth edge after it at the earliest (96.4 ns)
+     - 31 ns
+   * - the same where the clock halts before an edge samples lock low
+     - the core drops the soft reset after four core cycles of lock low or
+       at a status fall, while no edge runs; the first edge after the
+       restart that samples lock low toggles the flag as above
+     - the length of the stop
+   * - a beat taken just after lock rises from a stop of more than 4 core
+       cycles is kept
+     - the flag's change for that stop has shown before lock rises, the
+       synchronized lock is high at most 2 core cycles after the beat, and a
+       soft reset is dropped only after 4 cycles of it low
      - 1 core cycle
+   * - a beat taken just after lock rises from a shorter stop
+     - dropped where it comes before the flag's change for that stop, up to
+       4 core cycles after the edge that first sampled lock low, and kept
+       after it
+     - none: either outcome leaves the first codeword after lock graded, or
+       cut and requested with reason 2
 
 The first margin grows with a slower channel clock. The margins rest on the
-status and the lock reaching the core through their two-stage
-synchronizers, which only the timing checks and the bench's stops at
-12.048 to 27 ns exercise; zero-delay simulation does not show the
+stop flag, the status and the lock reaching the core through their
+two-stage synchronizers, which only the timing checks and the bench's stops
+at 12.048 to 27 ns exercise; zero-delay simulation does not show the
 nanoseconds of the status's asynchronous fall.
 
 Reset synchronizer

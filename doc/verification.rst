@@ -271,6 +271,54 @@ lock is high), and the synchronizer's second stage taking the first stage
 ungated. Release 1.3: a stop ends a soft reset, the run record of the
 release, gives the failing lines.
 
+Soft reset before a short stop
+------------------------------
+
+A stop with the clock running and lock low at one to three edges can be
+too short for the core's lock synchronizer, and comes while the status is
+already low in two cases: during and just after a soft reset, and in the
+first edges after lock rises. The core must still drop the soft reset that
+it holds or that waits, by the channel's stop flag (Regent-SOVA
+specification, Soft reset). After the steps of Soft reset before a stop,
+``reset_lock`` (12.048 ns) and ``reset_soft`` (20 and 27 ns) run two more
+series per channel, one channel at a time, each with lock launched anywhere
+in the input budget and the clock running throughout.
+
+* Nineteen steps with two soft reset beats 2 to 6 core cycles apart in a
+  codeword, the second taken while the first is being returned, so that it
+  waits. Lock is launched low on the first edge at least 0 to 5 channel
+  cycles after the second beat, for 1 to 3 edges, every pair of fall delay
+  and stop length once. The last step takes the beats 5 core cycles apart
+  and launches lock low 1 ps after the first edge after the second beat,
+  for one edge, with a start on the first locked sample.
+* Thirteen steps with a stop of 8 to 30 edges (even steps) or 1 to 3 edges
+  (odd steps), a soft reset beat taken about 1 to 3 channel cycles after
+  lock rises, and lock launched low on the first edge at least 0 or 1
+  channel cycle after the beat, for 1 to 3 edges. The last step takes the
+  beat about 3 channel cycles after lock rises from a long stop and
+  launches lock low 1 ps after the next edge, for two edges, with a start
+  on the second locked sample. A beat taken before lock rose fails the
+  step as a fault of the bench.
+
+A codeword starts on the first locked sample after the last stop or on one
+of the next two edges. Each step fails the run unless that codeword is
+graded; one requested as not graded fails at once. In the first series the
+codeword in progress at the first beat must also be requested once, with
+reason 2.
+
+Both runs print how many steps of each series ran and how many of their
+first codewords were graded. The steps fail on the RTL before the stop flag
+(the RTL of release 1.3 with this bench, ``scripts/short_stop_old_rtl.sh``,
+``runs/route-19/soft_reset_short_stop.txt``): ``reset_lock`` with 42 error
+lines and the watchdog, ``reset_soft`` with 26 (6 of 38 and 7 of 26 first
+codewords not graded), and ``reset_soft`` with both channels at 12.048 ns
+with 41 (20 of 38 and 10 of 26 not graded), each first the first codeword
+after lock requested as not graded. On the RTL with the stop flag all three
+pass with every first codeword graded. The script exits with an error
+unless the earlier RTL fails all three runs and the checkout's passes the
+whole bench; given the checkout's own commit as the earlier one, it exits
+with an error.
+
 Running the bench
 -----------------
 
@@ -373,13 +421,14 @@ Runs
        six relocks each start a codeword on the first locked sample and
        stop the clock as lock falls 0 to 17 edges later, for about 3 us.
        Then, as under Soft reset before a stop below, seventeen soft reset
-       beats per channel, each followed by a stop.
+       beats per channel, each followed by a stop, and the nineteen and
+       thirteen steps per channel of Soft reset before a short stop.
      - every stop's codewords requested within 40 core cycles, each start of
        the six relocks within 40 core cycles of lock falling with the clock
        still stopped, the codeword after each short stop and the start on
        the first edge of lock graded, a start seen with lock low not
        counted, the case of Reset synchronizers, and those of Soft reset
-       before a stop
+       before a stop and Soft reset before a short stop
    * - ``reset_soft +channel_ns=20 +channel1_ns=27``
      - Both channel clocks slower than ``core_clk``. Eight soft resets per
        channel, each in the middle of a codeword, with the next start 4 to
@@ -389,13 +438,14 @@ Runs
        cutting the codeword that starts on the first locked sample, and
        four relocks whose first codeword is stopped with the clock as lock
        falls. Last, the seventeen soft reset beats per channel of Soft
-       reset before a stop, at these slower clocks.
+       reset before a stop and the steps of Soft reset before a short
+       stop, at these slower clocks.
      - every start is graded or requested, the other channel undisturbed,
        the codeword after each early probe and the first codeword more than
        40 edges after each beat graded, and each cut codeword requested
        once. The run prints which starts the datapath took, and fails
        unless some start fell on the first edge that it took. The cases of
-       Soft reset before a stop.
+       Soft reset before a stop and Soft reset before a short stop.
    * - ``config +channel1_ns=40``
      - Channel 1's clock at 40 ns. Threshold, weight and limit beats and
        unknown opcodes between and inside reports. One report has 240
@@ -569,29 +619,15 @@ Not covered
 * A soft reset beat taken at the first or second core edge after lock
   rises is not reached, because the bench drives its inputs after each
   core edge; the earliest is the second edge.
-* A stop of one or two channel edges with the clock running, which the
-  core's lock synchronizer can miss, while a second soft reset beat waits
-  for the first to be returned: if the core sees the status fall while the
-  first one's acknowledge is still high, the waiting beat is not dropped,
-  is raised once the acknowledge falls, and acts 7 channel cycles after
-  lock rose, cutting the first codeword after lock. Found by reasoning
-  about the core's rules (specification, Soft reset); the bench has no such
-  case.
-* A soft reset beat taken in the first channel cycles after lock rises,
-  before the status has risen, followed by a stop too short for the lock
-  synchronizer: no status fall is seen, the soft reset is kept, and it acts
-  7 channel cycles after the second lock rose. Found by reasoning; the
-  bench has no such case.
-* A soft reset beat taken while the channel still returns the previous
-  one, which the core keeps waiting and raises once the acknowledge falls,
-  is never reached by the bench. Sign-off's coverage check in run
-  ``route-18`` lists the two branches of ``sova_config_registers`` that
-  take and raise such a beat as not covered, with the branch where the
-  core's count of lock low cycles stays at 3. The waiting beat and its
-  drop at a stop are therefore not checked in simulation.
-* The margin of the soft reset's hold-off against the core's drop (50 ns at
-  12.048 ns) rests on the status's asynchronous fall and two synchronizers,
-  which zero-delay simulation shows only to the cycle.
+* The core's drop of a soft reset after four core cycles of lock low never
+  acts in the bench: at every stop the stop flag's change or a status fall
+  drops the soft reset first. Sign-off's coverage check lists the branch in
+  which the count of lock low cycles stays at 3 as not covered, so that
+  drop is not checked in simulation.
+* The margin of the soft reset's hold-off against the core's drop (31 ns at
+  12.048 ns, specification, Soft reset) rests on the stop flag's crossing
+  and the core's two-stage synchronizers, which zero-delay simulation shows
+  only to the cycle; the crossing's maximum delay is a timing check.
 * Under Verilator 5.046 a wait on a channel-indexed array inside a task
   shared by both channels' processes was seen to end on the other
   channel's edges when the two periods differed. The waits of the tests
