@@ -255,8 +255,8 @@ one, are dropped.
 
 A stop is any time that the channel's status bit is low: loss of lock, a
 soft reset or ``rst_n``. The status and the core's copy of the start count
-cross into the core through two-stage synchronizers, and each channel's
-lock input through a third. The copy is a 17-bit Gray code that counts each
+cross into the core through two-stage synchronizers, each channel's lock
+input through a third, and its stop flag (Soft reset) through a fourth. The copy is a 17-bit Gray code that counts each
 start in two steps: to odd (tentative) at the start's own edge, and to even
 (settled) at the next edge. A start that the datapath will take settles
 only once the status has been high for 16 channel cycles, so that the core

@@ -145,6 +145,41 @@ proc split_unrepaired_nets {signatures} {
   puts "ECO: $count nets that the repair left over a limit split halfway"
 }
 
+# Nets from a port through its chain of buffers, up to the first cell that
+# is not a buffer
+proc port_buffer_nets {port} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL"} {
+    return {}
+  }
+  set nets {}
+  set frontier [list [$bterm getNet]]
+  while {[llength $frontier] > 0} {
+    set net [lindex $frontier 0]
+    set frontier [lrange $frontier 1 end]
+    if {$net eq "NULL" || [lsearch -exact $nets [$net getName]] >= 0} {
+      continue
+    }
+    lappend nets [$net getName]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {![regexp {__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal]} {
+          lappend frontier [$out getNet]
+        }
+      }
+    }
+  }
+  return $nets
+}
+
 proc centre_of_box {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
@@ -355,7 +390,29 @@ if {$repair_allowed && ($repair_setup || $hold_worst < $eco_hold_trigger || $ele
   if {$repair_setup} {
     repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_iterations $repair_iterations
   }
+  # Each lock input's buffer chain feeds the start count's hold, the
+  # closest functional setup path (+0.200 ns at ss in run route-18), and
+  # the datapath reset synchronizer's first-stage clear, whose removal is
+  # the closest shift-mode hold path. The shift session sees no functional
+  # setup, and in run route-19 its repair buffered the chain for that
+  # removal, which took the functional setup from +0.119 to -0.279 ns, and
+  # the next round's setup repair then stopped with RSZ-0074 on the start
+  # count's net. So the shift repair leaves the chain alone, and delays the
+  # clear after the gate that joins lock to the other clear terms instead.
+  set kept_nets {}
+  if {$mode eq "shift"} {
+    foreach port {ch0_lock ch1_lock} {
+      foreach name [port_buffer_nets $port] {
+        lappend kept_nets [get_nets $name]
+      }
+    }
+    set_dont_touch $kept_nets
+    puts "shift hold repair: [llength $kept_nets] nets of the lock inputs' buffer chains left alone"
+  }
   repair_hold $hold_margin -allow_setup_violations
+  if {[llength $kept_nets] > 0} {
+    unset_dont_touch $kept_nets
+  }
   if {$mode eq "func"} {
     split_unrepaired_nets $signatures
   }
