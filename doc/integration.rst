@@ -217,9 +217,9 @@ Each domain's reset synchronizer clears its second stage from its first
 stage alone (Regent-SOVA specification, Reset synchronizer), so ``rst_n``
 reaches only the five first stages. The clear of each second stage is
 launched by the domain clock, and its recovery and removal are timed in
-both modes. On the released database (run ``route-18``) the second stages'
-removal slack is +0.596 to +0.614 ns at ss and +0.163 to +0.169 ns at ff,
-and their recovery slack +10.901 to +12.142 ns at ss in ``func``.
+both modes. On the released database (run ``route-19``) the second stages'
+removal slack is +0.595 to +0.620 ns at ss and +0.163 to +0.171 ns at ff,
+and their recovery slack +10.890 to +12.141 ns at ss in ``func``.
 
 Keep ``rst_n`` low across every change of ``test_mode``. The clock muxes are
 plain muxes, so the change can make a runt pulse, and the flip-flops that
@@ -321,15 +321,15 @@ channel 0, 2 and 3 in channel 1, 4 to 7 in the core. The stitching stage
 cuts each domain's scan flip-flops, in serpentine order by location, into
 equal parts, so the chains of one domain differ in length by at most one
 flip-flop. It writes the lengths to ``build/regent_sova/stitch/chains.txt``.
-In run ``route-18`` (``runs/route-18/chains.txt``, read from its final
-database by the scan shift check) the channel chains hold 998 and 999
-flip-flops and the core chains 868 each.
+In run ``route-19`` (``runs/route-19/chains.txt``, read from its final
+database by the scan shift check) the channel chains hold 999 flip-flops
+each and the core chains 868 and 869.
 
 In ``shift`` mode every domain runs on ``scan_clk``, every reset
 synchronizer output is held inactive, and the SRAM chip selects are held
 off. ``scan_clk`` reaches the three domains' registers together (within
-about 0.15 ns of their mean arrivals at ss, 6.492 to 6.616 ns after the scan
-clock stage of run ``route-18``), through legs of its own to the clock
+about 0.15 ns of their mean arrivals at ss, 6.489 to 6.617 ns after the scan
+clock stage of run ``route-19``), through legs of its own to the clock
 muxes, so drive and strobe the scan ports on ``scan_clk`` as one clock.
 
 ``scan_clk`` runs at 25 MHz (40 ns), with 1.2 ns of setup uncertainty and
@@ -351,7 +351,7 @@ the clock-pin energy that the typical-only Liberty view charges.
 Measured figures
 ----------------
 
-These figures come from run ``route-18``, the release run of release 1.3.
+These figures come from run ``route-19``, the release run of release 1.4.
 Skew and insertion delay were read by the project's clock-tree check on the
 extracted parasitics of the final database. Power comes from the sign-off
 run with the activity of the workload and is an estimate, because the SRAM
@@ -364,32 +364,32 @@ views are typical only.
      - value
      - run
    * - ``ch0_clk`` skew / insertion, ss
-     - 0.224 / 1.982 ns
-     - ``route-18``
+     - 0.197 / 1.986 ns
+     - ``route-19``
    * - ``ch0_clk`` skew / insertion, ff
-     - 0.096 / 0.767 ns
-     - ``route-18``
+     - 0.085 / 0.769 ns
+     - ``route-19``
    * - ``ch1_clk`` skew / insertion, ss
-     - 0.196 / 1.964 ns
-     - ``route-18``
+     - 0.170 / 1.932 ns
+     - ``route-19``
    * - ``ch1_clk`` skew / insertion, ff
-     - 0.085 / 0.756 ns
-     - ``route-18``
+     - 0.078 / 0.745 ns
+     - ``route-19``
    * - ``core_clk`` skew / insertion, ss
-     - 0.428 / 2.908 ns
-     - ``route-18``
+     - 0.419 / 2.922 ns
+     - ``route-19``
    * - ``core_clk`` skew / insertion, ff
-     - 0.183 / 1.144 ns
-     - ``route-18``
+     - 0.182 / 1.147 ns
+     - ``route-19``
    * - clock pin slew, tt, worst
-     - 102.64 ps, limit 150 ps
-     - ``route-18``
+     - 103.11 ps, limit 150 ps
+     - ``route-19``
    * - power, tt, workload
-     - 128.8 mW (SRAMs 60.3 mW, clock 18.0 mW)
-     - ``route-18``
+     - 128.5 mW (SRAMs 60.3 mW, clock 17.8 mW)
+     - ``route-19``
    * - static IR drop, worst rail
      - 0.0455% (0.819 mV, VSS), limit 3%
-     - ``route-18``
+     - ``route-19``
 
 The IR figure is static, with the supplies ideal at the met5 pins, so the
 drop in your grid above the block comes on top of it.
@@ -405,10 +405,10 @@ commit that made it, the short hash of ``HEAD`` with ``-dirty`` added when
 the checkout has changes. Where the format has no header, a text file
 beside the view carries them. The views are never committed.
 
-The views of release 1.3 are those of run ``route-18``: ``make signoff
-RUN_NAME=route-18`` wrote them from its final database at commit fdccbb4,
-so each names ``route-18`` and ``fdccbb4``, and ``make check-views`` read
-all six SDC files back, each alone. Release 1.3 is not signed off (README,
+The views of release 1.4 are those of run ``route-19``: ``make signoff
+RUN_NAME=route-19`` wrote them from its final database at commit d135eb0,
+so each names ``route-19`` and ``d135eb0``, and ``make check-views`` read
+all six SDC files back, each alone. Release 1.4 is not signed off (README,
 Release).
 
 .. list-table::
@@ -492,6 +492,6 @@ figure that involves an SRAM is an estimate.
 
 The SRAM Liberty view limits the address pins to 0.04 ns of slew, which
 no driver meets at ss: each address pin has its own ``inv_8`` beside it,
-and in run ``route-18`` the 120 address pins saw 0.054 to 0.062 ns at ss
-(``runs/route-18/sram_address_slew.txt``). Sign-off holds these pins to the
+and in run ``route-19`` the 120 address pins saw 0.054 to 0.062 ns at ss
+(``runs/route-19/sram_address_slew.txt``). Sign-off holds these pins to the
 SDC's limit in place of their own, as the configuration lists them.

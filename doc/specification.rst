@@ -561,7 +561,7 @@ check at edge ``k + 1`` and its removal check at edge ``k``.
   every synchronizer output is inactive in ``shift``, where the same clear
   path is timed on ``scan_clk``.
 
-.. list-table:: Run ``route-18``, release 1.3's routed and extracted
+.. list-table:: Run ``route-19``, release 1.4's routed and extracted
    database: the five second stages' worst recovery and removal slack (ns)
    :header-rows: 1
 
@@ -571,17 +571,17 @@ check at edge ``k + 1`` and its removal check at edge ``k``.
      - recovery, ff
      - removal, ff
    * - ``func``
-     - +10.901
-     - +0.596
-     - +11.432
+     - +10.890
+     - +0.595
+     - +11.428
      - +0.163
    * - ``shift``
-     - +38.009
-     - +0.596
-     - +38.545
+     - +38.004
+     - +0.595
+     - +38.542
      - +0.163
 
-Each figure is the worst of the five, from ``runs/route-18/second_stages.txt``
+Each figure is the worst of the five, from ``runs/route-19/second_stages.txt``
 (``scripts/second_stage_timing.tcl``). No delay lies between the stages,
 because the flow's hold repair leaves the first stages' nets alone.
 

@@ -19,9 +19,10 @@ edge that samples lock low, and on a first codeword after lock or
 The run is made at two sets of clock periods: seed 1 with both channel
 clocks at 12.048 ns, and seed 2 with channel 0 at 15.06 ns and channel 1 at
 24.1 ns, slower than ``core_clk`` at 13.333 ns. The results below come from
-``signoff run signoff/regent_sova.toml --only design,bench`` at commit
-fdccbb4, whose bench and RTL are those of release 1.3 (Verilator, RTL).
-Both runs passed with no errors, with the same counts as at release 1.2.
+the bench check of run ``route-19``, the release run of release 1.4, at
+commit d135eb0, whose bench and RTL are those of release 1.4 (Verilator,
+RTL). Both runs passed with no errors, with the same counts as at releases
+1.2 and 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -85,8 +86,7 @@ later, and either stops the clock after one or two edges with lock low for
 1.5 to 4 us (thirteen steps per channel) or keeps it running with lock low
 at one or two edges (four steps), with a codeword starting on the first
 locked sample or one of the next two edges (Regent-SOVA verification, Soft
-reset before a stop). The results come from the same run at commit
-fdccbb4.
+reset before a stop). The results come from the same run.
 
 .. list-table::
    :header-rows: 1
@@ -110,21 +110,56 @@ On the RTL of release 1.2 the same steps fail: the first codeword after
 lock is requested as not graded, because the soft reset reached the
 datapath after the restart.
 
+Soft reset before a short stop
+------------------------------
+
+A soft reset that the core holds, or a beat that waits, while the status
+is already low must also end at a stop with the clock running and lock low
+at one to three edges. The same two runs take, per channel, nineteen steps
+with a second beat waiting for the first to be returned and thirteen with a
+beat taken about 1 to 3 channel cycles after lock rises, each followed by
+such a stop, with a codeword starting on the first locked sample or one of
+the next two edges (Regent-SOVA verification, Soft reset before a short
+stop). The results come from the same run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - steps with a waiting beat
+     - steps with a beat just after lock rose
+     - first codeword after lock
+   * - ``+test=reset_lock``
+     - 38, 19 per channel
+     - 26, 13 per channel
+     - all 64 graded
+   * - ``+test=reset_soft +channel_ns=20 +channel1_ns=27``
+     - 38, 19 per channel
+     - 26, 13 per channel
+     - all 64 graded
+
+On the RTL of release 1.3 the same steps fail: ``reset_lock`` with 42
+error lines, ``reset_soft`` with 26, and ``reset_soft`` with both channels
+at 12.048 ns with 41, in each the first codeword after lock requested as
+not graded, because the core kept the soft reset and the channel took it
+7 edges after lock rose (``runs/route-19/soft_reset_short_stop.txt``).
+
 Final netlist
 -------------
 
-The sign-off command's gate-level check in run ``route-18`` (``make
-signoff`` from a clean checkout of fdccbb4, release 1.3) ran both
-stop-restart runs, ``reset_lock`` and ``reset_soft +channel_ns=20
-+channel1_ns=27`` on the final routed netlist, compiled by Verilator with
-cell models made from the Liberty view, each four times, from the four
-start states that the sign-off command draws (``ones``, ``seed1`` to
-``seed3``). All sixteen runs passed with no errors, and their summary
-lines equal those of the RTL runs in the same sign-off: the counts in the
-tables above, the slowest stop request 11 core cycles after lock was
-sampled low in the stop-restart runs, and each codeword in progress at a
-soft reset beat before a stop requested at most 10 core cycles after lock
-fell (``runs/route-18/gatesim_stop_restart.txt``).
+The sign-off command's gate-level check in run ``route-19`` (``make
+signoff``, release 1.4, at commit d135eb0) ran both stop-restart runs,
+``reset_lock`` and ``reset_soft +channel_ns=20 +channel1_ns=27`` on the
+final routed netlist, compiled by Verilator with cell models made from the
+Liberty view, each four times, from the four start states that the
+sign-off command draws (``ones``, ``seed1`` to ``seed3``). All sixteen runs
+passed with no errors, and their summary lines equal those of the RTL runs
+in the same sign-off: the counts in the tables above, the slowest stop
+request 11 core cycles after lock was sampled low in the stop-restart
+runs, each codeword in progress at a soft reset beat before a stop
+requested at most 10 core cycles after lock fell, and every first codeword
+after lock of the short-stop steps graded
+(``runs/route-19/gatesim_stop_restart.txt``).
 
 The gate-level runs use zero-delay cell models, so they check the netlist's
 function across the stops and not its timing. The clock stops are placed

@@ -533,15 +533,15 @@ figure, and sign-off keeps the largest over the runs.
 Results
 -------
 
-Every run passes on the RTL of release 1.3 through ``signoff run
+Every run passes on the RTL of release 1.4 through ``signoff run
 signoff/regent_sova.toml --only design,bench,coverage,mutants``. The times
-below are those of one such run at commit fdccbb4 on a shared machine,
-beside a layout run (15.3 s of processor time for the twelve runs).
-Coverage at the same tree was 99.30% of lines and 98.58% of branches, and
-mutants 26 of 30 and 19 of 20 caught. Sign-off's gatesim check runs all
-twelve runs on the synthesized netlist and on the routed netlist, each from
-three random starting states and from all ones, in every ``make
-signoff``; in run ``route-18``, the release run of release 1.3, it passed
+below are those of the bench check in run ``route-19``, the release run of
+release 1.4, on a shared machine beside the sign-off command's other checks
+(32.1 s of processor time for the twelve runs). Coverage in the same run
+was 100% of lines and 99.30% of branches, and mutants 26 of 30 and 19 of
+20 caught. Sign-off's gatesim check runs all twelve runs on the synthesized
+netlist and on the routed netlist, each from three random starting states
+and from all ones, in every ``make signoff``; in run ``route-19`` it passed
 24 of 24 items.
 
 .. list-table::
@@ -555,37 +555,37 @@ signoff``; in run ``route-18``, the release run of release 1.3, it passed
      - 0.50 s
    * - ``stop_restart +seed=1``
      - 459 us
-     - 0.81 s
+     - 0.94 s
    * - ``stop_restart +seed=2 +channel_ns=15.06 +channel1_ns=24.1``
      - 882 us
-     - 0.77 s
+     - 1.39 s
    * - ``reset_chip``
      - 180 us
-     - 0.56 s
+     - 0.46 s
    * - ``reset_lock``
-     - 2,254 us
-     - 3.33 s
+     - 4,281 us
+     - 9.28 s
    * - ``reset_soft +channel_ns=20 +channel1_ns=27``
-     - 4,386 us
-     - 5.03 s
+     - 8,077 us
+     - 14.81 s
    * - ``config +channel1_ns=40``
      - 1,169 us
      - 2.02 s
    * - ``backpressure``
      - 311 us
-     - 0.43 s
+     - 0.74 s
    * - ``malformed``
      - 197 us
-     - 0.46 s
+     - 0.36 s
    * - ``slots``
      - 243 us
-     - 0.23 s
+     - 0.40 s
    * - ``turns``
      - 282 us
-     - 0.51 s
+     - 0.54 s
    * - ``grading``
      - 289 us
-     - 0.67 s
+     - 0.69 s
 
 Not covered
 -----------

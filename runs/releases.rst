@@ -7,6 +7,21 @@ and its build commands, kept as it stood at commit ae66ab4 with the runs
 that each figure names, and a short entry for each later release, whose
 run record Runs lists.
 
+Release 1.4
+-----------
+
+Release 1.4 is commit d135eb0, and its run is ``route-19``, ``make
+signoff`` in a checkout cloned at 330d105 that built every stage through
+antenna repair and was then moved to d135eb0, whose ECO script had
+changed, and rebuilt from the ECO stage on (Release 1.4: a stop seen at any
+edge ends a soft reset). It mends release 1.3's loss of the first codeword
+after lock when a held or waiting soft reset met a stop of one to three
+edges with the clock running while the status was already low: each
+channel edge that first samples lock low toggles a stop flag, and the core
+drops the soft reset at each change. Its layout is new. It is not signed
+off by the specification's definition, because ``crossings`` stays open
+under a 'tool:' reason, as in releases 1.1.1 to 1.3.
+
 Release 1.3
 -----------
 

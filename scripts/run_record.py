@@ -77,6 +77,8 @@ def main():
     parser.add_argument("commit")
     parser.add_argument("build_dir", type=Path)
     parser.add_argument("--reference")
+    parser.add_argument("--how", default=None,
+                        help="how make signoff was run, where it was not from a clean checkout of COMMIT")
     args = parser.parse_args()
     design = args.build_dir / "regent_sova"
     steps = design / "signoff_steps"
@@ -94,7 +96,7 @@ def main():
             reference[fields[1]] = fields[0]
     names = [f"{stage}/regent_sova.odb" for stage in STAGES] + ["final/regent_sova.gds"]
     header = (f"# run {args.run}: md5 of each stage's checkpoint and of the final GDS, commit "
-              f"{args.commit} (make signoff from a clean checkout), written by scripts/run_record.py")
+              f"{args.commit} ({args.how or 'make signoff from a clean checkout'}), written by scripts/run_record.py")
     if args.reference:
         header += f"; the last column compares with {args.reference}'s record"
     rows = [header]
@@ -116,7 +118,8 @@ def main():
 
     # sign-off and project check lines of each part, then the verdicts
     print(f"run_record: report lines from {steps}")
-    text = [f"# run {args.run}: make signoff RUN_NAME={args.run} from a clean checkout of {args.commit}; "
+    how = args.how or f"from a clean checkout of {args.commit}"
+    text = [f"# run {args.run}: make signoff RUN_NAME={args.run} {how}; "
             f"the report lines of each step's log in build/regent_sova/signoff_steps, and the verdict "
             f"that scripts/signoff_verdict.py gives on them; written by scripts/run_record.py"]
     text.extend(host_lines())
