@@ -458,3 +458,19 @@ otherwise.
      - 0 (router), 0 (deck)
      - 593,770 (cell area, sign-off)
      - Release 1.3: a stop ends a soft reset
+   * - ``route-19``
+     - 330d105 through antenna, then d135eb0 from the ECO stage (``make signoff``)
+     - release 1.4: a stop seen at any edge ends a soft reset; the first
+       ECO stopped with RSZ-0074 after the shift-mode hold repair had
+       buffered ``ch0_lock``'s chain (setup -0.279); with the chain kept
+       out of that repair, ECO in one round, sign-off and the project's
+       scripts; SIGNOFF FAIL on ``record`` alone (``excepted_endpoints``
+       724 against 748), then ``--record`` on the same database:
+       SIGNOFF OPEN (28 passed, open ``crossings``); every project script passes
+     - +0.068 (sign-off, ss); +0.348 / +0.099 / +0.418 (extracted)
+     - 0
+     - +0.056 (sign-off)
+     - 0
+     - 0 (router), 0 (deck)
+     - 593,730 (cell area, sign-off)
+     - Release 1.4: a stop seen at any edge ends a soft reset

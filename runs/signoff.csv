@@ -1,19 +1,19 @@
 name,figure,value
 regent_sova,bench_rewrite_latency_cycles,7
 regent_sova,bench_throughput_permille,1000
-regent_sova,cell_area_um2,593772
+regent_sova,cell_area_um2,593729
 regent_sova,core_area_um2,4.8748e+06
 regent_sova,die_area_um2,4.96868e+06
-regent_sova,excepted_endpoints,748
+regent_sova,excepted_endpoints,724
 regent_sova,exceptions,11
-regent_sova,hold_slack_ns,0.039723
+regent_sova,hold_slack_ns,0.055689
 regent_sova,max_delays_ns,12
 regent_sova,period_ns,12.048
-regent_sova,power_mw,128.769
-regent_sova,setup_slack_ns,0.19999
-regent_sova,synth_cells,36721
-regent_sova,timed_endpoints,44008
-regent_sova,wire_length_um,2.31579e+06
+regent_sova,power_mw,128.536
+regent_sova,setup_slack_ns,0.068479
+regent_sova,synth_cells,36739
+regent_sova,timed_endpoints,44030
+regent_sova,wire_length_um,2.31484e+06
 regent_sova_reset_eco,bench_rewrite_latency_cycles,7
 regent_sova_reset_eco,bench_throughput_permille,1000
 regent_sova_reset_eco,cell_area_um2,591337
